@@ -1,0 +1,333 @@
+Quartz-ACQ interface
+====================
+
+Quartz-ACQ takes four ADC streams of six 12-bit samples per ``ch_clkN`` cycle,
+filters and decimates each one in its own ``acq_channel`` partition, and writes
+the results as 128-bit tagged beats to the acquisition memory. You configure
+it over a 32-bit AHB-Lite slave on ``hclk``. This document states what is seen
+at the ports and registers, and it is the reference for the testbench and the
+reference model. The plan gives the floorplan, clocking and sizes.
+
+Ports
+-----
+
+Top level ``quartz_acq``:
+
+==================  =====  =========  ===============================================
+Port                Dir    Clock      Function
+==================  =====  =========  ===============================================
+``ch_clk0..3``      in     own        ADC capture clock of channel N, 133.3 MHz
+``mem_clk``         in     own        acquisition memory clock, 100 MHz
+``hclk``            in     own        bus clock, 50 MHz
+``scan_clk``        in     own        scan shift clock, 25 MHz
+``rst_n``           in     async      block reset, active low
+``adcN_data[71:0]`` in     ch_clkN    six samples, sample i in bits 12i+11 to 12i
+``adcN_ovr``        in     ch_clkN    over-range, for the six samples of the cycle
+``adcN_valid``      in     ch_clkN    the six samples of the cycle are valid
+``adcN_link_up``    in     async      ADC link is up
+``mem_wdata[127:0]`` out   mem_clk    beat
+``mem_wtag[1:0]``   out    mem_clk    channel number of the beat
+``mem_wvalid``      out    mem_clk    beat offered
+``mem_wready``      in     mem_clk    beat taken when high with ``mem_wvalid``
+``ahb_*``           both   hclk       AHB-Lite slave, see below
+``scan_mode``       in     static     1 selects ``scan_clk`` at every clock root
+``scan_en``         in     scan_clk   scan shift enable
+``scan_rst_n``      in     scan_clk   reset of every domain while ``scan_mode`` is 1
+``scan_in[21:0]``   in     scan_clk   chain inputs
+``scan_out[21:0]``  out    scan_clk   chain outputs
+==================  =====  =========  ===============================================
+
+The AHB ports are ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
+``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
+``ahb_hwdata[31:0]`` and ``ahb_hready`` in, and ``ahb_hreadyout``,
+``ahb_hrdata[31:0]`` and ``ahb_hresp`` out. ``ahb_hburst`` and ``ahb_hprot``
+are accepted and ignored.
+
+Scan chains 0 to 15 are the partitions' chains (chain 4N+c is chain c of
+``u_chanN``). Chain 16 is on the ``hclk`` root, chain 17 on the ``mem_clk``
+root and chains 18 to 21 on the ``ch_clk0`` to ``ch_clk3`` roots. In the RTL
+the scan outputs are tied low and the chains are stitched after placement.
+
+Partition ``acq_channel``:
+
+======================  =====  =============================================
+Port                    Dir    Function
+======================  =====  =============================================
+``clk``                 in     gated channel clock
+``rst_n``               in     channel reset, released synchronously to ``clk``
+``run``                 in     take samples
+``idle``                out    nothing is in flight from input to output
+``adc_data[71:0]``      in     as ``adcN_data``
+``adc_ovr``             in     as ``adcN_ovr``
+``adc_valid``           in     as ``adcN_valid``
+``cfg_rate[7:0]``       in     R-1
+``cfg_phases[2:0]``     in     D-1
+``cfg_set[2:0]``        in     coefficient set
+``cfg_taps[6:0]``       in     T-1
+``coef_req``            in     one-cycle coefficient access request
+``coef_write``          in     1 write, 0 read
+``coef_addr[8:0]``      in     set x 64 + tap pair
+``coef_wdata[31:0]``    in     two taps, lower tap in bits 15 to 0
+``coef_ack``            out    one-cycle strobe, access done
+``coef_rdata[31:0]``    out    read data, valid with ``coef_ack``
+``out_data[31:0]``      out    two results, older in bits 15 to 0
+``out_valid``           out    one-cycle word strobe
+``out_last``            out    with ``out_valid``, the fourth word of a beat
+``out_ovr``             out    over-range seen since reset
+``scan_mode``           in     static scan mode
+``scan_en``             in     scan shift enable
+``scan_in[3:0]``        in     chain inputs
+``scan_out[3:0]``       out    chain outputs
+======================  =====  =============================================
+
+``cfg_*`` change only in the cycle in which ``run`` rises and are otherwise
+static. ``coef_req`` comes only while ``run`` is low and ``idle`` is high, at
+most one request in flight, and ``coef_ack`` follows within 4 cycles.
+
+Clocks and resets
+-----------------
+
+The four ``ch_clkN``, ``mem_clk`` and ``hclk`` are asynchronous to each other.
+``ch_clkN`` may stop at any time, high or low, and may return at any time.
+While it is stopped, channel control N and partition N hold their state.
+
+``rst_n`` resets every domain asynchronously. Each domain leaves reset on its
+own clock at the second rising edge after ``rst_n`` rises. The bus domain
+accepts a transfer whose address phase is sampled at the third ``hclk`` edge
+after ``rst_n`` rises, and ignores any earlier one. ``ahb_hreadyout`` is high
+and ``ahb_hresp`` low while the bus domain is in reset. ``mem_wvalid`` is low
+while the memory domain is in reset. Samples are taken only in the run state,
+so the ADC ports take nothing while channel control or the channel is in reset.
+
+A reset of the channel domain alone happens at every stop of the channel and is
+described under the channel sequence. It clears the partition (filters, fill
+count, packing) and the partial beat, and leaves the FIFO, the other channels,
+the bus registers and the merge untouched.
+
+While ``scan_mode`` is 1 every flop runs on ``scan_clk`` and every domain's
+reset follows ``scan_rst_n``. The SRAMs are disabled.
+
+Data path
+---------
+
+Each cycle in which ``run`` is 1 and ``adc_valid`` is 1, the partition takes
+the six samples (two's complement) as one group ``u[j]``, the sum of the six,
+a 15-bit signed value. ``j`` counts accepted groups from 0 since the last
+channel reset. ``adc_ovr`` in an accepted cycle sets ``out_ovr``, which stays
+set until the channel reset.
+
+CIC
+~~~
+
+With R = ``cfg_rate`` + 1, three integrators run at the group rate, modulo
+2\ :sup:`39`, starting from zero::
+
+    I1[j] = I1[j-1] + u[j]
+    I2[j] = I2[j-1] + I1[j]
+    I3[j] = I3[j-1] + I2[j]
+
+Every R-th integrator output is kept, ``v[n] = I3[(n+1)R - 1]``, and three
+combs with differential delay 1, starting from zero, give::
+
+    C1[n] = v[n] - v[n-1]
+    C2[n] = C1[n] - C1[n-1]
+    C3[n] = C2[n] - C2[n-1]
+
+``C3`` is read as a 39-bit signed number. With G the least integer for which
+2\ :sup:`G` is at least R\ :sup:`3` (G = 0 at R = 1, 24 at R = 256), the
+CIC output is::
+
+    x[n] = (2 * C3[n] + (G > 0 ? 2^(G-1) : 0)) >> G      (arithmetic shift)
+
+that is ``2 * C3 / 2^G`` rounded half up. Its magnitude never exceeds 24,576,
+so it fits 16 bits without saturation.
+
+The group taken at the rising edge ``e`` (``adc_data`` presented in the cycle
+before ``e``) gives, at R = 1, the CIC output ``x`` in the CIC output register
+at edge ``e`` + 10. This latency is 11 cycles from the input port and is the
+same on every channel. An assertion in the partition checks it.
+
+FIR
+~~~
+
+With D = ``cfg_phases`` + 1, T = ``cfg_taps`` + 1 and the set
+``s`` = ``cfg_set``, the FIR produces one result for every D-th CIC output,
+the D-th, 2D-th and so on after the channel reset::
+
+    acc[m] = sum over k = 0 .. T-1 of h_s[k] * x[(m+1)D - 1 - k]
+    y[m]   = saturate((acc[m] + 2^14) >> 15)      (arithmetic shift)
+
+``x`` is 0 at negative indexes, so results after every start are repeatable
+whatever the history SRAMs hold. ``h_s[k]`` is the signed 16-bit coefficient
+at tap ``k`` of set ``s``. ``acc`` is exact. ``saturate`` clips to -32,768
+and 32,767. A set is legal when T <= ``MACS`` x R x D, and each result then
+takes ceil(T / ``MACS``) cycles, so the FIR keeps up with the CIC. The
+coefficient taps at T and beyond are never read into a result.
+
+Packing
+~~~~~~~
+
+Results are packed two to a word, ``y[2w]`` in bits 15 to 0 and ``y[2w+1]``
+in bits 31 to 16, and four words to a beat. Word ``w`` of a beat lies in
+``mem_wdata`` bits 32w+31 to 32w, so result ``k`` of a beat (k = 0 to 7) is
+in bits 16k+15 to 16k. ``mem_wtag`` is the channel number. A partial word or
+beat is never written to the memory.
+
+FIFO and merge
+~~~~~~~~~~~~~~
+
+Each channel has a 64-beat FIFO. When the first word of a beat arrives and
+the FIFO holds 64 beats, the whole beat is dropped and counted in ``DROPS``.
+Beats of one channel reach ``mem_wdata`` in order, with none lost other than
+the dropped ones and the partial beat at a stop.
+
+A beat assembler per channel reads a beat out of its FIFO and holds it until
+granted, and reads the next beat meanwhile. Each ``mem_clk`` cycle the
+arbiter grants one held beat into the output register if that register is
+empty or is being taken. When several channels hold beats, the grant goes to
+the first of them in the order that starts after the channel last granted
+(channel 0 first after reset). ``mem_wvalid`` stays high and ``mem_wdata`` and
+``mem_wtag`` stay stable until ``mem_wready`` is high. A channel with a held
+beat is granted within 4 grants, so no channel can starve another.
+
+Channel sequence
+----------------
+
+Channel control N runs on ``ch_clkN`` ahead of the root gate. It reports its
+state in ``STATUS.state`` as a two-bit Gray code that changes one bit at a
+time:
+
+=====  ==========  =====================================================
+Code   State       Meaning
+=====  ==========  =====================================================
+00     stop        clock gated and channel in reset, or starting
+01     load        clock running, out of reset, no samples taken
+11     run         samples taken
+10     stopping    draining and clearing
+=====  ==========  =====================================================
+
+The requested state (``CTRL.request``) reaches channel control through a
+synchronizer, and is acted on once it has read the same at two successive
+edges. ``link`` below is the link-up register, which is cleared as soon as
+``adcN_link_up`` is low, even without a clock, and set two ``ch_clkN`` edges
+after ``adcN_link_up`` is high.
+
+Start. In stop, when the request is load or run and ``link`` is 1, call the
+edge at which channel control first sees both edge S. The root gate opens at
+edge S (the partition's clock runs from edge S+1), the channel reset is
+released at edge S+1, and the channel's own synchronizer leaves reset at edge
+S+3. At edge S+3 the state becomes load or run. With a run request the
+configuration is copied into the channel's shadow and ``run`` rises at edge
+S+3, so the first group taken is the one presented before edge S+4. With a
+load request the state becomes load at edge S+3, and a later run request
+copies the configuration and raises ``run`` at the edge at which it is acted
+on.
+
+When the link is the last condition to be met, edge S is the third edge at
+which ``adcN_link_up`` is high, and the first group is taken at the seventh.
+
+A run request with an illegal configuration (``STATUS.illegal``) is treated as
+a load request. The shadow is loaded only on entry to run.
+
+Stop. In run, when the request becomes stop or load, or ``link`` falls,
+``run`` falls at the next edge and the state becomes stopping. The channel
+drains: every group taken so far finishes its way through the CIC, the FIR and
+the packing, and the resulting words are written to the FIFO. When the
+partition is idle, the partial beat is discarded, the channel reset is
+asserted, and at the next edge the root gate closes and the state becomes
+stop. From load, a stop request or a falling ``link`` goes the same way,
+without the drain. From load to run no reset occurs. Every other way into run
+goes through stop and the start above, so a channel always starts from reset.
+
+Link return during a drain. If ``link`` returns while the channel is
+stopping because of a link loss, and the request is still load or run, the
+drain is abandoned. Results in flight and the partial beat are discarded,
+``DISCARDS`` counts one, the channel reset is asserted for one cycle, and the
+start above follows with the root gate already open. The channel reset is asserted at
+edge S (the third edge with ``adcN_link_up`` high) and the sequence above
+follows, so the first group is again taken at the seventh edge.
+
+A link loss with the ADC clock stopped at the same moment is seen at the first
+edge of the returning clock, because the link-up register was cleared without
+a clock. Groups taken before the loss never mix with groups taken after it.
+
+Registers
+---------
+
+Only 32-bit accesses (``ahb_hsize`` = 2) at word addresses are served. A
+register access takes one wait state. An access to an unmapped address, a
+write to a read-only register, another size, or an access refused below gets
+a two-cycle ERROR response and changes nothing. Reads of unused bits return 0,
+and writes to them are ignored. ``IDLE`` and ``BUSY`` transfers get a zero-wait
+OKAY.
+
+Channel N has its registers at 0x0000 + 0x100 N and its coefficients at
+0x1000 + 0x800 N.
+
+============  ======  ===========  ==================================================
+Offset        Name    Reset        Fields
+============  ======  ===========  ==================================================
+0x00          CTRL    0x0          [1:0] request: 0 stop, 1 load, 2 run (3 is refused)
+0x04          CFG     0x0          [7:0] R-1, [10:8] D-1, [14:12] set, [22:16] T-1
+0x08          STATUS  0x0          [1:0] state, [2] illegal, [3] link, [4] pending,
+                                   [5] over-range, [6] dropped
+0x0C          DROPS   0x0          [15:0] beats dropped since reset, saturating
+0x10          DISCARDS 0x0         [15:0] drains abandoned since reset, saturating
+============  ======  ===========  ==================================================
+
+``INFO`` at 0x0400 reads ``MACS`` in bits 2 to 0 and 4 in bits 7 to 4.
+
+``STATUS.illegal`` is T > ``MACS`` x R x D for the CFG register as it stands.
+``link`` and ``over-range`` are synchronized copies, ``dropped`` is 1 once
+``DROPS`` is not 0, and ``pending`` is described below. ``STATUS`` reads 0
+after reset but for ``link``.
+
+Access rules:
+
+- CFG writes are served only while the request is stop and the state reads
+  stop, or the request is load and the state reads load. Otherwise they are
+  refused. A CFG write after a run request is therefore always refused, and
+  the configuration that a start copies is the one last accepted.
+- CTRL writes are always served.
+- Coefficient accesses are served only while the request is load and the
+  state reads load. The word at 0x1000 + 0x800 N + 0x100 s + 4 i holds taps
+  2i (bits 15 to 0) and 2i+1 (bits 31 to 16) of set s, for i = 0 to 63.
+  Coefficients are not reset.
+- DROPS, DISCARDS and coefficient accesses go to channel control and need its
+  clock. The data phase waits until channel control answers, for at most 64
+  ``hclk`` cycles.
+
+Channel handshake. Channel control answers each forwarded access. A
+coefficient access that it finds outside load is answered as not performed and
+changes nothing, and the bus slave then gives ERROR. This covers a link loss
+in the two ``hclk`` cycles before the bus side sees the state leave load.
+
+Time-out. If no answer comes within 64 ``hclk`` cycles of the data phase, the
+access ends with ERROR and ``STATUS.pending`` is set. The access stays
+frozen, and every further access that needs that channel gets ERROR at once
+until the late answer arrives, which clears ``pending``. A timed-out
+coefficient write still lands if the channel is in load when its clock
+returns, and is dropped otherwise. Read the word back once ``pending`` is 0 to
+learn which.
+
+Requests that meet
+------------------
+
+====================================================  ==========================================
+Case                                                  Outcome
+====================================================  ==========================================
+Coefficient write against a FIR read                  cannot happen: coefficients are accessed
+                                                      only in load, when the FIR reads nothing
+CFG write against a channel start                     cannot happen: a CFG write is refused
+                                                      once run is requested, and the start
+                                                      copies the last accepted CFG
+Link loss against a coefficient access in flight      access answered as not performed, ERROR
+Link return during a drain                            drain abandoned, results in flight lost,
+                                                      DISCARDS counts one
+FIFO full at the first word of a beat                 the whole beat is dropped and counted
+Two or more channels hold a beat in one cycle         round-robin from the channel after the last
+                                                      granted
+Request changes while stopping                        the end of the drain reads the request
+                                                      as it then stands
+CTRL write during a time-out pending                  served, CTRL is local
+====================================================  ==========================================
