@@ -91,8 +91,10 @@ The four ``ch_clkN``, ``mem_clk`` and ``hclk`` are asynchronous to each other.
 ``ch_clkN`` may stop at any time, high or low, and may return at any time.
 While it is stopped, channel control N and partition N hold their state.
 
-``rst_n`` resets every domain asynchronously. Each domain leaves reset on its
-own clock at the second rising edge after ``rst_n`` rises. The bus domain
+``rst_n`` resets every domain asynchronously. The bus, memory and channel
+control domains leave reset on their own clocks at the second rising edge
+after ``rst_n`` rises. A channel domain then stays in reset until its channel
+is started. The bus domain
 accepts a transfer whose address phase is sampled at the third ``hclk`` edge
 after ``rst_n`` rises, and ignores any earlier one. ``ahb_hreadyout`` is high
 and ``ahb_hresp`` low while the bus domain is in reset. ``mem_wvalid`` is low
@@ -167,17 +169,21 @@ coefficient taps at T and beyond are never read into a result.
 Packing
 ~~~~~~~
 
-Results are packed two to a word, ``y[2w]`` in bits 15 to 0 and ``y[2w+1]``
-in bits 31 to 16, and four words to a beat. Word ``w`` of a beat lies in
-``mem_wdata`` bits 32w+31 to 32w, so result ``k`` of a beat (k = 0 to 7) is
-in bits 16k+15 to 16k. ``mem_wtag`` is the channel number. A partial word or
+Results are packed in order, eight to a beat: result ``y[8b+k]`` of a segment
+goes to beat ``b``, ``mem_wdata`` bits 16k+15 to 16k (k = 0 to 7). On the
+partition's ``out_data`` the same results come as four words of two, the
+older one in bits 15 to 0. ``mem_wtag`` is the channel number. A partial word or
 beat is never written to the memory.
 
 FIFO and merge
 ~~~~~~~~~~~~~~
 
 Each channel has a 64-beat FIFO. When the first word of a beat arrives and
-the FIFO holds 64 beats, the whole beat is dropped and counted in ``DROPS``.
+the write side counts 64 beats between its pointer and the synchronized read
+pointer, the whole beat is dropped and counted in ``DROPS``. The read pointer
+reaches the write side two or three ``ch_clkN`` edges after a beat leaves the
+FIFO, so a beat can be dropped just after a slot was freed. Every beat that a
+channel completes is either delivered or counted in ``DROPS``.
 Beats of one channel reach ``mem_wdata`` in order, with none lost other than
 the dropped ones and the partial beat at a stop.
 
@@ -269,7 +275,7 @@ Offset        Name    Reset        Fields
 ============  ======  ===========  ==================================================
 0x00          CTRL    0x0          [1:0] request: 0 stop, 1 load, 2 run (3 is refused)
 0x04          CFG     0x0          [7:0] R-1, [10:8] D-1, [14:12] set, [22:16] T-1
-0x08          STATUS  0x0          [1:0] state, [2] illegal, [3] link, [4] pending,
+0x08          STATUS  0x0, 0x8     [1:0] state, [2] illegal, [3] link, [4] pending,
                                    [5] over-range, [6] dropped
 0x0C          DROPS   0x0          [15:0] beats dropped since reset, saturating
 0x10          DISCARDS 0x0         [15:0] drains abandoned since reset, saturating
@@ -280,7 +286,7 @@ Offset        Name    Reset        Fields
 ``STATUS.illegal`` is T > ``MACS`` x R x D for the CFG register as it stands.
 ``link`` and ``over-range`` are synchronized copies, ``dropped`` is 1 once
 ``DROPS`` is not 0, and ``pending`` is described below. ``STATUS`` reads 0
-after reset but for ``link``.
+after reset, except ``link``, which follows ``adcN_link_up``.
 
 Access rules:
 

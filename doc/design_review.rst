@@ -1,0 +1,135 @@
+Quartz-ACQ plan review
+======================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked from the requirements and the plan alone. They took concrete cases
+through it step by step, recomputed its budgets and reported only faults they
+could show. A second review of the corrected plan found two more cases, S1 and
+S2. Each fault below was fixed in the plan, except R11, which was kept for the
+reason given.
+
+A serious fault breaks a requirement as the plan stood, and a minor one weakens
+a margin or a check. Bench runs are named by their ``+test`` argument. A run
+marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With ``MACS`` = 2 and T limited to multiples of four, R = D = 1 allows
+       at most two taps, so no set is legal at the full rate. Odd R x D loses
+       taps the same way.
+     - serious
+     - T takes any value from 1 to 128, lanes at or beyond T are zero, and a
+       result takes ceil(T / ``MACS``) cycles. ``MACS`` is 2 or 4.
+     - ``test=full_sets``, with T = ``MACS`` x R x D at R = D = 1 and at odd
+       R x D
+   * - R2
+     - Link-up returns while a stop is still draining, and the restart waits
+       for the whole drain (23 to 55 cycles against 8). If the capture block
+       stops the clock before link-up low is sampled, the stop is missed and
+       old and new samples mix.
+     - serious
+     - ``adcN_link_up`` low clears the link-up register directly, and two
+       flops release it. A drain still running when the link returns is
+       abandoned, its results are discarded and counted, and the first group
+       is taken at the seventh edge.
+     - ``test=link_drain`` and ``test=clock_cut``, each asserting the 8-cycle
+       bound
+   * - R3
+     - ``shift`` held ``scan_en`` by case analysis. The inserted enable and the
+       reset then keep one value in that mode, and recovery and removal go
+       untimed in it.
+     - serious
+     - ``shift`` holds only ``scan_mode``. ``scan_en`` and ``scan_rst_n`` are
+       free inputs timed on ``scan_clk``, with locked budgets.
+     - planned: routed sign-off in ``shift`` at both corners, with recovery
+       and removal
+   * - R4
+     - A bus access that times out leaves the request toggle out of step. The
+       retry then ends OKAY and writes nothing, or a late answer writes torn
+       data.
+     - serious
+     - After a time-out the channel's request, address and data stay frozen.
+       Further accesses to that channel get ERROR until the late answer, and
+       ``STATUS.pending`` shows the wait.
+     - ``test=timeout``, which removes the clock during a coefficient load,
+       retries and checks the set
+   * - R5
+     - The history SRAMs are not cleared, so the first results after a start
+       read random or stale samples, and a gate-level run from random memory
+       fails.
+     - serious
+     - A fill count, reset with the channel, forces samples older than the
+       first one after a start to zero, in the RTL and in the model.
+     - ``test=resets`` and ``test=workload``, also on the netlist from random
+       SRAM contents
+   * - R6
+     - The ``scan_clk`` trunk was on TopMetal1, which is vertical and carries
+       the top's straps. On Metal5 the far root had no budget for reaching
+       4.6 ns.
+     - serious
+     - The trunk is on Metal5 with double width and spacing and a
+       ``sg13g2_buf_16`` every 1.5 to 2 mm, with at most 1.9 ns from the port
+       to ``u_chan3``'s clock pin. ``mem_clk`` is built the same way.
+     - planned: the insertion and skew script on the routed top, in ``shift``
+   * - R7
+     - The beat assembler as drawn needs 6 to 7 ``mem_clk`` cycles a beat,
+       against one beat every 6 per channel at R = D = 1, so a FIFO fills in
+       about 27 us.
+     - minor
+     - The assembler reads the next beat while one waits for its grant, which
+       gives a beat every 4 cycles. The workload runs all channels at
+       R = D = 1 and requires no drops.
+     - ``test=workload``
+   * - R8
+     - The throughput figure sat at its ceiling of 800 and running time was
+       not defined, so restart cycles could pull it to 798.
+     - minor
+     - Running time counts the cycles in which the partition's ``run`` is high,
+       from integer counts. The restart bound is checked on its own.
+     - ``test=workload``
+   * - R9
+     - The legality rule admitted T = 0, T = 132 (reaching into the next set)
+       and R or D of 0.
+     - minor
+     - The fields hold T-1, R-1 and D-1, so only legal ranges can be written.
+     - ``test=illegal``
+   * - R10
+     - In ``shift`` a scanned reset-request flop could clear the synchronizer
+       flops in mid-shift, and the partition had no ``scan_mode`` with which to
+       disable its SRAMs.
+     - minor
+     - ``reset_sync`` takes ``scan_rst_n`` for its own clear in scan mode, and
+       ``scan_mode`` is a partition port.
+     - scan shift simulation through all chains
+   * - R11
+     - The locked cell counts are ceilings at twice the planned sizes (34,000
+       and 18,000), so a large overshoot passes the size check and would move
+       the outline.
+     - minor
+     - None. Synthesis settings alone move the count by half, so the lock is
+       kept as a ceiling. The count against 17,000 and 9,000 is reported at the
+       first synthesis, ``MACS`` is set to come nearest, and the outline
+       follows the netlist at freeze.
+     - the first-synthesis count in the README's target table
+   * - S1
+     - A ``CFG`` write is accepted while the channel restarts and copies the
+       configuration, and the shadow takes a mixture of old and new bits.
+     - serious
+     - ``CFG`` writes are served only while the request and the returned state
+       are both stop or both load. The shadow is loaded only on entry to run.
+     - ``test=cfg_race``
+   * - S2
+     - A coefficient write that channel control received outside load was
+       answered like a completed write, and the bus gave OKAY for a write that
+       never happened.
+     - serious
+     - The answer carries a not-performed flag, and the bus then gives ERROR.
+     - ``test=coef_race``

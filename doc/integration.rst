@@ -1,0 +1,246 @@
+Quartz-ACQ integration notes
+============================
+
+Quartz-ACQ is delivered as one hard block, ``quartz_acq``, of 6,540 x 1,000 um
+in IHP SG13G2. It contains the four channel partitions ``u_chan0`` to
+``u_chan3``, the channel FIFOs, the merge and the AHB-Lite slave. It is placed
+between the ADC capture block on its south edge and the acquisition memory on
+its north edge. The ports and registers are specified in the interface
+specification, and the floorplan and clocking in the plan. These notes say what
+you receive and what the chip must provide around the block.
+
+Hand-off
+--------
+
+The Makefile builds every view from a clean checkout.
+
+==================  ==============================================  ==============================================
+View                ``quartz_acq``                                  ``acq_channel``
+==================  ==============================================  ==============================================
+GDS                 whole block, partitions merged in               one partition
+LEF                 abstract for your floorplan                     abstract, as used by the top
+Liberty             slow, typical and fast                          slow, typical and fast
+Netlist             routed Verilog, with scan                       routed Verilog, with scan
+SPEF                each corner                                     each corner
+SDC                 ``func`` and ``shift``                          ``func`` and ``shift``
+Run records         ``runs/``, with the sign-off reports' figures   as for the top
+==================  ==============================================  ==============================================
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+(1.32 V, -40 C). You need only the top's views to place and time the block. The
+partition's views come along for flat timing and for debugging.
+
+Placement
+---------
+
+Place the block in R0, with the ADC ports facing the capture block and the
+memory ports facing the memory. The LEF gives every pin's position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 10 45
+
+   * - Ports
+     - Edge
+     - Position
+   * - ``adcN_data``, ``adcN_ovr``, ``adcN_valid``
+     - south
+     - under partition N, west of its coefficient SRAM (about 725 um)
+   * - ``ch_clkN``, ``adcN_link_up``
+     - south
+     - in the 40 um channel west of partition N
+   * - ``mem_wdata``, ``mem_wtag``, ``mem_wvalid``, ``mem_wready``, ``mem_clk``
+     - north
+     - centred at x = 3,409 um
+   * - ``ahb_*``, ``hclk``, ``rst_n``
+     - west
+     -
+   * - ``scan_*``, ``scan_clk``
+     - west
+     -
+
+Partition N starts at about x = 290 + 1,570 N um and is 1,529.76 um wide. Keep
+the ADC wires short and straight, because their 3.0 ns input budget assumes
+that the capture block abuts. The block routes signals up to TopMetal1 and
+carries power on TopMetal2, so no chip signal may be routed across it.
+
+Port timing
+-----------
+
+The budgets below are the block's. They count from the mean clock arrival at
+the block's port registers, and the Liberty views give the exact setup and hold
+at each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 33 30
+
+   * - Ports
+     - Clock
+     - Budget
+     - Conditions
+   * - ``adcN_*``
+     - ``ch_clkN``
+     - input at most 3.0 ns, at least 0.1 ns
+     - ``sg13g2_buf_4`` drive
+   * - ``mem_w*``
+     - ``mem_clk``
+     - 4.5 ns each way, input at least 0.1 ns
+     - ``sg13g2_buf_4`` drive, 10 fF load
+   * - ``ahb_*``
+     - ``hclk``
+     - 10 ns each way, input at least 0.1 ns
+     - ``sg13g2_buf_4`` drive, 20 fF load
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_rst_n``
+     - ``scan_clk``
+     - 10 ns each way in test, input at least 0.1 ns
+     - ``sg13g2_buf_4`` drive, 10 fF load
+
+A larger load on an output needs a buffer on your side. The AHB budget is wide
+because the fabric sits at the far end of the die. Your wiring between the
+fabric and the west edge must fit inside it.
+
+Clocks and reset
+----------------
+
+=================  =========  ======================================================================
+Port               Rate       What the chip must provide
+=================  =========  ======================================================================
+``ch_clkN``        133.3 MHz  the capture clock of channel N, asynchronous to the others
+``mem_clk``        100 MHz    running whenever any channel runs
+``hclk``           50 MHz     running whenever software accesses the block
+``scan_clk``       25 MHz     test only, held low in function
+``rst_n``          async      low while the supplies come up, released at any time
+``adcN_link_up``   async      high while the link of channel N is up, driven from a register
+=================  =========  ======================================================================
+
+``ch_clkN`` may stop and return at any time, high or low, and each channel
+stops and restarts alone. The block gates the channel clocks without a
+runt pulse, but it cannot filter one from the source, so every high and low
+phase that reaches the port must be a full one.
+
+``adcN_link_up`` clears the channel's link-up register directly while it is
+low, even without a clock. You may therefore drop it at the same moment as you
+stop ``ch_clkN``, and the loss is seen at the first edge of the returning
+clock. A glitch low on it stops the channel, which is why it must come from a
+register.
+
+``rst_n`` resets every domain at once. The bus, memory and channel control
+domains leave reset at the second rising edge of their clock after
+``rst_n`` rises, so those clocks must run for that. ``ahb_hreadyout`` is high
+and ``ahb_hresp`` low during reset. Transfers are served from the one whose
+address phase is sampled at the third ``hclk`` edge after ``rst_n`` rises, and
+earlier ones are ignored. ``mem_wvalid`` is low while the memory domain is in reset. The
+partitions stay in reset until software starts their channel.
+
+Memory port
+-----------
+
+Beats go out over ``mem_wvalid`` and ``mem_wready``. ``mem_wdata`` and
+``mem_wtag`` are stable while ``mem_wvalid`` is high and ``mem_wready`` is low.
+With all four channels at R = 1 and D = 1 the block sends 8.53 Gb/s, so the
+memory must take a beat in at least two ``mem_clk`` cycles of three on average.
+At that rate each FIFO covers a stall of about 3.8 us (64 beats of 60 ns)
+before it drops beats.
+
+Scan
+----
+
+==================  =============================================================================
+Port                Hookup
+==================  =============================================================================
+``scan_mode``       static, 0 in function and 1 for the whole test
+``scan_en``         1 to shift, 0 to capture, timed on ``scan_clk``
+``scan_rst_n``      resets every domain while ``scan_mode`` is 1, held high by the tester during
+                    shift and capture, tied high in function
+``scan_in[21:0]``   chain inputs
+``scan_out[21:0]``  chain outputs
+==================  =============================================================================
+
+Chains 0 to 15 are the partitions' chains (chain 4N + c is chain c of
+``u_chanN``), chain 16 is on the ``hclk`` root, chain 17 on the ``mem_clk``
+root and chains 18 to 21 on the ``ch_clk0`` to ``ch_clk3`` roots. The chain
+lengths are in the run records. Because ``scan_en`` is free in the ``shift``
+constraints, both shift and capture at 25 MHz are timed. At-speed capture is
+not provided.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal and from
+1.08 to 1.32 V. Its supply pins are horizontal TopMetal2 straps across the
+whole block, and the LEF gives their positions. Join every strap to the chip
+grid. Static IR drop in the block stays within 1.5% of the supply. The chip
+grid up to those straps must keep its own drop within the other 1.5%, so that
+the two together stay within 3% per rail.
+
+Software start-up
+-----------------
+
+The registers and their access rules are in the interface specification,
+section Registers. After reset every channel's request is stop. To start a
+channel:
+
+====  =====================================================  ==========================================
+Step  Access                                                 Then
+====  =====================================================  ==========================================
+1     read ``INFO`` to learn ``MACS``
+2     write ``CFG`` with R-1, D-1, the set and T-1           check that ``STATUS.illegal`` is 0
+3     write ``CTRL.request`` = 1 (load)                      wait for ``STATUS.state`` to read load
+                                                             (``01``)
+4     write the coefficients of the sets you use, and read   each access answers OKAY
+      them back if you wish
+5     write ``CTRL.request`` = 2 (run)                       wait for ``STATUS.state`` to read run
+                                                             (``11``)
+====  =====================================================  ==========================================
+
+Step 3 completes only when ``ch_clkN`` runs and ``STATUS.link`` is 1. The
+coefficients are not reset and keep their values across stops, so after the
+first load you may go from stop to run directly. A run request with an illegal
+configuration leaves the channel in load. Write ``CTRL.request`` = 0 or 1, wait
+for the state to match, and correct ``CFG`` before you request run again.
+
+To stop a channel, write ``CTRL.request`` = 0 and wait for ``STATUS.state`` to
+read stop (``00``). The channel first drains, reading ``10`` meanwhile, and the
+results already taken reach the FIFO. To change the configuration or the
+coefficients of a running channel, request load instead. The channel stops,
+restarts into load, and then accepts ``CFG`` writes and coefficient accesses
+until you request run. ``CFG`` writes are served only while the request and the
+state are both stop or both load, and get ERROR otherwise.
+
+A channel whose link goes down stops by itself and keeps its request. It
+restarts as soon as the link returns, into load or run as requested, and with a
+run request it takes samples again within 8 cycles. ``DISCARDS`` tells you
+whether a drain was abandoned on the way.
+
+After a time-out
+----------------
+
+``DROPS``, ``DISCARDS`` and coefficient accesses need the channel's clock. An
+access that gets no answer within 64 ``hclk`` cycles ends with ERROR and sets
+``STATUS.pending``. Until the late answer arrives, every further access that
+needs that channel gets ERROR at once, while ``CTRL`` and ``STATUS`` are still
+served. Then:
+
+1. Check ``STATUS.link`` and the capture block's clock for that channel.
+2. Poll ``STATUS.pending`` until it reads 0, which needs the clock to return.
+3. If the timed-out access was a coefficient write, read the word back in
+   load and write it again if it differs.
+
+If the clock does not return, ``STATUS.pending`` stays set until ``rst_n``.
+
+Known limits
+------------
+
+- The partial beat of a channel, up to seven results, is lost at every stop.
+- If the link returns while the channel is still draining after a link loss,
+  the results in flight are lost as well, and ``DISCARDS`` counts one.
+- A timed-out coefficient write may still land later, if the channel is in load
+  when its clock returns.
+- A beat that arrives at a full FIFO is dropped whole and counted in ``DROPS``,
+  which saturates at 65,535.
+- The coefficients are not reset and are random after power-up until you load
+  them.
+- The SRAMs are disabled in scan and their BIST ports are tied off, so neither
+  scan nor BIST tests the memories.
+- Only 32-bit accesses at word addresses are served.

@@ -1,0 +1,549 @@
+Quartz-ACQ plan
+===============
+
+Quartz-ACQ is the four-channel decimating acquisition unit of the oscilloscope
+ASIC, in IHP SG13G2. Each channel takes a 12-bit, 800 MSa/s ADC stream as six
+samples per 133.3 MHz cycle, sums the six in a boxcar tree, decimates by R in a
+third-order CIC and by D in a polyphase FIR of up to 128 taps, and hands 16-bit
+results to a FIFO at the top. A merge packs the four FIFOs into 128-bit tagged
+beats for the acquisition memory on a 100 MHz clock. You configure the block
+over a 32-bit AHB-Lite slave on a 50 MHz fabric clock. What is seen at the
+ports and registers is stated in the interface specification. This plan gives
+the structure, clocking, floorplan and budgets behind it.
+
+Any channel can stop and restart alone, on a software request or when its ADC
+link goes down, while the other channels and the merged stream carry on.
+Channel control runs on the free-running ``ch_clkN``, owns a clock gate at the
+channel's root and the channel's reset, and drains the channel before it stops.
+The FIFO write side stays in the control domain. Its Gray pointers then survive
+a stop, and the reader sees no pointer jump.
+
+The channel is one partition, ``acq_channel``, hardened once and placed four
+times. Its datapath is pipelined for the 7.5 ns period. The 16x16 multiply is
+split into two 16x8 products that are registered in the first stage, and the
+accumulate adds the registered partial products of all MACs to the running sum
+through a carry-save tree and one carry-propagate adder, in one cycle. An SRAM
+read takes 5.32 ns at the slow corner (two-port macro datasheet, clock to data
+out), which leaves about 1.7 ns of the period after the 0.2 ns uncertainty and
+the 5% derate (estimate, before wires and setup). Each SRAM output therefore
+goes straight into a register placed at the macro's pins, with no logic in
+between.
+
+Levels and names
+----------------
+
+=========  ===============  ========================  =======================  ==========================================
+Level      Module           Instances                 Planned size             Macros
+=========  ===============  ========================  =======================  ==========================================
+Top        ``quartz_acq``   1                         9,000 cells              4 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+                                                                               (channel FIFOs)
+Partition  ``acq_channel``  ``u_chan0`` to            17,000 cells at          1 x ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+                            ``u_chan3``               ``MACS`` = 4             (coefficients), 2 x
+                                                                               ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+                                                                               (history)
+=========  ===============  ========================  =======================  ==========================================
+
+The block holds 16 SRAMs. Cells that need care in timing or test sit behind
+wrappers, one module each:
+
+====================  ==========================================  ====================================
+Wrapper               Contents                                    Used at
+====================  ==========================================  ====================================
+``clock_mux``         ``sg13g2_mux2_2``, selects ``scan_clk``     every clock root
+                      while ``scan_mode`` is 1
+``clock_gate``        ``sg13g2_slgcp_1``, test enable on          channel root gate, RTL clock gates
+                      ``scan_en``
+``reset_sync``        two flops, cleared from ``scan_rst_n``      one per reset domain
+                      while ``scan_mode`` is 1
+``sync_2ff``          two flops                                   every synchronized crossing
+``sram_2p_256x32``    two-port SRAM, both ports disabled in scan  FIFOs, history
+``sram_1p_256x64``    single-port SRAM, disabled in scan          coefficients
+====================  ==========================================  ====================================
+
+Clocks and modes
+----------------
+
+==============  ===================  ======  ===============  ======================  ======  ================================
+Clock           Port                 Period  Uncertainty      Insertion               Skew    Sinks
+                                             (setup / hold)
+==============  ===================  ======  ===============  ======================  ======  ================================
+``ch_clk0..3``  south edge, in the   7.5 ns  0.2 / 0.05 ns    2.7 ns inside the       0.6 ns  channel control N, FIFO N
+                channel west of                               partition, 4.6 ns               write side, partition N
+                partition N                                   port to every sink
+``mem_clk``     north edge, centre   10 ns   0.3 / 0.05 ns    2.7 ns                  0.6 ns  FIFO read sides, beat
+                                                                                              assemblers, merge
+``hclk``        west edge            20 ns   0.5 / 0.05 ns    2.7 ns                  0.6 ns  bus slave and registers
+``scan_clk``    west edge            40 ns   0.5 / 0.05 ns    4.6 ns                  0.8 ns  every flop, in ``shift``
+==============  ===================  ======  ===============  ======================  ======  ================================
+
+The four ``ch_clkN``, ``mem_clk`` and ``hclk`` are asynchronous to each other.
+There are two modes:
+
+- ``func`` holds ``scan_mode`` and ``scan_en`` at 0.
+- ``shift`` holds ``scan_mode`` at 1 by case analysis and nothing else.
+  ``scan_en`` and ``scan_rst_n`` stay free and are timed as inputs on
+  ``scan_clk`` with 10 ns each way. The scan-enable tree, the capture paths and
+  reset recovery and removal are thus all timed in this mode. Functional ports that
+  are live in ``shift`` get delays on ``scan_clk``.
+
+Each clock root has a ``clock_mux``. In ``shift`` all flops run on ``scan_clk``
+and the functional clocks reach nothing. The partition has a single clock port,
+``clk``. Its constraints name that clock ``clk`` in ``func`` and ``scan_clk``
+in ``shift``. There is one SDC per mode and level under ``constraints/``.
+
+Setup is met at ``slow_1p08V_125C`` with 5% OCV, and hold at both
+``slow_1p08V_125C`` and ``fast_1p32V_m40C``. Note that the SRAMs' fast model is
+characterized at -55 C rather than -40 C. Hold into and out of the macros is
+therefore checked against a slightly faster model than the cells'.
+
+Reset domains
+-------------
+
+The block has one asynchronous reset, ``rst_n``, entering at the west end. Each
+domain has one ``reset_sync`` on its clock, and all flops in the domain are
+reset from that synchronizer's output through a buffer tree timed for recovery
+and removal. Other clears inside a domain are synchronous logic. The one
+exception is the link-up register of each channel, which ``adcN_link_up``
+clears directly while it is low and which is released through two flops on
+``ch_clkN``.
+
+==================  ============================  ==========================  ============================================
+Domain              Clock                         Asserted by                 Contents
+==================  ============================  ==========================  ============================================
+bus                 ``hclk``                      ``rst_n``                   bus slave, registers, bus side of each
+                                                                              channel handshake
+memory              ``mem_clk``                   ``rst_n``                   FIFO read sides, beat assemblers, merge,
+                                                                              memory port
+channel control N   ``ch_clkN`` ahead of the      ``rst_n``                   sequencer, root gate enable, configuration
+                    root gate                                                 shadow, coefficient handshake end,
+                                                                              counters, FIFO N write side
+channel N           ``ch_clkN`` after the root    ``rst_n`` or the sequencer  partition N
+                    gate
+==================  ============================  ==========================  ============================================
+
+In ``shift`` each ``reset_sync`` takes ``scan_rst_n`` instead of its input and
+also for the clear of its two flops. A scanned reset request then cannot clear
+a chain in mid-shift. The tester holds ``scan_rst_n`` high.
+
+Crossings
+---------
+
+All crossings are at the top. Control and partition of one channel share
+``ch_clkN``, and the paths between them are ordinary synchronous paths.
+
+=====================  =====================  ===============================================  =====================================
+From                   To                     Signals                                          Scheme
+=====================  =====================  ===============================================  =====================================
+bus                    channel control N      requested state                                  ``sync_2ff``, acted on after two
+                                                                                               equal reads
+bus                    channel control N      configuration                                    qualified: held stable by the access
+                                                                                               rules, copied into the shadow only on
+                                                                                               entry to run
+bus                    channel control N      coefficient and counter request, address,        request toggle through ``sync_2ff``,
+                                              write data                                       data held frozen until answered
+channel control N      bus                    state, link, over-range, dropped                 ``sync_2ff`` (state is Gray-coded)
+channel control N      bus                    answer, not-performed flag, read data            answer toggle through ``sync_2ff``,
+                                                                                               data qualified by it
+channel control N      memory                 FIFO N write pointer, Gray, in beats             ``sync_2ff``
+memory                 channel control N      FIFO N read pointer, Gray, in beats              ``sync_2ff``
+``adcN_link_up``       channel control N      link-up register                                 asynchronous clear, two-flop release
+``rst_n``              every ``reset_sync``   reset                                            asynchronous assert, synchronized
+                                                                                               release
+=====================  =====================  ===============================================  =====================================
+
+Each crossing and ``rst_n`` path has a ``set_max_delay -ignore_clock_latency``
+of at most 7.5 ns with ``set_false_path -hold``. The 7.5 ns bound is one
+``ch_clk`` period. A qualified bus has then settled before the qualifier that
+follows it through two flops. The configuration needs no synchronizer because a
+CFG write is served only while the request and the returned state are both stop
+or both load, and the shadow loads only on entry to run. The bits therefore
+cannot change in the cycles around the copy.
+
+Floorplan
+---------
+
+The outline is long and narrow, between the ADC capture block on the south edge
+and the acquisition memory on the north edge. The four partitions sit in a row,
+each over the ADC lanes of its channel. The bus, ``hclk``, ``rst_n`` and the
+scan ports enter at the west end, and a strip along the north edge holds the
+FIFOs, channel control, the beat assemblers and the merge.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Utilization counts standard cells and macros over the core and is 52% in the
+partition. The outline is fixed at RTL freeze from the scan netlist. Until then
+it rests on the cell estimate below. The average cell area is an estimate for a
+datapath with about one scan flop (``sg13g2_sdfrbp_1``, 68.9 um\ :sup:`2`) in
+seven cells and the rest near 9 um\ :sup:`2`.
+
+==========================  =================================================  ===========================
+Item                        Derivation                                         Area
+==========================  =================================================  ===========================
+Standard cells (estimate)   17,000 x 17.6 um\ :sup:`2`                         0.299 mm\ :sup:`2`
+History SRAMs               2 x 702.83 x 136.97 um (datasheet)                 0.193 mm\ :sup:`2`
+Coefficient SRAM            784.48 x 118.78 um (datasheet)                     0.093 mm\ :sup:`2`
+Total                                                                          0.585 mm\ :sup:`2`
+Core at 52%                 0.585 / 0.52                                       1.125 mm\ :sup:`2`
+==========================  =================================================  ===========================
+
+The width is set by the north row. The two history SRAMs side by side take
+2 x 702.83 = 1,405.7 um, and a gap of about 114 um between them carries the
+partition's pins to the top, which gives a core about 1,520 um wide. The height
+follows from the area, 1.125 mm\ :sup:`2` / 1,520 um = 740 um.
+
+===================  ===================================================  ========================
+Figure               Derivation                                           Value
+===================  ===================================================  ========================
+core                 3,167 sites of 0.48 um by 196 rows of 3.78 um        1,520.16 x 740.88 um
+utilization          0.585 mm\ :sup:`2` / 1.126 mm\ :sup:`2` (estimate)   51.9%
+outline              core, 4.8 um at each side and one row at top and     1,529.76 x 748.44 um
+                     bottom
+===================  ===================================================  ========================
+
+If the scan netlist's area differs from the estimate, the height changes and
+the width stays.
+
+Inside the partition:
+
+- The history SRAMs sit at the north-west and north-east corners, R0, with
+  their pins facing south.
+- The coefficient SRAM sits at the south-east corner, MX, with its pins facing
+  north.
+- Boxcar and CIC sit in the south-west, behind the ADC pins.
+- The FIR fills the 485 um between the two SRAM pin rows
+  (740.88 - 136.97 - 118.78).
+
+The macros leave 0.841 mm\ :sup:`2` of the core for 0.299 mm\ :sup:`2` of
+cells, a local density of about 36% (estimate). Each macro keeps a 10 um halo.
+
+=====================  ===============================================  =====  ==============================================
+Edge                   Ports                                            Pins   Room
+=====================  ===============================================  =====  ==============================================
+south                  ``adc_data[71:0]``, ``adc_ovr``, ``adc_valid``   74     about 725 um, west of the coefficient SRAM
+                                                                               and its halo
+north, in the gap      ``clk``, ``rst_n``, ``run``, ``idle``,           146    about 94 um between the halos, 197 tracks
+                       ``cfg_*``, ``coef_*``, ``out_*``, ``scan_*``            on each of Metal2 and Metal4
+=====================  ===============================================  =====  ==============================================
+
+The 146 north pins thus take under two in five of the 394 pin slots in the
+gap.
+
+Top outline
+~~~~~~~~~~~
+
+The top is built from the partitions outward. Plain channels between the
+partitions are 40 um wide. There is one channel west of each partition, so
+``ch_clkN`` and ``adcN_link_up`` can rise from the south edge to channel
+control N without crossing a partition. A 40 um channel also runs between the
+partitions and the north strip. The floorplan script snaps each position to
+the site and row grid, which moves it by less than one row.
+
+=========================  ==========================================  ===========
+Along                      Derivation                                  Size
+=========================  ==========================================  ===========
+width                      west end 250 + 4 x (channel 40 + partition  6,540 um
+                           1,529.76) + east margin 11
+height                     south margin 11 + partition 748.44 +        1,000 um
+                           channel 40 + north strip 190 + north
+                           margin 10
+=========================  ==========================================  ===========
+
+The block is 6,540 x 1,000 um (6.54 mm\ :sup:`2`, about 6.5 : 1).
+
+=============  ===================  ==========================  =====================================================
+Region         x (um)               y (um)                      Contents
+=============  ===================  ==========================  =====================================================
+west end       0 to 250             0 to 1,000                  bus slave, registers, ``hclk`` root, reset entry,
+                                                                scan ports, start of the ``scan_clk`` trunk
+``u_chan0``    290 to 1,820         11 to 760                   partition 0
+``u_chan1``    1,860 to 3,389       11 to 760                   partition 1
+``u_chan2``    3,429 to 4,959       11 to 760                   partition 2
+``u_chan3``    4,999 to 6,528       11 to 760                   partition 3
+north strip    250 to 6,540         800 to 990                  FIFO N over partition N, channel control N, beat
+                                                                assemblers, merge and memory port at x = 3,409
+=============  ===================  ==========================  =====================================================
+
+The north strip is 190 um tall. It stacks a FIFO SRAM (136.97 um) over about
+50 um of standard-cell rows, 13 rows of 3.78 um. Each FIFO sits at the top of
+the strip over the middle of its partition, R0, pins facing south towards the
+partition's pin gap. Channel control N and beat assembler N sit in the rows
+below and beside it.
+
+The merge and the memory ports are centred at x = 3,409 um, halfway between
+FIFO 1 and FIFO 2 and the mean of the four FIFO centres (1,055, 2,624, 4,194
+and 5,764 um). Beats from FIFOs 0 and 3 then travel 2.35 mm to the merge and
+those from FIFOs 1 and 2 travel 0.79 mm. Each assembler sends 128 data bits and
+its handshake, so about 260 beat wires pass each point between FIFO 1 and the
+merge, and likewise on the east side. They run on Metal3 and Metal5 in the rows
+and the channel below the FIFOs, and on Metal5 between the FIFOs' straps. The
+bus side of each channel handshake stays at the west end, and about 100 wires
+per channel (estimate) run east along the strip to channel control.
+
+The top's cells take an estimated 0.158 mm\ :sup:`2` (9,000 x 17.6) and its
+FIFOs 0.385 mm\ :sup:`2`, against 1.96 mm\ :sup:`2` outside the partitions. The
+west end holds the bus domain, an estimated 2,500 cells or
+0.044 mm\ :sup:`2`, which is 18% of its 0.25 mm\ :sup:`2`. The rest leaves
+room for the ``hclk`` tree and the 147 bus, clock, reset and test pins along
+its 1 mm edge.
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply
+(``VDDARRAY!``) joins ``VDD``. The SRAMs' supply pins are on Metal4.
+
+=========  =================================================================================
+Level      Grid
+=========  =================================================================================
+Partition  Metal1 rails tied to vertical TopMetal1 straps, which are the partition's supply
+           pins, and horizontal Metal5 straps over each SRAM joining its Metal4 pins to
+           TopMetal1
+Top        Metal1 rails, vertical TopMetal1 straps and horizontal TopMetal2 straps, which
+           are the block's supply pins. The TopMetal2 straps join the partitions' TopMetal1
+           pins. Metal5 straps over each FIFO join its Metal4 pins to TopMetal1.
+=========  =================================================================================
+
+Static IR drop stays within 3% per rail. Because the drops of the two levels
+add, each level gets 1.5% (18 mV at the nominal 1.2 V). The strap widths and
+pitches are set in the power grid scripts. The drop itself is given by the
+static IR run on each routed level, and no figure for it is claimed here.
+
+Scan
+----
+
+The flops are swapped to ``sg13g2_sdfrbp_1`` after the floorplan and stitched
+by location after a first global placement. Each clock gate has its test enable
+on ``scan_en``. No chain ends on a synchronizer's first stage. The SRAMs are
+disabled while ``scan_mode`` is 1 and their BIST ports are tied off.
+
+The top has 22 scan ports, ``scan_in[21:0]`` and ``scan_out[21:0]``:
+
+===========  ==============================  =========================================
+Chains       Clock root                      Contents
+===========  ==============================  =========================================
+0 to 15      partition clock of ``u_chanN``  chain c of ``u_chanN`` is chain 4N + c
+16           ``hclk``                        bus slave and registers
+17           ``mem_clk``                     FIFO read sides, assemblers, merge
+18 to 21     ``ch_clk0`` to ``ch_clk3``      channel control N and FIFO N write side
+===========  ==============================  =========================================
+
+Each partition has four chains, balanced by length. The chain lengths follow
+from the scan netlist and are given in the run records.
+
+Clock trees
+-----------
+
+Channel clocks
+~~~~~~~~~~~~~~
+
+``ch_clkN`` enters on the south edge in the channel west of partition N and
+rises about 800 um to channel control N in the north strip. There it passes the
+root ``clock_mux``, feeds channel control and the FIFO write side, and passes
+the root ``clock_gate`` to the partition's ``clk`` pin in the centre of its
+north edge, about 760 um further east. The tree inside the partition is
+balanced to 2.7 ns from ``clk``. The top brings the clock to that pin within
+1.9 ns, and delays the top's sinks of ``ch_clkN`` to the same 4.6 ns from the
+port. All sinks of ``ch_clkN`` thus meet 4.6 ns within 0.6 ns, and the paths
+between channel control and the partition see no more skew than paths inside
+either.
+
+Memory and bus clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+``mem_clk`` enters at x = 3,409 um on the north edge. Its trunk runs east and
+west along the strip on Metal5, with one ``sg13g2_buf_16`` each way near the
+middle of the 2.35 mm run, to the four FIFO read sides and assemblers. It is
+balanced to 2.7 ns within 0.6 ns. ``hclk`` stays in the west end and is
+balanced to 2.7 ns within 0.6 ns.
+
+Scan clock
+~~~~~~~~~~
+
+``scan_clk`` runs from the west edge along the north strip on Metal5 with
+double width and spacing, in the rows below the FIFOs and their straps.
+TopMetal1 is vertical and carries the top's straps, so it is not used for the
+trunk. The run to ``u_chan3``'s ``clk`` pin is about 5.9 mm. Three
+``sg13g2_buf_16`` repeaters, at the west end and at about 2.0 and 3.9 mm, keep
+each segment under 2 mm.
+
+============================  ============  ===================================
+Sink point                    From port     Budget
+============================  ============  ===================================
+``hclk``                      0.1 mm        delay added to reach 4.6 ns
+``u_chan0`` clock pin         1.2 mm        delay added to reach 4.6 ns
+``u_chan1`` clock pin         2.7 mm        delay added to reach 4.6 ns
+``mem_clk``                   3.4 mm        delay added to reach 4.6 ns
+``u_chan2`` clock pin         4.3 mm        delay added to reach 4.6 ns
+``u_chan3`` clock pin         5.9 mm        at most 1.9 ns, no added delay
+============================  ============  ===================================
+
+The far root has at most 1.9 ns from the ``scan_clk`` port to ``u_chan3``'s
+clock pin, which leaves the partition's 2.7 ns within 4.6 ns. With the router's
+Metal5 resistance and capacitance at double width (about 0.34 ohm/um and 0.1
+fF/um), a 2 mm segment has an Elmore delay of about 70 ps. The repeaters, the
+root mux and the gate take most of the 1.9 ns (estimate). Delay is added on the
+``scan_clk`` branch ahead of each nearer root's mux, so that all sinks meet 4.6
+ns within 0.8 ns while the functional clocks keep their insertion. The
+project's insertion and skew script measures these figures flat across the
+levels on the routed top, and gives the real margins.
+
+Timing budgets across the boundary
+----------------------------------
+
+The top's port budgets are locked in the specification's limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``adcN_*``
+     - ``ch_clkN``
+     - input 3.0 ns (hold 0.1 ns)
+   * - ``mem_w*``
+     - ``mem_clk``
+     - 4.5 ns each way
+   * - ``ahb_*``
+     - ``hclk``
+     - 10 ns each way
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_rst_n``
+     - ``scan_clk``, in ``shift``
+     - 10 ns each way
+
+Sign-off counts a port budget from the mean clock arrival at the port's
+registers, so the 4.6 ns insertion is not charged to it. The registers behind
+one interface must then be balanced to a common arrival.
+
+A path between the top and a partition is split between the two levels. Both
+ends sit at 4.6 ns of ``ch_clkN`` insertion, and the top's part and the
+partition's part together must fit the 7.5 ns period less the 0.2 ns
+uncertainty and the register's setup. Flat timing across the hierarchy checks
+the sum. The partition's budgets are set in its constraints, and you fill the
+table below from them.
+
+.. list-table:: Partition port budgets (figures from the partition constraints, not yet set)
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Ports
+     - Direction
+     - Other end at the top
+     - Budget on ``clk``
+   * - ``adc_data``, ``adc_ovr``, ``adc_valid``
+     - in
+     - port ``adcN_*``, 3.0 ns at the top
+     - from the partition constraints
+   * - ``cfg_*``
+     - in
+     - configuration shadow in channel control N
+     - from the partition constraints
+   * - ``coef_req``, ``coef_write``, ``coef_addr``, ``coef_wdata``
+     - in
+     - coefficient handshake end in channel control N
+     - from the partition constraints
+   * - ``run``
+     - in
+     - sequencer in channel control N
+     - from the partition constraints
+   * - ``rst_n`` (recovery and removal)
+     - in
+     - channel reset from the sequencer
+     - from the partition constraints
+   * - ``coef_ack``, ``coef_rdata``
+     - out
+     - coefficient handshake end in channel control N
+     - from the partition constraints
+   * - ``out_data``, ``out_valid``, ``out_last``
+     - out
+     - FIFO N write side
+     - from the partition constraints
+   * - ``idle``, ``out_ovr``
+     - out
+     - sequencer and status in channel control N
+     - from the partition constraints
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - top scan ports (``shift``)
+     - from the partition constraints
+   * - ``scan_mode``
+     - in
+     - static, case analysis
+     - none
+
+Throughput
+----------
+
+At R = 1 and D = 1 each channel delivers one 16-bit result per ``ch_clkN``
+cycle.
+
+===========================================  =============================================  ===============
+Figure                                       Derivation                                     Value
+===========================================  =============================================  ===============
+input rate per channel                       6 samples / 7.5 ns                             800 MSa/s
+results per channel                          16 bits x 133.33 MHz                           2.13 Gb/s
+results, four channels                       4 x 2.13 Gb/s                                  8.53 Gb/s
+memory bus                                   128 bits x 100 MHz                             12.8 Gb/s
+bus use at full rate                         8.53 / 12.8                                    67%
+one beat per channel                         8 results x 7.5 ns = 60 ns = 6 ``mem_clk``     1 per 6 cycles
+assembler                                    one 32-bit FIFO read per ``mem_clk`` cycle     1 per 4 cycles
+FIFO cover for a stalled memory              64 beats x 60 ns                               3.84 us
+===========================================  =============================================  ===============
+
+The assembler reads the next beat while a full one waits for its grant. It can
+thus offer a beat every 4 ``mem_clk`` cycles against the 6 that one channel
+needs. The four channels together need a grant in two cycles of three. The
+bench's sustained workload runs all four channels at R = 1 and D = 1 for part
+of its length, requires that no beat is dropped, and prints ``FIGURE
+input_msps``. At one group per running cycle that figure is 6 x 133.33 = 800,
+the locked goal.
+
+MACS and legal sets
+-------------------
+
+``MACS`` is the number of multiply-accumulate units per channel, an RTL
+parameter in ``acq_pkg``. It is 2 or 4, never 3, because one coefficient word
+holds four taps and the history is read from two banks. The planned value is 4.
+It is set after the first synthesis to the value that brings the partition
+nearest 17,000 cells. You can read it from ``INFO``.
+
+A result with T taps takes ceil(T / ``MACS``) cycles, and the FIR has R x D
+cycles per result. A set is therefore legal when T <= ``MACS`` x R x D.
+
+==========  ====================  ====================
+R x D       Largest T, MACS = 2   Largest T, MACS = 4
+==========  ====================  ====================
+1           2                     4
+2           4                     8
+3           6                     12
+8           16                    32
+32          64                    128
+64          128                   128
+==========  ====================  ====================
+
+A full 128-tap set thus needs R x D of at least 32 with four MACs and 64 with
+two.
+
+Latency
+-------
+
+At R = 1 the pipeline from the input port to the CIC output register has 11
+registers, which gives the 11 cycles that the interface specification states.
+
+=======  ================================================================
+Stage    Register
+=======  ================================================================
+1        input (72 data bits, over-range, valid)
+2        boxcar, three pair sums
+3        boxcar, sum of the pairs
+4 to 6   integrators I1, I2, I3 (every R-th I3 output is kept)
+7 to 9   combs C1, C2, C3, each on a clock gated by its valid
+10       4 x C3 shifted right by G
+11       rounded CIC output x
+=======  ================================================================
+
+The RTL may move a register between stages as long as the total stays 11. The
+figure is the same on all channels and meets the 12-cycle requirement with one
+cycle to spare.
