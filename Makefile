@@ -1,0 +1,81 @@
+# Quartz-ACQ build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+PARTITION := acq_channel
+TOP := quartz_acq
+CHANNEL := build/channel
+CHANNEL_FLOW := flow/$(PARTITION)
+CHANNEL_SDC := constraints/$(PARTITION)_func.sdc constraints/$(PARTITION)_shift.sdc
+THREADS := 8
+
+# Stage outputs
+CHANNEL_NETLIST := $(CHANNEL)/synth/$(PARTITION).v
+CHANNEL_PLACED := $(CHANNEL)/place/$(PARTITION).def
+CHANNEL_PLACED_NETLIST := $(CHANNEL)/place/$(PARTITION).v
+CHANNEL_VIEWS := $(CHANNEL)/views/$(PARTITION).lef \
+                 $(foreach corner,slow typ fast,$(CHANNEL)/views/$(PARTITION)_$(corner).lib)
+CHANNEL_EQUIVALENT := $(CHANNEL)/equivalence/passed
+
+.PHONY: all synth-channel place-channel views-channel equivalence-channel early early-channel early-top \
+        floorplan-check floorplan-check-test signoff-quick ci clean FORCE
+
+all: place-channel
+
+include tools/partition.mk
+-include tools/top.mk
+
+# Hold the top level to its constraints on its placed DEF where its build
+# places it, else on its synthesized netlist. Its build may also name the
+# file itself.
+ifneq ($(TOP_BUILD),)
+  TOP_EARLY_INPUT ?= $(TOP_BUILD)/place/$(TOP).def
+else
+  TOP_EARLY_INPUT ?= $(abspath build/top/synth/$(TOP).v)
+endif
+
+synth-channel: $(CHANNEL_NETLIST)
+
+place-channel: $(CHANNEL_PLACED) $(CHANNEL)/place/timing_func.rpt $(CHANNEL)/place/timing_shift.rpt \
+               $(CHANNEL)/place/$(PARTITION).png $(CHANNEL_VIEWS)
+
+views-channel: $(CHANNEL_VIEWS)
+
+equivalence-channel: $(CHANNEL_EQUIVALENT)
+
+# Picture of the placed partition
+$(CHANNEL)/place/$(PARTITION).png: $(CHANNEL_PLACED)
+	IMAGE_DEF=$(CHANNEL_PLACED) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
+
+# Early sign-off on each level
+early: early-channel early-top
+
+early-channel: $(CHANNEL_PLACED)
+	signoff run signoff/$(PARTITION).toml --early $(CHANNEL_PLACED)
+
+early-top: $(TOP_EARLY_INPUT)
+	signoff run signoff/$(TOP).toml --early $(TOP_EARLY_INPUT)
+
+# Floorplan and scan targets
+floorplan-check: $(CHANNEL_PLACED)
+	CHECK_DEF=$(CHANNEL_PLACED) CHECK_CONFIG=$(CHANNEL_FLOW)/config.mk \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl \
+	  2>&1 | grep -v "^\[INFO" | tee $(CHANNEL)/place/floorplan_check.log
+
+floorplan-check-test:
+	tests/check_floorplan_fails.sh
+
+# Bench and design rules on both levels
+signoff-quick:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench
+
+ci: signoff-quick place-channel equivalence-channel early floorplan-check floorplan-check-test
+	@echo "ci: all steps passed"
+
+clean:
+	rm -rf $(CHANNEL)
