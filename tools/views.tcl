@@ -1,0 +1,38 @@
+# Partition views
+
+set corner $::env(VIEW_CORNER)
+set out $::env(VIEW_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set corners {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# Read the layout
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# Write the abstract
+if {$corner eq "lef"} {
+  read_def $::env(VIEW_DEF)
+  write_abstract_lef -bloat_occupied_layers $out/acq_channel.lef
+  exit
+}
+
+# Write the timing model of one corner
+lassign [dict get $corners $corner] cells memories
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_$memories.lib
+}
+read_def $::env(VIEW_DEF)
+read_sdc $out/acq_channel_views.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name acq_channel_$corner $out/acq_channel_$corner.lib
