@@ -25,3 +25,79 @@ name = "acq_channel"
 lef = "build/channel/views/acq_channel.lef"
 gds = "build/channel/final/acq_channel.gds"
 lib = { slow = "build/channel/views/acq_channel_slow.lib", typical = "build/channel/views/acq_channel_typ.lib", fast = "build/channel/views/acq_channel_fast.lib" }
+
+# Functional ports that reach registers in shift, where every register runs
+# on scan_clk, get the scan ports' budget of 10 ns on that clock.
+[[timing.port]]
+name = "adc*"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "mem_w*"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Clocks, resets and the test ports outside their budgets
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clock domain crossings, as the RTL names them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.g_channel[*].u_registers.channel_request", "u_ahb_slave.g_channel[*].u_port.access_toggle",
+        "g_channel[*].u_control.u_access.answer_toggle", "g_channel[*].u_control.status_state",
+        "g_channel[*].u_control.status_link", "g_channel[*].u_control.status_overrange",
+        "g_channel[*].u_control.u_access.dropped", "g_channel[*].u_fifo_write.write_gray",
+        "g_channel[*].u_assembler.read_gray"]
+reason = "requested state, access and answer toggles, status bits and Gray FIFO pointers, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.g_channel[*].u_registers.rate", "u_ahb_slave.g_channel[*].u_registers.phases",
+        "u_ahb_slave.g_channel[*].u_registers.set", "u_ahb_slave.g_channel[*].u_registers.taps"]
+reason = "configuration copied on entry to run, after the synchronized request reads run at two edges, and CFG writes are refused from the run request on"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.g_channel[*].u_port.access_op", "u_ahb_slave.g_channel[*].u_port.access_address",
+        "u_ahb_slave.g_channel[*].u_port.access_wdata"]
+reason = "forwarded access, held by the bus until the answer returns and taken when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_channel[*].u_control.u_access.answer_data", "g_channel[*].u_control.u_access.answer_refused"]
+reason = "answer, held by channel control until the next access and taken when the synchronized answer toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "block reset, into each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc*_link_up"]
+modes = ["func"]
+reason = "link-up clears the link-up register without a clock and is released through two flops on ch_clkN"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in", "scan_en"]
+modes = ["func"]
+reason = "test inputs, held by the tester while scan_mode is 0"

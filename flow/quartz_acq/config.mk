@@ -1,0 +1,66 @@
+# Quartz-ACQ top level layout settings
+
+export DESIGN_NAME = quartz_acq
+export DESIGN_NICKNAME = quartz_acq
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW_DIR := $(PROJECT_DIR)/flow/quartz_acq
+TOP_BUILD_DIR ?= $(PROJECT_DIR)/build/top
+
+# Constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/quartz_acq_func.sdc
+
+# FIFO SRAMs
+SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Partition views from its own layout, else the planning abstract
+CHANNEL_VIEWS ?= $(PROJECT_DIR)/build/channel/views
+ifneq ($(wildcard $(CHANNEL_VIEWS)/acq_channel.lef),)
+  CHANNEL_LEF = $(CHANNEL_VIEWS)/acq_channel.lef
+  CHANNEL_SLOW_LIB = $(wildcard $(CHANNEL_VIEWS)/acq_channel_slow.lib)
+  CHANNEL_TYP_LIB = $(wildcard $(CHANNEL_VIEWS)/acq_channel_typ.lib)
+  CHANNEL_FAST_LIB = $(wildcard $(CHANNEL_VIEWS)/acq_channel_fast.lib)
+else
+  CHANNEL_LEF = $(TOP_BUILD_DIR)/abstract/acq_channel.lef
+endif
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(CHANNEL_LEF)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(CHANNEL_SLOW_LIB)
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib $(CHANNEL_TYP_LIB)
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib $(CHANNEL_FAST_LIB)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+# Timing corners for repair
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 0.1
+
+# Outline
+export DIE_AREA = 0 0 6540 1000
+export CORE_AREA = 4.8 3.78 6535.2 994.14
+
+# Floorplan geometry for the hooks, in um
+# The partitions stand six rows above the south edge, so that the ADC ports'
+# input buffers sit right below the partition pins that they drive.
+export TOP_WEST_END = 250
+export TOP_CHANNEL = 40
+export TOP_PARTITION_Y = 26.46
+export TOP_STRIP_TOP = 990
+
+# Macros, pins and fences
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Signal layers, with power on TopMetal2 above them
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+
+# Placement
+export PLACE_DENSITY = 0.45
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_shift.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,251 @@
+# Partition, FIFO and pin placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set row [lindex [$block getRows] 0]
+set site_width [$row getSpacing]
+set row_height [[$row getSite] getHeight]
+
+proc um {value} {
+  upvar dbu dbu
+  expr {round($value * $dbu)}
+}
+
+# Snap down to the site and row grid of the core
+proc snap_x {value} {
+  upvar core core site_width site_width
+  expr {[$core xMin] + (($value - [$core xMin]) / $site_width) * $site_width}
+}
+proc snap_y {value} {
+  upvar core core row_height row_height
+  expr {[$core yMin] + (($value - [$core yMin]) / $row_height) * $row_height}
+}
+
+# Find the partitions and FIFO SRAMs by master, numbered by channel
+proc channel_index {name} {
+  if {![regexp {(\d+)} $name -> index]} {
+    error "no channel number in instance $name"
+  }
+  return $index
+}
+array set partition {}
+array set fifo {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "acq_channel"} {
+    set partition([channel_index [$inst getName]]) $inst
+  } elseif {$master eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    set fifo([channel_index [$inst getName]]) $inst
+  }
+}
+foreach index {0 1 2 3} {
+  if {![info exists partition($index)] || ![info exists fifo($index)]} {
+    error "channel $index lacks its partition or FIFO SRAM"
+  }
+}
+if {[array size partition] != 4 || [array size fifo] != 4} {
+  error "expected four partitions and four FIFO SRAMs"
+}
+
+# Partitions in a row west to east, each over its own ADC pins
+set channel_width [um $::env(TOP_CHANNEL)]
+set partition_y [snap_y [um $::env(TOP_PARTITION_Y)]]
+set x [expr {[um $::env(TOP_WEST_END)] + $channel_width}]
+foreach index {0 1 2 3} {
+  set inst $partition($index)
+  set x [snap_x $x]
+  $inst setOrient R0
+  $inst setLocation $x $partition_y
+  $inst setPlacementStatus FIRM
+  set x [expr {[[$inst getBBox] xMax] + $channel_width}]
+}
+if {$x - $channel_width > [$core xMax]} {
+  error "partitions end at [expr {($x - $channel_width) / double($dbu)}] um, beyond the core"
+}
+
+# FIFO N over the middle of partition N, at the top of the north strip, pins
+# facing south to the partition's pin gap
+set strip_top [um $::env(TOP_STRIP_TOP)]
+foreach index {0 1 2 3} {
+  set inst $fifo($index)
+  set box [$partition($index) getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [snap_x [expr {([$box xMin] + [$box xMax] - $width) / 2}]]
+  set y [snap_y [expr {$strip_top - $height}]]
+  if {$y < [$box yMax] + $channel_width} {
+    error "FIFO $index leaves no channel above partition $index"
+  }
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+foreach inst [concat [lmap index {0 1 2 3} {set partition($index)}] [lmap index {0 1 2 3} {set fifo($index)}]] {
+  set box [$inst getBBox]
+  puts [format "Placed %-40s %-32s at %9.2f %8.2f %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]]
+}
+
+# Pins, sized to the least metal area
+set pin_width 0.26
+set pin_depth 0.6
+
+proc port_names {pattern} {
+  upvar block block
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc put_pin {name layer x y} {
+  upvar pin_width pin_width pin_depth pin_depth
+  if {$x == 0} {
+    set size [list $pin_depth $pin_width]
+  } else {
+    set size [list $pin_width $pin_depth]
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+}
+
+# Place names along an edge from a start coordinate, alternating two layers
+proc pin_row {names edge start pitch layers} {
+  upvar die die dbu dbu pin_width pin_width pin_depth pin_depth
+  set index 0
+  foreach name $names {
+    set offset [expr {$start + $index * $pitch}]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    switch $edge {
+      south { put_pin $name $layer $offset 0 }
+      north { put_pin $name $layer $offset [expr {[$die yMax] / double($dbu)}] }
+      west { put_pin $name $layer 0 $offset }
+    }
+    incr index
+  }
+}
+
+# ADC pins straight below the partition's own ADC pins
+foreach index {0 1 2 3} {
+  set inst $partition($index)
+  set count 0
+  foreach port [port_names "adc${index}_*"] {
+    if {$port eq "adc${index}_link_up"} continue
+    regsub "^adc${index}_" $port "adc_" pin
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "partition $index has no pin $pin for port $port"
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    put_pin $port $layer $x 0
+    incr count
+  }
+  if {$count != 74} {
+    error "partition $index has $count ADC pins, expected 74"
+  }
+
+  # Clock and link-up in the channel west of the partition
+  set channel_middle [expr {([[$inst getBBox] xMin] - $channel_width / 2) / double($dbu)}]
+  put_pin ch_clk$index Metal2 [expr {$channel_middle - 2.4}] 0
+  put_pin adc${index}_link_up Metal2 [expr {$channel_middle + 2.4}] 0
+}
+
+# Memory port and mem_clk on the north edge over the merge, between FIFO 1
+# and FIFO 2, with the clock in the middle
+set merge_x [expr {([[$fifo(1) getBBox] xMax] + [[$fifo(2) getBBox] xMin]) / 2.0 / $dbu}]
+set memory [concat [port_names mem_wdata*] [port_names mem_wtag*] [port_names mem_wvalid] [port_names mem_wready]]
+set half [expr {[llength $memory] / 2}]
+set pitch 1.44
+put_pin mem_clk Metal2 $merge_x [expr {[$die yMax] / double($dbu)}]
+pin_row [lrange $memory 0 $half-1] north [expr {$merge_x - 4.8 - $half * $pitch}] $pitch {Metal2 Metal4}
+pin_row [lrange $memory $half end] north [expr {$merge_x + 4.8}] $pitch {Metal2 Metal4}
+
+# Bus, clocks, reset and test on the west edge, the bus in the middle
+set height [expr {[$die yMax] / double($dbu)}]
+set bus [concat [port_names ahb_h*] ]
+set test [concat [port_names scan_in*] [port_names scan_out*]]
+set control {scan_mode scan_en scan_rst_n scan_clk rst_n hclk}
+set pitch 2.52
+set middle [expr {$height / 2}]
+pin_row $bus west [expr {$middle - [llength $bus] * $pitch / 2}] $pitch {Metal3 Metal5}
+pin_row $control west [expr {$middle + [llength $bus] * $pitch / 2 + 10.08}] 5.04 {Metal3}
+pin_row $test west [expr {$middle - [llength $bus] * $pitch / 2 - 10.08 - [llength $test] * $pitch}] $pitch {Metal3 Metal5}
+
+# Fences
+#
+# Keep each block's cells where the plan puts them: the bus slave at the west
+# end, channel control N with the FIFO write side in the strip west of FIFO
+# N's middle, the FIFO read side east of it, and the merge at the centre
+# between FIFO 1 and partition 2.
+# The fences are inclusive, so buffers and other cells may share them.
+proc fence {name box prefixes} {
+  upvar block block dbu dbu
+  lassign $box x1 y1 x2 y2
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x1)}] [expr {round($y1)}] [expr {round($x2)}] [expr {round($y2)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string equal -length [string length $prefix] $prefix $inst_name]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "fence $name holds no cell"
+  }
+  puts [format "Fence %-10s %6d cells in %.1f %.1f %.1f %.1f" $name $count \
+    [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] [expr {$x2 / $dbu}] [expr {$y2 / $dbu}]]
+}
+
+set strip_bottom [expr {[[$partition(0) getBBox] yMax] + $channel_width / 2}]
+set read_side_reach [um 100]
+set core_top [$core yMax]
+
+fence bus [list [$core xMin] [$core yMin] [um $::env(TOP_WEST_END)] $core_top] \
+  {u_ahb_slave. u_bus_reset. u_hclk_mux.}
+
+foreach index {0 1 2 3} {
+  set box [$partition($index) getBBox]
+  set fifo_box [$fifo($index) getBBox]
+  set fifo_middle [expr {([$fifo_box xMin] + [$fifo_box xMax]) / 2}]
+  set prefix "g_channel\[$index\]"
+  fence control$index [list [expr {[$box xMin] - $channel_width}] $strip_bottom $fifo_middle $core_top] \
+    [lmap unit {u_control u_fifo_write u_control_reset u_link u_ch_clk_mux u_gate u_channel_reset} {
+      string cat $prefix . $unit .
+    }]
+  fence memory$index [list $fifo_middle $strip_bottom [expr {[$fifo_box xMax] + $read_side_reach}] $core_top] \
+    [list $prefix.u_assembler.]
+}
+
+set merge_left [expr {[[$fifo(1) getBBox] xMax] + $read_side_reach}]
+set merge_right [expr {[[$partition(2) getBBox] xMin] - $channel_width}]
+fence merge [list $merge_left $strip_bottom $merge_right $core_top] \
+  {u_merge. u_memory_reset. u_mem_clk_mux.}
+
+# Every port must have its place
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE"} { set placed 1 }
+  }
+  if {!$placed} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} {
+  error "ports without a place: $unplaced"
+}
+puts "Placed [llength [$block getBTerms]] pins"
