@@ -1,9 +1,9 @@
 # Top level synthesis
-#
-# gatesyn tools/synth_top.tcl OUT SDC THREADS CHANNEL_LEF [CHANNEL_LIB]
-# The partitions stay black boxes, timed by CHANNEL_LIB once the partition
-# has its own views.
 
+if {[llength $argv] < 4} {
+  puts stderr "usage: gatesyn tools/synth_top.tcl OUT SDC THREADS CHANNEL_LEF \[CHANNEL_LIB\]"
+  exit 2
+}
 lassign $argv out sdc threads channel_lef channel_lib
 
 set corner slow_1p08V_125C
@@ -14,6 +14,7 @@ set fifo RM_IHPSG13_2P_256x32_c2_bm_bist
 puts "synth_top: reading libraries"
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 read_liberty $kit/sg13g2_sram/lib/${fifo}_$corner.lib
+# The partitions stay black boxes, timed by their own view once it exists
 if {$channel_lib ne ""} {
   puts "synth_top: partition timed by $channel_lib"
   read_liberty $channel_lib
