@@ -1,0 +1,74 @@
+#!/bin/bash
+# Scan shift simulation through every chain
+
+# Usage: scan_flush.sh --top MODULE --chains COUNT --out DIR NETLIST...
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+top=""
+chains=""
+out=""
+netlists=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --top) top=$2; shift 2 ;;
+    --chains) chains=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    *) netlists+=("$1"); shift ;;
+  esac
+done
+
+fail() {
+  echo "scan flush: $*"
+  echo "FAIL scan flush of ${top:-nothing}"
+  exit 1
+}
+
+# Check the inputs and tools
+[ -n "$top" ] && [ -n "$chains" ] && [ -n "$out" ] && [ ${#netlists[@]} -gt 0 ] \
+  || fail "usage: scan_flush.sh --top MODULE --chains COUNT --out DIR NETLIST..."
+for netlist in "${netlists[@]}"; do
+  [ -f "$netlist" ] || fail "no netlist at $netlist"
+done
+command -v poppy > /dev/null || fail "the simulator poppy is not installed"
+command -v python3 > /dev/null || fail "python3 is not installed"
+kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
+models=(
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+)
+for model in "${models[@]}"; do
+  [ -f "$model" ] || fail "no cell model at $model (is PDK_ROOT set?)"
+done
+rm -rf "$out"
+mkdir -p "$out"
+start=$(date +%s%N)
+
+# Trace the chains and write the bench's headers
+echo "scan flush: tracing $chains chains of $top in ${netlists[*]}"
+python3 "$root/tests/scan/chains.py" --top "$top" --chains "$chains" --bench "$out" "${netlists[@]}" \
+  | tee "$out/chains.log"
+[ "${PIPESTATUS[0]}" -eq 0 ] || fail "the chains of $top do not trace"
+
+# Shift through every chain in the four-state simulator
+{
+  for model in "${models[@]}"; do
+    echo "-v $model"
+  done
+  echo "+incdir+$out"
+  printf '%s\n' "${netlists[@]}"
+  echo "$root/tests/scan/scan_flush_tb.sv"
+} > "$out/files.f"
+echo "scan flush: simulating in poppy, log in $out/sim.log"
+timeout 900 poppy sim -f "$out/files.f" -nospecify --timescale 1ns/1ps --top scan_flush_tb 2>&1 \
+  | tee "$out/sim.log" | grep --line-buffered -E "^scan flush:|ERROR|error:"
+status=${PIPESTATUS[0]}
+seconds=$(awk -v ns=$(( $(date +%s%N) - start )) 'BEGIN { printf "%.1f", ns / 1e9 }')
+[ "$status" -ne 124 ] || fail "the simulation timed out after 900 s"
+grep -q "^scan flush: every chain shifted" "$out/sim.log" || fail "the pattern did not come through (exit $status)"
+[ "$status" -eq 0 ] || fail "the simulator ended with exit $status"
+summary=$(grep "^chains: $chains chains" "$out/chains.log")
+echo "PASS scan flush of $top: ${summary#chains: }, traced and shifted in $seconds s"
