@@ -20,13 +20,15 @@ CHANNEL_VIEWS := $(CHANNEL)/views/$(PARTITION).lef \
                  $(foreach corner,slow typ fast,$(CHANNEL)/views/$(PARTITION)_$(corner).lib)
 CHANNEL_EQUIVALENT := $(CHANNEL)/equivalence/passed
 
-.PHONY: all synth-channel place-channel views-channel equivalence-channel early early-channel early-top \
-        floorplan-check floorplan-check-test signoff-quick ci clean FORCE
+.PHONY: all synth-channel place-channel route-channel views-channel equivalence-channel signoff-channel \
+        early early-channel early-top floorplan-check floorplan-check-test route-gate-test signoff-quick ci \
+        clean FORCE
 
 all: place-channel
 
 include tools/partition.mk
 -include tools/top.mk
+-include tools/checks.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the
@@ -40,16 +42,26 @@ endif
 synth-channel: $(CHANNEL_NETLIST)
 
 place-channel: $(CHANNEL_PLACED) $(CHANNEL)/place/timing_func.rpt $(CHANNEL)/place/timing_shift.rpt \
-               $(CHANNEL)/place/$(PARTITION).png $(CHANNEL_VIEWS)
+               $(CHANNEL)/place/$(PARTITION).png
+
+route-channel: $(CHANNEL_FINAL) $(CHANNEL_VIEWS) $(CHANNEL)/final/$(PARTITION).png
 
 views-channel: $(CHANNEL_VIEWS)
 
 equivalence-channel: $(CHANNEL_EQUIVALENT)
 
-# Picture of the placed partition
+# Pictures of the placed and the routed partition
 $(CHANNEL)/place/$(PARTITION).png: $(CHANNEL_PLACED)
 	IMAGE_DEF=$(CHANNEL_PLACED) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
+
+$(CHANNEL)/final/$(PARTITION).png: $(CHANNEL)/final/$(PARTITION).def
+	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
+
+# Full sign-off of the routed partition
+signoff-channel: route-channel
+	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION)
 
 # Early sign-off on each level
 early: early-channel early-top
@@ -69,12 +81,15 @@ floorplan-check: $(CHANNEL_PLACED)
 floorplan-check-test:
 	tests/check_floorplan_fails.sh
 
+route-gate-test:
+	tests/route_ready_fails.sh
+
 # Bench and design rules on both levels
 signoff-quick:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench
 
-ci: signoff-quick place-channel equivalence-channel early floorplan-check floorplan-check-test
+ci: signoff-quick place-channel equivalence-channel early floorplan-check floorplan-check-test route-gate-test
 	@echo "ci: all steps passed"
 
 clean:

@@ -132,3 +132,4 @@ load_ff = 10
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
+reason = "the RTL declares the scan ports and ties scan_out low; the layout swaps every flop to its scan twin and stitches the four chains by location after global placement, so the chains exist only from the layout on"

@@ -57,3 +57,7 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CHANNEL_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/placed.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Later stages
+include $(CHANNEL_FLOW_DIR)/clock.mk
+include $(CHANNEL_FLOW_DIR)/route.mk

@@ -120,9 +120,11 @@ proc build_tree {block net sinks} {
   foreach group [split_sinks $sinks $groups 0] {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-    set name "scan_en_tree_[incr ::tree_buffers]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    # Name the buffer and its output net apart, because a SPEF reader takes a
+    # net that shares an instance's name for that instance and loses its wires.
+    set number [incr ::tree_buffers]
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_$number"]
+    set output [odb::dbNet_create $block "scan_en_tree_$number"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
     $buffer setLocation $x $y
