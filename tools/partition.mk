@@ -1,4 +1,4 @@
-# Partition steps: synthesis, placement, views and equivalence
+# Partition steps: synthesis, placement, routing, views and equivalence
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHANNEL_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -10,10 +10,21 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach macro,$(CHANNEL_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 PLACE_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
                 2_floorplan 2_floorplan.sdc 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+CTS_STAGES := 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc 4_1_cts 4_cts
+GLOBAL_STAGES := 5_1_grt
+ROUTE_STAGES := 5_2_route 5_3_fillcell 5_route 5_route.sdc
+FINAL_STAGES := 6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(abspath $(CHANNEL_FLOW)/config.mk) WORK_HOME=$(CHANNEL_ORFS) \
             OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) \
-            CHANNEL_REPORTS=$(abspath $(CHANNEL))/place
+            CHANNEL_REPORTS=$(abspath $(CHANNEL))/place CHANNEL_BUILD=$(abspath $(CHANNEL))
+
+# Settings files of each stage
+PLACE_SETTINGS := $(addprefix $(CHANNEL_FLOW)/,config.mk macro_place.tcl pdn.tcl pins.tcl placed.tcl \
+                  route_layers.tcl scan_stitch.tcl scan_swap.tcl tracks.tcl)
+CTS_SETTINGS := $(addprefix $(CHANNEL_FLOW)/,clock.mk tree_repair.tcl stage_report.tcl)
+ROUTE_SETTINGS := $(addprefix $(CHANNEL_FLOW)/,route.mk port_diodes.tcl global_report.tcl stage_report.tcl)
+FINAL_SETTINGS := $(addprefix $(CHANNEL_FLOW)/,final_report.tcl stage_report.tcl)
 
 # Synthesis at the slow corner
 $(CHANNEL)/synth/inputs.sha: FORCE
@@ -30,13 +41,12 @@ $(CHANNEL_NETLIST): $(CHANNEL)/synth/inputs.sha
 
 # Floorplan, scan swap, grid, global placement and scan stitching
 $(CHANNEL)/place/inputs.sha: FORCE $(CHANNEL_NETLIST)
-	@STAMP_TEXT="$$(laypnr --version) threads=$(THREADS)" \
-	  scripts/stamp.sh $@ $(CHANNEL_NETLIST) constraints/$(PARTITION)_func.sdc \
-	  $(sort $(wildcard $(CHANNEL_FLOW)/*)) tools/partition.mk
+	@STAMP_TEXT="$$(laypnr --version) threads=$(THREADS) stages=$(PLACE_STAGES)" \
+	  scripts/stamp.sh $@ $(CHANNEL_NETLIST) constraints/$(PARTITION)_func.sdc $(PLACE_SETTINGS)
 
 $(CHANNEL_PLACED) $(CHANNEL_PLACED_NETLIST) &: $(CHANNEL)/place/inputs.sha
 	@echo "placement: $(PARTITION) through global placement"
-	rm -rf $(CHANNEL_ORFS) $(CHANNEL_PLACED) $(CHANNEL_PLACED_NETLIST)
+	rm -f $(CHANNEL_RESULTS)/[123]_* $(CHANNEL_PLACED) $(CHANNEL_PLACED_NETLIST)
 	mkdir -p $(CHANNEL_RESULTS)
 	cp $(CHANNEL_NETLIST) $(CHANNEL_RESULTS)/1_2_yosys.v
 	cp constraints/$(PARTITION)_func.sdc $(CHANNEL_RESULTS)/1_2_yosys.sdc
@@ -44,17 +54,6 @@ $(CHANNEL_PLACED) $(CHANNEL_PLACED_NETLIST) &: $(CHANNEL)/place/inputs.sha
 	  || { tail -60 $(CHANNEL)/place/flow.log; exit 1; }
 	cp $(CHANNEL_RESULTS)/3_3_place_gp.def $(CHANNEL_PLACED)
 	cp $(CHANNEL_RESULTS)/3_3_place_gp.v $(CHANNEL_PLACED_NETLIST)
-
-# Abstract and timing views of the placed partition, one corner a session
-$(CHANNEL)/views/$(PARTITION).lef: $(CHANNEL_PLACED)
-	mkdir -p $(@D)
-	grep -v set_driving_cell constraints/$(PARTITION)_func.sdc > $(CHANNEL)/views/$(PARTITION)_views.sdc
-	VIEW_CORNER=lef VIEW_DEF=$(CHANNEL_PLACED) VIEW_DIR=$(@D) laypnr -exit -threads $(THREADS) tools/views.tcl \
-	  > $(@D)/lef.log 2>&1 || { tail -30 $(@D)/lef.log; exit 1; }
-
-$(CHANNEL)/views/$(PARTITION)_%.lib: $(CHANNEL)/views/$(PARTITION).lef
-	VIEW_CORNER=$* VIEW_DEF=$(CHANNEL_PLACED) VIEW_DIR=$(@D) laypnr -exit -threads $(THREADS) tools/views.tcl \
-	  > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
 
 # Equivalence of the placed netlist with the RTL, scan held off
 $(CHANNEL_EQUIVALENT): $(CHANNEL_PLACED_NETLIST) $(CHANNEL_NETLIST) $(CHANNEL_RTL) tools/eqcheck/job.yaml
@@ -77,3 +76,81 @@ $(CHANNEL)/place/timing_%.rpt: $(CHANNEL_PLACED)
 	  TIMING_REPORTS=$(@D) laypnr -exit -threads $(THREADS) $(CHANNEL_FLOW)/timing.tcl \
 	  > $(@D)/timing_$*.log 2>&1 || { tail -30 $(@D)/timing_$*.log; exit 1; }
 	head -12 $@
+
+# Detailed placement, clock tree and repair behind it
+CHANNEL_CTS := $(CHANNEL_RESULTS)/4_cts.odb
+CHANNEL_GLOBAL := $(CHANNEL_RESULTS)/5_1_grt.odb
+CHANNEL_ROUTED := $(CHANNEL_RESULTS)/5_route.odb
+
+$(CHANNEL)/cts/inputs.sha: FORCE $(CHANNEL_PLACED)
+	@STAMP_TEXT="stages=$(CTS_STAGES)" \
+	  scripts/stamp.sh $@ $(CHANNEL_PLACED) constraints/$(PARTITION)_func.sdc $(CTS_SETTINGS)
+
+$(CHANNEL_CTS): $(CHANNEL)/cts/inputs.sha
+	@echo "clock tree: $(PARTITION) from detailed placement to the repaired tree"
+	rm -f $@ $(CHANNEL)/cts/summary.rpt
+	start=$$(date +%s); \
+	$(ORFS_MAKE) $(addprefix do-,$(CTS_STAGES)) > $(CHANNEL)/cts/flow.log 2>&1 \
+	  || { tail -60 $(CHANNEL)/cts/flow.log; exit 1; }; \
+	echo "run_time_s $$(( $$(date +%s) - start ))" >> $(CHANNEL)/cts/summary.rpt
+	head -6 $(CHANNEL)/cts/summary.rpt
+
+# Global route with diodes at the input pins
+$(CHANNEL)/global/inputs.sha: FORCE $(CHANNEL_CTS)
+	@STAMP_TEXT="stages=$(GLOBAL_STAGES)" scripts/stamp.sh $@ $(CHANNEL_CTS) $(ROUTE_SETTINGS)
+
+$(CHANNEL_GLOBAL): $(CHANNEL)/global/inputs.sha
+	@echo "global route: $(PARTITION)"
+	rm -f $@ $(CHANNEL)/global/summary.rpt
+	start=$$(date +%s); \
+	$(ORFS_MAKE) $(addprefix do-,$(GLOBAL_STAGES)) > $(CHANNEL)/global/flow.log 2>&1 \
+	  || { tail -60 $(CHANNEL)/global/flow.log; exit 1; }; \
+	echo "run_time_s $$(( $$(date +%s) - start ))" >> $(CHANNEL)/global/summary.rpt
+	awk '/^Total / { total = $$NF } END { if (total == "") exit 1; print "overflow " total }' \
+	  $(CHANNEL_LOGS)/5_1_grt.log >> $(CHANNEL)/global/summary.rpt
+	grep -E "^(stage|corner|overflow)" $(CHANNEL)/global/summary.rpt
+
+# Detailed route and fill, started only from a clean global route that
+# nearly meets timing
+$(CHANNEL)/route/inputs.sha: FORCE $(CHANNEL_GLOBAL)
+	@STAMP_TEXT="stages=$(ROUTE_STAGES)" scripts/stamp.sh $@ $(CHANNEL_GLOBAL) $(CHANNEL_FLOW)/route.mk
+
+$(CHANNEL_ROUTED): $(CHANNEL)/route/inputs.sha
+	$(CHANNEL_FLOW)/route_ready.sh $(CHANNEL)/global/summary.rpt
+	@echo "detailed route: $(PARTITION)"
+	rm -f $@ $(CHANNEL)/route/summary.rpt
+	start=$$(date +%s); \
+	$(ORFS_MAKE) $(addprefix do-,$(ROUTE_STAGES)) > $(CHANNEL)/route/flow.log 2>&1 \
+	  || { tail -60 $(CHANNEL)/route/flow.log; exit 1; }; \
+	echo "run_time_s $$(( $$(date +%s) - start ))" >> $(CHANNEL)/route/summary.rpt
+	awk '/Number of violations =/ { count = $$NF } END { if (count == "") exit 1; print "router_violations " count + 0 }' \
+	  $(CHANNEL_LOGS)/5_2_route.log >> $(CHANNEL)/route/summary.rpt
+	cat $(CHANNEL)/route/summary.rpt
+
+# Final database, extraction, GDS and netlist
+CHANNEL_FINAL := $(addprefix $(CHANNEL)/final/$(PARTITION).,def gds v spef)
+
+$(CHANNEL)/final/inputs.sha: FORCE $(CHANNEL_ROUTED)
+	@STAMP_TEXT="stages=$(FINAL_STAGES)" scripts/stamp.sh $@ $(CHANNEL_ROUTED) $(FINAL_SETTINGS)
+
+$(CHANNEL_FINAL) &: $(CHANNEL)/final/inputs.sha
+	@echo "final: $(PARTITION) extraction, GDS and netlist"
+	rm -f $(CHANNEL_FINAL) $(CHANNEL)/final/summary.rpt
+	start=$$(date +%s); \
+	$(ORFS_MAKE) $(addprefix do-,$(FINAL_STAGES)) > $(CHANNEL)/final/flow.log 2>&1 \
+	  || { tail -60 $(CHANNEL)/final/flow.log; exit 1; }; \
+	echo "run_time_s $$(( $$(date +%s) - start ))" >> $(CHANNEL)/final/summary.rpt
+	for kind in def gds v spef; do cp $(CHANNEL_RESULTS)/6_final.$$kind $(CHANNEL)/final/$(PARTITION).$$kind; done
+	grep -E "^(stage|corner|limit|antenna)" $(CHANNEL)/final/summary.rpt
+
+# Abstract and timing views of the routed partition, one corner a session
+$(CHANNEL)/views/$(PARTITION).lef: $(CHANNEL_FINAL) tools/views.tcl constraints/$(PARTITION)_func.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell constraints/$(PARTITION)_func.sdc > $(CHANNEL)/views/$(PARTITION)_views.sdc
+	VIEW_CORNER=lef VIEW_DEF=$(CHANNEL)/final/$(PARTITION).def VIEW_DIR=$(@D) \
+	  laypnr -exit -threads $(THREADS) tools/views.tcl > $(@D)/lef.log 2>&1 || { tail -30 $(@D)/lef.log; exit 1; }
+
+$(CHANNEL)/views/$(PARTITION)_%.lib: $(CHANNEL)/views/$(PARTITION).lef
+	VIEW_CORNER=$* VIEW_DEF=$(CHANNEL)/final/$(PARTITION).def VIEW_SPEF=$(CHANNEL)/final/$(PARTITION).spef \
+	  VIEW_DIR=$(@D) laypnr -exit -threads $(THREADS) tools/views.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -30 $(@D)/$*.log; exit 1; }

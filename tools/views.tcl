@@ -32,7 +32,10 @@ foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$memories.lib
 }
 read_def $::env(VIEW_DEF)
+read_spef $::env(VIEW_SPEF)
+
+# Count the port budgets from the tree's mean arrival
+set ::clock_tree_built 1
 read_sdc $out/acq_channel_views.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 write_timing_model -library_name acq_channel_$corner $out/acq_channel_$corner.lib
