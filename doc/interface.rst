@@ -13,29 +13,29 @@ Ports
 
 Top level ``quartz_acq``:
 
-==================  =====  =========  ===============================================
-Port                Dir    Clock      Function
-==================  =====  =========  ===============================================
-``ch_clk0..3``      in     own        ADC capture clock of channel N, 133.3 MHz
-``mem_clk``         in     own        acquisition memory clock, 100 MHz
-``hclk``            in     own        bus clock, 50 MHz
-``scan_clk``        in     own        scan shift clock, 25 MHz
-``rst_n``           in     async      block reset, active low
-``adcN_data[71:0]`` in     ch_clkN    six samples, sample i in bits 12i+11 to 12i
-``adcN_ovr``        in     ch_clkN    over-range, for the six samples of the cycle
-``adcN_valid``      in     ch_clkN    the six samples of the cycle are valid
-``adcN_link_up``    in     async      ADC link is up
-``mem_wdata[127:0]`` out   mem_clk    beat
-``mem_wtag[1:0]``   out    mem_clk    channel number of the beat
-``mem_wvalid``      out    mem_clk    beat offered
-``mem_wready``      in     mem_clk    beat taken when high with ``mem_wvalid``
-``ahb_*``           both   hclk       AHB-Lite slave, see below
-``scan_mode``       in     static     1 selects ``scan_clk`` at every clock root
-``scan_en``         in     scan_clk   scan shift enable
-``scan_rst_n``      in     scan_clk   reset of every domain while ``scan_mode`` is 1
-``scan_in[21:0]``   in     scan_clk   chain inputs
-``scan_out[21:0]``  out    scan_clk   chain outputs
-==================  =====  =========  ===============================================
+======================  ======  ==========  ================================================
+Port                    Dir     Clock       Function
+======================  ======  ==========  ================================================
+``ch_clk0..3``          in      own         ADC capture clock of channel N, 133.3 MHz
+``mem_clk``             in      own         acquisition memory clock, 100 MHz
+``hclk``                in      own         bus clock, 50 MHz
+``scan_clk``            in      own         scan shift clock, 25 MHz
+``rst_n``               in      async       block reset, active low
+``adcN_data[71:0]``     in      ch_clkN     six samples, sample i in bits 12i+11 to 12i
+``adcN_ovr``            in      ch_clkN     over-range, for the six samples of the cycle
+``adcN_valid``          in      ch_clkN     the six samples of the cycle are valid
+``adcN_link_up``        in      async       ADC link is up
+``mem_wdata[127:0]``    out     mem_clk     beat
+``mem_wtag[1:0]``       out     mem_clk     channel number of the beat
+``mem_wvalid``          out     mem_clk     beat offered
+``mem_wready``          in      mem_clk     beat taken when high with ``mem_wvalid``
+``ahb_*``               both    hclk        AHB-Lite slave, see below
+``scan_mode``           in      static      1 selects ``scan_clk`` at every clock root
+``scan_en``             in      scan_clk    scan shift enable
+``scan_rst_n``          in      scan_clk    reset of every domain while ``scan_mode`` is 1
+``scan_in[21:0]``       in      scan_clk    chain inputs
+``scan_out[21:0]``      out     scan_clk    chain outputs
+======================  ======  ==========  ================================================
 
 The AHB ports are ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
 ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
@@ -260,7 +260,8 @@ a clock. Groups taken before the loss never mix with groups taken after it.
 Registers
 ---------
 
-Only 32-bit accesses (``ahb_hsize`` = 2) at word addresses are served. A
+Only 32-bit accesses (``ahb_hsize`` = 2) at word-aligned addresses are
+served. A
 register access takes one wait state. An access to an unmapped address, a
 write to a read-only register, another size, or an access refused below gets
 a two-cycle ERROR response and changes nothing. Reads of unused bits return 0,
@@ -270,16 +271,15 @@ OKAY.
 Channel N has its registers at 0x0000 + 0x100 N and its coefficients at
 0x1000 + 0x800 N.
 
-============  ======  ===========  ==================================================
-Offset        Name    Reset        Fields
-============  ======  ===========  ==================================================
-0x00          CTRL    0x0          [1:0] request: 0 stop, 1 load, 2 run (3 is refused)
-0x04          CFG     0x0          [7:0] R-1, [10:8] D-1, [14:12] set, [22:16] T-1
-0x08          STATUS  0x0, 0x8     [1:0] state, [2] illegal, [3] link, [4] pending,
-                                   [5] over-range, [6] dropped
-0x0C          DROPS   0x0          [15:0] beats dropped since reset, saturating
-0x10          DISCARDS 0x0         [15:0] drains abandoned since reset, saturating
-============  ======  ===========  ==================================================
+========  ==========  ============  ==============================================================================
+Offset    Name        Reset         Fields
+========  ==========  ============  ==============================================================================
+0x00      CTRL        0x0           [1:0] request: 0 stop, 1 load, 2 run (3 is refused, bits 31 to 2 ignored)
+0x04      CFG         0x0           [7:0] R-1, [10:8] D-1, [14:12] set, [22:16] T-1
+0x08      STATUS      0x0 or 0x8    [1:0] state, [2] illegal, [3] link, [4] pending, [5] over-range, [6] dropped
+0x0C      DROPS       0x0           [15:0] beats dropped since reset, saturating
+0x10      DISCARDS    0x0           [15:0] drains abandoned since reset, saturating
+========  ==========  ============  ==============================================================================
 
 ``INFO`` at 0x0400 reads ``MACS`` in bits 2 to 0 and 4 in bits 7 to 4.
 
@@ -308,8 +308,8 @@ coefficient access that it finds outside load is answered as not performed and
 changes nothing, and the bus slave then gives ERROR. This covers a link loss
 in the two ``hclk`` cycles before the bus side sees the state leave load.
 
-Time-out. If no answer comes within 64 ``hclk`` cycles of the data phase, the
-access ends with ERROR and ``STATUS.pending`` is set. The access stays
+Time-out. If no answer comes within 64 wait cycles of the data phase, the
+access ends with the two-cycle ERROR and ``STATUS.pending`` is set. The access stays
 frozen, and every further access that needs that channel gets ERROR at once
 until the late answer arrives, which clears ``pending``. A timed-out
 coefficient write still lands if the channel is in load when its clock
