@@ -78,6 +78,12 @@ floorplan-check: $(CHANNEL_PLACED)
 	  openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl \
 	  2>&1 | grep -v "^\[INFO" | tee $(CHANNEL)/place/floorplan_check.log
 
+.PHONY: floorplan-check-routed
+floorplan-check-routed: $(CHANNEL)/final/$(PARTITION).def
+	CHECK_DEF=$(CHANNEL)/final/$(PARTITION).def CHECK_CONFIG=$(CHANNEL_FLOW)/config.mk \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl \
+	  2>&1 | grep -v "^\[INFO" | tee $(CHANNEL)/final/floorplan_check.log
+
 floorplan-check-test:
 	tests/check_floorplan_fails.sh
 

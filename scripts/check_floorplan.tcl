@@ -316,8 +316,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     set inst [$driver getInst]
-    # Step over the buffers and inverters that repair put in
-    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    # Step over the buffers, inverters and hold delay cells that repair put in
+    if {[regexp {^sg13g2_(buf|inv|dlygate4sd[123])_[0-9]+$} [[$inst getMaster] getName]]} {
       set driver [driver_of [[$inst findITerm A] getNet]]
       continue
     }

@@ -55,8 +55,18 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CHANNEL_FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/placed.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Placement resize
+# The placed design is checked and written after repair_design, so that the
+# placed timing already has the long wires buffered. Wires over 700 um get
+# repeaters first. Lengths from 500 to 800 um met the placed timing at the
+# slow corner, and 300 um missed it by 0.2 ns with 500 small buffers. At 500
+# and 600 um the global route left one Metal2 edge in the north pin gap a
+# track over its adjusted capacity, which that gap is close to in every run.
+export PRE_RESIZE_TCL = $(CHANNEL_FLOW_DIR)/long_wires.tcl
+export LONG_WIRE_LENGTH = 700
+export POST_RESIZE_TCL = $(CHANNEL_FLOW_DIR)/placed.tcl
 
 # Later stages
 include $(CHANNEL_FLOW_DIR)/clock.mk

@@ -104,8 +104,8 @@ foreach net_name {VDD VSS} {
 }
 
 # Write the placed design
-write_def $::env(RESULTS_DIR)/3_3_place_gp.def
-write_verilog $::env(RESULTS_DIR)/3_3_place_gp.v
+write_def $::env(RESULTS_DIR)/3_4_place_resized.def
+write_verilog $::env(RESULTS_DIR)/3_4_place_resized.v
 
 if {[llength $faults]} {
   foreach fault $faults {
