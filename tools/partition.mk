@@ -9,8 +9,8 @@ CHANNEL_LOGS := $(CHANNEL_ORFS)/logs/ihp-sg13g2/$(PARTITION)/base
 SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach macro,$(CHANNEL_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 PLACE_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-                2_floorplan 2_floorplan.sdc 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
-CTS_STAGES := 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc 4_1_cts 4_cts
+                2_floorplan 2_floorplan.sdc 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized
+CTS_STAGES := 3_5_place_dp 3_place 3_place.sdc 4_1_cts 4_cts
 GLOBAL_STAGES := 5_1_grt
 ROUTE_STAGES := 5_2_route 5_3_fillcell 5_route 5_route.sdc
 FINAL_STAGES := 6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds
@@ -20,7 +20,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             CHANNEL_REPORTS=$(abspath $(CHANNEL))/place CHANNEL_BUILD=$(abspath $(CHANNEL))
 
 # Settings files of each stage
-PLACE_SETTINGS := $(addprefix $(CHANNEL_FLOW)/,config.mk macro_place.tcl pdn.tcl pins.tcl placed.tcl \
+PLACE_SETTINGS := $(addprefix $(CHANNEL_FLOW)/,config.mk long_wires.tcl macro_place.tcl pdn.tcl pins.tcl placed.tcl \
                   route_layers.tcl scan_stitch.tcl scan_swap.tcl tracks.tcl)
 CTS_SETTINGS := $(addprefix $(CHANNEL_FLOW)/,clock.mk tree_repair.tcl stage_report.tcl)
 ROUTE_SETTINGS := $(addprefix $(CHANNEL_FLOW)/,route.mk port_diodes.tcl global_report.tcl stage_report.tcl)
@@ -39,21 +39,22 @@ $(CHANNEL_NETLIST): $(CHANNEL)/synth/inputs.sha
 	grep -E "FLOW-040|PROOF-001" $(CHANNEL)/synth/synth.log || true
 	cat $(CHANNEL)/synth/results.rpt
 
-# Floorplan, scan swap, grid, global placement and scan stitching
+# Floorplan, scan swap, grid, global placement, scan stitching and the
+# placement resize
 $(CHANNEL)/place/inputs.sha: FORCE $(CHANNEL_NETLIST)
 	@STAMP_TEXT="$$(laypnr --version) threads=$(THREADS) stages=$(PLACE_STAGES)" \
 	  scripts/stamp.sh $@ $(CHANNEL_NETLIST) constraints/$(PARTITION)_func.sdc $(PLACE_SETTINGS)
 
 $(CHANNEL_PLACED) $(CHANNEL_PLACED_NETLIST) &: $(CHANNEL)/place/inputs.sha
-	@echo "placement: $(PARTITION) through global placement"
+	@echo "placement: $(PARTITION) through global placement and resize"
 	rm -f $(CHANNEL_RESULTS)/[123]_* $(CHANNEL_PLACED) $(CHANNEL_PLACED_NETLIST)
 	mkdir -p $(CHANNEL_RESULTS)
 	cp $(CHANNEL_NETLIST) $(CHANNEL_RESULTS)/1_2_yosys.v
 	cp constraints/$(PARTITION)_func.sdc $(CHANNEL_RESULTS)/1_2_yosys.sdc
 	$(ORFS_MAKE) $(addprefix do-,$(PLACE_STAGES)) > $(CHANNEL)/place/flow.log 2>&1 \
 	  || { tail -60 $(CHANNEL)/place/flow.log; exit 1; }
-	cp $(CHANNEL_RESULTS)/3_3_place_gp.def $(CHANNEL_PLACED)
-	cp $(CHANNEL_RESULTS)/3_3_place_gp.v $(CHANNEL_PLACED_NETLIST)
+	cp $(CHANNEL_RESULTS)/3_4_place_resized.def $(CHANNEL_PLACED)
+	cp $(CHANNEL_RESULTS)/3_4_place_resized.v $(CHANNEL_PLACED_NETLIST)
 
 # Equivalence of the placed netlist with the RTL, scan held off
 $(CHANNEL_EQUIVALENT): $(CHANNEL_PLACED_NETLIST) $(CHANNEL_NETLIST) $(CHANNEL_RTL) tools/eqcheck/job.yaml
