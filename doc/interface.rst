@@ -94,7 +94,9 @@ While it is stopped, channel control N and partition N hold their state.
 ``rst_n`` resets every domain asynchronously. The bus, memory and channel
 control domains leave reset on their own clocks at the second rising edge
 after ``rst_n`` rises. A channel domain then stays in reset until its channel
-is started. The bus domain
+is started. The root gate of each channel stays open while channel control
+is in reset, so that the channel's synchronizer and partition are clocked
+during the block reset, and closes at the first edge after it. The bus domain
 accepts a transfer whose address phase is sampled at the third ``hclk`` edge
 after ``rst_n`` rises, and ignores any earlier one. ``ahb_hreadyout`` is high
 and ``ahb_hresp`` low while the bus domain is in reset. ``mem_wvalid`` is low
