@@ -21,7 +21,8 @@ CHANNEL_VIEWS := $(CHANNEL)/views/$(PARTITION).lef \
 CHANNEL_EQUIVALENT := $(CHANNEL)/equivalence/passed
 
 .PHONY: all synth-channel place-channel route-channel views-channel equivalence-channel signoff-channel \
-        early early-channel early-top floorplan-check floorplan-check-test route-gate-test signoff-quick ci \
+        early early-channel early-top floorplan-check floorplan-check-test route-gate-test top-route-gate-test \
+        signoff-quick ci \
         clean FORCE
 
 all: place-channel
@@ -90,12 +91,16 @@ floorplan-check-test:
 route-gate-test:
 	tests/route_ready_fails.sh
 
+top-route-gate-test:
+	tests/top_route_ready_fails.sh
+
 # Bench and design rules on both levels
 signoff-quick:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
-	signoff run signoff/$(PARTITION).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_quick
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out build/signoff/$(PARTITION)_quick
 
-ci: signoff-quick place-channel equivalence-channel early floorplan-check floorplan-check-test route-gate-test
+ci: signoff-quick place-channel equivalence-channel early floorplan-check floorplan-check-test route-gate-test \
+    top-route-gate-test
 	@echo "ci: all steps passed"
 
 clean:

@@ -96,8 +96,18 @@ from = ["adc*_link_up"]
 modes = ["func"]
 reason = "link-up clears the link-up register without a clock and is released through two flops on ch_clkN"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_in", "scan_en"]
-modes = ["func"]
-reason = "test inputs, held by the tester while scan_mode is 0"
+# The bus slave ignores the burst type, the protection and the sequential
+# flag of a transfer, as an AHB-Lite slave without wrapping bursts may,
+# since every beat carries its own address.
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "HBURST, HPROT and HTRANS[0] carry nothing that the register slave acts on; each transfer is decoded from HSEL, HTRANS[1], HADDR, HWRITE and HSIZE alone"
+
+# The top's six chains are stitched in the layout through the RTL's scan
+# ports, whose outputs 16 to 21 the RTL ties low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the layout swaps every top flop to its scan twin after the floorplan and stitches chains 16 to 21, one per clock root, by location after global placement; the RTL only declares the scan ports. With scan_en held at 0 the scan inputs reach no register, so they need no crossing entry"

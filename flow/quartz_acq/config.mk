@@ -22,6 +22,7 @@ ifneq ($(wildcard $(CHANNEL_VIEWS)/acq_channel.lef),)
   CHANNEL_SLOW_LIB = $(wildcard $(CHANNEL_VIEWS)/acq_channel_slow.lib)
   CHANNEL_TYP_LIB = $(wildcard $(CHANNEL_VIEWS)/acq_channel_typ.lib)
   CHANNEL_FAST_LIB = $(wildcard $(CHANNEL_VIEWS)/acq_channel_fast.lib)
+  CHANNEL_GDS = $(wildcard $(PROJECT_DIR)/build/channel/final/acq_channel.gds)
 else
   CHANNEL_LEF = $(TOP_BUILD_DIR)/abstract/acq_channel.lef
 endif
@@ -34,6 +35,8 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 
 # Timing corners for repair
+# Hold into the FIFOs is checked against their -55 C model, faster than the
+# cells' -40 C corner, and a margin of 0.1 ns covers the difference.
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.1
 
@@ -49,6 +52,9 @@ export TOP_CHANNEL = 40
 export TOP_PARTITION_Y = 26.46
 export TOP_STRIP_TOP = 990
 
+# Scan swap ahead of the grid
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+
 # Macros, pins and fences
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
@@ -61,6 +67,14 @@ export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 
 # Placement
-export PLACE_DENSITY = 0.45
+# Placement is not timing driven: in that mode the placer spread buffers
+# along the strip, which nearly doubled the wire across it.
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_placed.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_shift.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Later stages
+include $(TOP_FLOW_DIR)/clock.mk
+include $(TOP_FLOW_DIR)/route.mk

@@ -213,27 +213,130 @@ proc fence {name box prefixes} {
 set strip_bottom [expr {[[$partition(0) getBBox] yMax] + $channel_width / 2}]
 set read_side_reach [um 100]
 set core_top [$core yMax]
+set merge_left [expr {[[$fifo(1) getBBox] xMax] + $read_side_reach}]
+set merge_right [expr {[[$partition(2) getBBox] xMin] - $channel_width}]
 
-fence bus [list [$core xMin] [$core yMin] [um $::env(TOP_WEST_END)] $core_top] \
+# The bus slave takes the upper two thirds of the west end, so that its
+# wires to channel control enter the strip directly rather than climbing
+# the channel west of partition 0.
+fence bus [list [$core xMin] [um 350] [um $::env(TOP_WEST_END)] $core_top] \
   {u_ahb_slave. u_bus_reset. u_hclk_mux.}
 
+# Channel control N and the write side take the strip under the west half
+# of FIFO N and 250 um beside it, and the read side the east half and 250 um
+# beside it, up to the merge. Each stays close to the partition's pin gap
+# below the FIFO's middle, so that the wires between them do not run along
+# the strip, where only Metal3 and Metal5 go across and the FIFOs block
+# Metal3.
+set beside [um 250]
 foreach index {0 1 2 3} {
   set box [$partition($index) getBBox]
   set fifo_box [$fifo($index) getBBox]
   set fifo_middle [expr {([$fifo_box xMin] + [$fifo_box xMax]) / 2}]
+  set write_side_start [expr {max([$box xMin] - $channel_width, [$fifo_box xMin] - $beside)}]
+  set read_side_end [expr {[$fifo_box xMax] + $beside}]
+  if {$index == 1} {
+    set read_side_end [expr {min($read_side_end, $merge_left)}]
+  }
+  set read_side_end [expr {min($read_side_end, [$core xMax])}]
   set prefix "g_channel\[$index\]"
-  fence control$index [list [expr {[$box xMin] - $channel_width}] $strip_bottom $fifo_middle $core_top] \
+  fence control$index [list $write_side_start $strip_bottom $fifo_middle $core_top] \
     [lmap unit {u_control u_fifo_write u_control_reset u_link u_ch_clk_mux u_gate u_channel_reset} {
       string cat $prefix . $unit .
     }]
-  fence memory$index [list $fifo_middle $strip_bottom [expr {[$fifo_box xMax] + $read_side_reach}] $core_top] \
-    [list $prefix.u_assembler.]
+  fence memory$index [list $fifo_middle $strip_bottom $read_side_end $core_top] [list $prefix.u_assembler.]
 }
 
-set merge_left [expr {[[$fifo(1) getBBox] xMax] + $read_side_reach}]
-set merge_right [expr {[[$partition(2) getBBox] xMin] - $channel_width}]
 fence merge [list $merge_left $strip_bottom $merge_right $core_top] \
   {u_merge. u_memory_reset. u_mem_clk_mux.}
+
+# Gates of each fence
+#
+# Synthesis flattens the modules and numbers their gates, so the prefixes
+# above catch registers and wrappers only. A logic gate joins the fence of
+# the cells on its nets when three in four of them, and at least two, lie in
+# one fence. Two rounds reach gates two levels from a register. Buffers and
+# inverters stay free, since they often carry a signal from one block to
+# another, and nets with over 16 pins, such as enables, mode and reset nets,
+# give no vote.
+array set owner {}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    set owner([$inst getName]) $group
+  }
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set joins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[info exists owner([$inst getName])] || [$master isBlock]
+        || [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+      continue
+    }
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set name [[$other getInst] getName]
+        if {$name ne [$inst getName] && [info exists owner($name)]} {
+          dict incr votes $owner($name)
+        }
+      }
+    }
+    set total [tcl::mathop::+ 0 {*}[dict values $votes]]
+    dict for {group count} $votes {
+      if {$total >= 2 && 4 * $count >= 3 * $total} {
+        lappend joins $inst $group
+      }
+    }
+  }
+  foreach {inst group} $joins {
+    $group addInst $inst
+    set owner([$inst getName]) $group
+  }
+  puts "Fence round $round: [expr {[llength $joins] / 2}] gates joined"
+}
+foreach group [$block getGroups] {
+  puts [format "Fence %-10s %6d cells in all" [$group getName] [llength [$group getInsts]]]
+}
+
+# Placement blockages
+#
+# Keep logic out of the channels between the partitions and out of the rows
+# under them during global placement. Cells there pull their wires up the
+# 40 um channels or along the six rows under the partitions, which then
+# overflow. The blockages are taken away after global placement, once the
+# port buffers have been put beside their ports.
+set blocked_top [[$partition(0) getBBox] yMax]
+set blocked 0
+set x [um $::env(TOP_WEST_END)]
+foreach index {0 1 2 3} {
+  set box [$partition($index) getBBox]
+  odb::dbBlockage_create $block $x [$core yMin] [$box xMin] $blocked_top
+  odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] [$box yMin]
+  set x [$box xMax]
+  incr blocked 2
+}
+if {$x < [$core xMax]} {
+  odb::dbBlockage_create $block $x [$core yMin] [$core xMax] $blocked_top
+  incr blocked
+}
+
+# Keep logic out of the rows under the middle of each FIFO, 120 um each
+# side, where the FIFO's address pins sit right over the partition's pin gap
+# and their wires alone fill the tracks.
+foreach index {0 1 2 3} {
+  set fifo_box [$fifo($index) getBBox]
+  set fifo_middle [expr {([$fifo_box xMin] + [$fifo_box xMax]) / 2}]
+  odb::dbBlockage_create $block [expr {$fifo_middle - [um 120]}] $blocked_top \
+    [expr {$fifo_middle + [um 120]}] [$fifo_box yMin]
+  incr blocked
+}
+
+puts "Placement blockages: $blocked in the channels, under the partitions and under the FIFOs"
 
 # Every port must have its place
 set unplaced {}

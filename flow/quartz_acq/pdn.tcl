@@ -51,9 +51,11 @@ define_pdn_grid -name partition -macro -cells acq_channel -voltage_domains CORE
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # FIFO SRAMs have their supply pins upright on Metal4: cross them with Metal5
-# stripes and join those to the TopMetal1 straps above.
+# stripes and join those to the TopMetal1 straps above. The stripes stand
+# 30 um apart, because the signals along the strip cross the FIFOs on
+# Metal5, the only free layer over them that runs east to west.
 define_pdn_grid -name fifo -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist \
   -voltage_domains CORE -halo {2.0 2.0}
-add_pdn_stripe -grid fifo -layer Metal5 -width 2.0 -pitch 15.0 -offset 5.0
+add_pdn_stripe -grid fifo -layer Metal5 -width 2.0 -pitch 30.0 -offset 5.0
 add_pdn_connect -grid fifo -layers {Metal4 Metal5}
 add_pdn_connect -grid fifo -layers {Metal5 TopMetal1}

@@ -1,0 +1,260 @@
+# Clock and reset trunks
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc um {value} {
+  upvar dbu dbu
+  expr {round($value * $dbu)}
+}
+
+proc plain_name {object} {
+  string map {\\ {}} [$object getName]
+}
+
+proc find_inst {name} {
+  upvar block block
+  foreach inst [$block getInsts] {
+    if {[plain_name $inst] eq $name} {
+      return $inst
+    }
+  }
+  error "no instance $name"
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Gather the loads of a net behind the buffers and inverter pairs that
+# placement put on it, and take those cells out
+proc gather_sinks {net parity sinks_name cells_name} {
+  upvar $sinks_name sinks $cells_name cells
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_buf_* - sg13g2_inv_* {
+        set next [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? 1 - $parity : $parity}]
+        lappend cells $inst
+        gather_sinks [output_net $inst] $next sinks cells
+      }
+      default {
+        if {$parity} {
+          error "[plain_name $inst] reads [$net getName] inverted"
+        }
+        lappend sinks $iterm
+      }
+    }
+  }
+}
+
+proc take_sinks {net} {
+  set sinks {}
+  set cells {}
+  gather_sinks $net 0 sinks cells
+  foreach inst $cells {
+    set output [output_net $inst]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  return $sinks
+}
+
+proc sink_x {iterm} {
+  set box [$iterm getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+# Place a trunk buffer, kept from the repairs, with a net of its own on its
+# output
+proc trunk_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set output [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  lappend ::trunk_nets $output
+  return $output
+}
+
+# Drive sinks from a net through a chain of repeaters at the given x
+# positions along the strip, each sink from the segment that passes it
+proc repeater_chain {name net sinks positions y} {
+  set segments {}
+  set input $net
+  foreach x $positions {
+    set input [trunk_buffer ${name}_repeater_[expr {[llength $segments] / 2}] $x $y $input]
+    lappend segments $x $input
+  }
+  foreach iterm $sinks {
+    set x [sink_x $iterm]
+    set chosen [lindex $segments 1]
+    foreach {start segment} $segments {
+      if {$x >= $start} {
+        set chosen $segment
+      }
+    }
+    $iterm connect $chosen
+  }
+  return [lmap {start segment} $segments {set segment}]
+}
+
+set ::trunk_nets {}
+
+# Rows of the north strip below the FIFOs, just above the channel over the
+# partitions, carry the trunk buffers
+set partition_top 0
+foreach index {0 1 2 3} {
+  set partition_top [expr {max($partition_top, [[[find_inst u_chan$index] getBBox] yMax])}]
+}
+set trunk_y [expr {$partition_top + [um $::env(TOP_CHANNEL)] / 2 + [um 7.56]}]
+
+# scan_clk
+#
+# Repeaters at the west end and at 2.0 and 3.9 mm keep each Metal5 segment
+# under 2 mm. Each root mux takes scan_clk from the segment that passes it.
+set port_net [[$block findBTerm scan_clk] getNet]
+set sinks [take_sinks $port_net]
+if {[llength $sinks] != 6} {
+  error "scan_clk reaches [llength $sinks] pins, expected the six root muxes"
+}
+repeater_chain scan_clk $port_net $sinks [list [um $::env(TOP_WEST_END)] [um 2000] [um 3900]] $trunk_y
+
+# Put the first repeater right at the port, so that the port's own driver
+# sees no long wire; the far root then meets its 1.9 ns sooner
+set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+[$block findInst scan_clk_repeater_0] setLocation [expr {[$core xMin] + [um 5]}] [$port_box yMin]
+foreach iterm $sinks {
+  puts "trunks: scan_clk to [plain_name [$iterm getInst]] on [[$iterm getNet] getName]"
+}
+
+# mem_clk
+#
+# The root mux at the north centre feeds three buffers: one each way at the
+# middle of the 2.35 mm run to FIFOs 0 and 3, and one for the merge at the
+# centre, so that every sink sits one repeater behind the mux.
+set mux [find_inst u_mem_clk_mux.u_cell]
+set root [output_net $mux]
+set sinks [take_sinks $root]
+set mux_x [[$mux getBBox] xMin]
+set fifo_x {}
+foreach index {0 3} {
+  set box [[find_inst "g_channel\[$index\].u_fifo.u_macro"] getBBox]
+  lappend fifo_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set west [trunk_buffer mem_clk_west_repeater [expr {($mux_x + [lindex $fifo_x 0]) / 2}] $trunk_y $root]
+set east [trunk_buffer mem_clk_east_repeater [expr {($mux_x + [lindex $fifo_x 1]) / 2}] $trunk_y $root]
+set centre [trunk_buffer mem_clk_centre_repeater $mux_x $trunk_y $root]
+lappend ::trunk_nets $root
+set counts {0 0 0}
+foreach iterm $sinks {
+  set name [plain_name [$iterm getInst]]
+  if {[regexp {^g_channel\[([0-3])\]\.} $name -> index]} {
+    set side [expr {$index < 2 ? 0 : 1}]
+  } else {
+    set side 2
+  }
+  $iterm connect [lindex [list $west $east $centre] $side]
+  lset counts $side [expr {[lindex $counts $side] + 1}]
+}
+puts "trunks: mem_clk west [lindex $counts 0], east [lindex $counts 1], centre [lindex $counts 2] sinks"
+
+# Clock ports
+#
+# Each functional clock port drives one buffer right inside the core, which
+# drives the wire to the root mux: for ch_clkN the wire up the channel west
+# of partition N to channel control N.
+proc inside_core {x y} {
+  upvar core core dbu dbu
+  set margin [expr {round(4 * $dbu)}]
+  list [expr {max([$core xMin] + $margin, min($x, [$core xMax] - $margin))}] \
+    [expr {max([$core yMin], min($y, [$core yMax] - $margin))}]
+}
+foreach name {ch_clk0 ch_clk1 ch_clk2 ch_clk3 hclk mem_clk} {
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  set sinks [take_sinks $net]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  lassign [inside_core [$box xMin] [$box yMin]] x y
+  set output [trunk_buffer ${name}_entry $x $y $net]
+  foreach iterm $sinks {
+    $iterm connect $output
+  }
+}
+
+# rst_n
+#
+# The block reset runs the length of the block to every domain's reset
+# synchronizer, and synthesis shares one clear mux among the domains that
+# take rst_n alone. Repeaters every 1.6 mm carry both nets along the strip,
+# the first of them at the port, and the shared mux moves to the west end,
+# so that the release reaches the far end well within its 7.5 ns bound.
+proc span_um {sinks} {
+  set xs [lmap iterm $sinks {sink_x $iterm}]
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}
+}
+set reset_positions [lmap x {250 1850 3450 5050} {um $x}]
+set port_net [[$block findBTerm rst_n] getNet]
+set sinks [take_sinks $port_net]
+set west_x [um [expr {$::env(TOP_WEST_END) - 20}]]
+set shared {}
+foreach iterm $sinks {
+  set gate [$iterm getInst]
+  set output [output_net $gate]
+  if {[[$gate getMaster] isBlock] || $output eq "NULL"} {
+    continue
+  }
+  set loads [take_sinks $output]
+  if {[llength $loads] > 2 && [span_um $loads] > 1000} {
+    $gate setLocation $west_x $trunk_y
+    repeater_chain [plain_name $gate]_clear $output $loads $reset_positions $trunk_y
+    lappend shared [plain_name $gate]
+  } else {
+    foreach load $loads {
+      $load connect $output
+    }
+  }
+}
+repeater_chain rst_n $port_net $sinks $reset_positions $trunk_y
+set port_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+[$block findInst rst_n_repeater_0] setLocation [expr {[$core xMin] + [um 5]}] [$port_box yMin]
+puts "trunks: rst_n to [llength $sinks] pins, shared clear from [join $shared {, }]"
+
+# Route the trunks on Metal5 with Metal4 for the vertical runs, the clock
+# trunks at double width and spacing, away from the coupling of the strip's
+# signal wiring. The reset trunks keep the plain rule.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set doubled 0
+foreach net $::trunk_nets {
+  set name [$net getName]
+  if {[string match ch_clk*_entry_out $name]} {
+    set_net_routing -layers Metal4 $name
+  } else {
+    set_net_routing -layers Metal4-Metal5 $name
+  }
+  if {![string match rst_n_* $name] && ![string match *_clear_repeater_* $name]} {
+    assign_ndr -ndr clock_trunk -net $name
+    incr doubled
+  }
+}
+puts "trunks: [llength $::trunk_nets] trunk nets on Metal4 and Metal5, $doubled of them on the double rule"
+
+global_connect
+detailed_placement
