@@ -28,7 +28,15 @@ TOP_FLOW := $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_LAYPNR := laypnr -no_init -threads $(TOP_THREADS) -exit
 
-.PHONY: synth-top floorplan-top place-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top global-top route-top signoff-top clean-top
+
+# Content of the partition's views and GDS, so that the top's stages rerun
+# when the partition's routed views replace the placed ones, and not on dates
+TOP_VIEW_STAMP := $(TOP_BUILD)/views.sha
+$(TOP_VIEW_STAMP): FORCE
+	@cd $(TOP_ROOT) && scripts/stamp.sh $@ $(TOP_CHANNEL_LEF) $(TOP_CHANNEL_LIB) \
+	  $(wildcard $(TOP_CHANNEL_VIEWS)/acq_channel_typ.lib $(TOP_CHANNEL_VIEWS)/acq_channel_fast.lib) \
+	  $(wildcard $(TOP_ROOT)/build/channel/final/acq_channel.gds)
 
 $(TOP_ABSTRACT): $(TOP_ROOT)/flow/quartz_acq/channel_abstract.tcl $(TOP_ROOT)/rtl/acq_channel.sv
 	mkdir -p $(dir $@)
@@ -37,7 +45,7 @@ $(TOP_ABSTRACT): $(TOP_ROOT)/flow/quartz_acq/channel_abstract.tcl $(TOP_ROOT)/rt
 # Synthesis with the partitions as black boxes
 synth-top: $(TOP_BUILD)/synth/quartz_acq.v
 
-$(TOP_BUILD)/synth/quartz_acq.v: $(TOP_RTL) $(TOP_SDC) $(TOP_ROOT)/tools/synth_top.tcl $(TOP_CHANNEL_LEF) $(TOP_CHANNEL_LIB)
+$(TOP_BUILD)/synth/quartz_acq.v: $(TOP_RTL) $(TOP_SDC) $(TOP_ROOT)/tools/synth_top.tcl $(TOP_VIEW_STAMP)
 	rm -rf $(TOP_BUILD)/synth
 	mkdir -p $(TOP_BUILD)/synth
 	cd $(TOP_ROOT) && { gatesyn tools/synth_top.tcl $(TOP_BUILD)/synth $(TOP_SDC) $(TOP_THREADS) \
@@ -52,14 +60,26 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/quartz_acq.v $(TOP_SDC)
 	cp $< $@
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_CONFIG) $(wildcard $(TOP_ROOT)/flow/quartz_acq/*.tcl)
+# Settings files of each stage
+TOP_FLOW_FILES = $(addprefix $(TOP_ROOT)/flow/quartz_acq/,$(1))
+TOP_FLOORPLAN_SETTINGS := $(call TOP_FLOW_FILES,config.mk macro_place.tcl pdn.tcl tracks.tcl fastroute.tcl \
+                          scan_swap.tcl)
+TOP_PLACE_SETTINGS := $(call TOP_FLOW_FILES,edge_buffers.tcl scan_stitch.tcl global_placed.tcl repair_shift.tcl \
+                      placed_timing.tcl picture.tcl)
+TOP_CTS_SETTINGS := $(call TOP_FLOW_FILES,clock.mk trunks.tcl modes.tcl scan_clock_balance.tcl tree_repair.tcl \
+                    stage_report.tcl) $(TOP_ROOT)/constraints/quartz_acq_shift.sdc
+TOP_GLOBAL_SETTINGS := $(call TOP_FLOW_FILES,route.mk global_prepare.tcl partition_diodes.tcl global_report.tcl)
+TOP_FINAL_SETTINGS := $(call TOP_FLOW_FILES,final_report.tcl)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEW_STAMP) $(TOP_FLOORPLAN_SETTINGS)
 	$(TOP_FLOW) clean_floorplan floorplan
 
 # Placement and its timing repair, then the placed DEF, timing at the slow
 # corner and a picture
 place-top: $(TOP_BUILD)/place/quartz_acq.def
 
-$(TOP_BUILD)/place/quartz_acq.def: $(TOP_RESULTS)/2_floorplan.odb $(TOP_ROOT)/constraints/quartz_acq_shift.sdc
+$(TOP_BUILD)/place/quartz_acq.def: $(TOP_RESULTS)/2_floorplan.odb $(TOP_ROOT)/constraints/quartz_acq_shift.sdc \
+  $(TOP_PLACE_SETTINGS)
 	$(TOP_FLOW) clean_place place place_repair_timing
 	mkdir -p $(TOP_BUILD)/place
 	for mode in func shift; do \
@@ -70,6 +90,74 @@ $(TOP_BUILD)/place/quartz_acq.def: $(TOP_RESULTS)/2_floorplan.odb $(TOP_ROOT)/co
 	done
 	cd $(TOP_ROOT) && QT_QPA_PLATFORM=offscreen TOP_PLACE=$(TOP_BUILD)/place \
 	  TOP_CHANNEL_LEF=$(TOP_CHANNEL_LEF) openroad -no_init -exit flow/quartz_acq/picture.tcl
+
+# Clock tree and the repair behind it, in both modes at both corners
+TOP_STAGE_TIME = start=$$(date +%s)
+TOP_STAGE_END = echo "run_time_s $$(( $$(date +%s) - start ))" >> $(@D)/summary.rpt
+
+cts-top: $(TOP_BUILD)/cts/summary.rpt
+
+$(TOP_BUILD)/cts/summary.rpt: $(TOP_BUILD)/place/quartz_acq.def $(TOP_CTS_SETTINGS)
+	@echo "clock tree: quartz_acq"
+	rm -f $@ $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	mkdir -p $(@D)
+	$(TOP_STAGE_TIME); $(TOP_FLOW) do-4_1_cts do-4_cts > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }; \
+	$(TOP_STAGE_END)
+	grep -v "^ " $@ | grep -E "^(stage|corner|limit|partition|run_time)"
+
+# Global route with the partitions' diodes; the overflow comes from the
+# router's final congestion table
+global-top: $(TOP_BUILD)/global/summary.rpt
+
+$(TOP_BUILD)/global/summary.rpt: $(TOP_BUILD)/cts/summary.rpt $(TOP_GLOBAL_SETTINGS)
+	@echo "global route: quartz_acq"
+	rm -f $@ $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	mkdir -p $(@D)
+	$(TOP_STAGE_TIME); status=0; \
+	$(TOP_FLOW) do-5_1_grt > $(@D)/flow.log 2>&1 || status=$$?; \
+	grep -A10 "Final congestion report" $(TOP_WORK)/logs/ihp-sg13g2/quartz_acq/base/5_1_grt.log > $(@D)/congestion.txt || true; \
+	if [ $$status -ne 0 ]; then cat $(@D)/congestion.txt; grep -E "GRT-(9011|1285|0116)" $(@D)/flow.log; \
+	  echo "global route: failed, see $(@D)/flow.log"; exit 1; fi; \
+	$(TOP_STAGE_END)
+	awk '/^Total / { total = $$NF } END { if (total == "") exit 1; print "overflow " total }' \
+	  $(@D)/congestion.txt >> $@
+	grep -v "^ " $@ | grep -E "^(stage|corner|limit|overflow|run_time)"
+
+# Detailed route, antenna repair and fill, started only from a clean global
+# route that nearly meets timing
+TOP_ROUTED := $(TOP_RESULTS)/5_route.odb
+
+$(TOP_BUILD)/route/summary.rpt: $(TOP_BUILD)/global/summary.rpt $(TOP_ROOT)/flow/quartz_acq/route_ready.sh
+	$(TOP_ROOT)/flow/quartz_acq/route_ready.sh $<
+	@echo "detailed route: quartz_acq"
+	rm -f $@ $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	mkdir -p $(@D)
+	$(TOP_STAGE_TIME); $(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/flow.log 2>&1 \
+	  || { tail -40 $(@D)/flow.log; exit 1; }; \
+	$(TOP_STAGE_END)
+	echo "router_violations $$(grep -c "^violation type" $(TOP_WORK)/reports/ihp-sg13g2/quartz_acq/base/5_route_drc.rpt || true)" >> $@
+	cat $@
+
+# Extraction, final report, GDS merged with the partitions' and SRAMs' GDS
+TOP_FINAL := $(addprefix $(TOP_BUILD)/final/quartz_acq.,def gds v spef)
+
+$(TOP_FINAL) &: $(TOP_BUILD)/route/summary.rpt $(TOP_FINAL_SETTINGS)
+	@echo "final: quartz_acq extraction, report and GDS"
+	rm -f $(TOP_FINAL) $(TOP_RESULTS)/6_*
+	mkdir -p $(TOP_BUILD)/final
+	start=$$(date +%s); \
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(TOP_BUILD)/final/flow.log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/final/flow.log; exit 1; }; \
+	echo "run_time_s $$(( $$(date +%s) - start ))" >> $(TOP_BUILD)/final/summary.rpt
+	for kind in def gds v spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_BUILD)/final/quartz_acq.$$kind; done
+	grep -v "^ " $(TOP_BUILD)/final/summary.rpt | grep -E "^(stage|corner|limit|antenna|run_time)"
+
+route-top: $(TOP_FINAL)
+
+# Full sign-off of the routed top, one whole run on the machine at a time
+signoff-top: route-top
+	$(TOP_ROOT)/flow/quartz_acq/wait_whole_signoff.sh
+	cd $(TOP_ROOT) && signoff run signoff/quartz_acq.toml --out build/signoff/quartz_acq
 
 clean-top:
 	rm -rf $(TOP_BUILD)
