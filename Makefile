@@ -30,6 +30,7 @@ all: place-channel
 include tools/partition.mk
 -include tools/top.mk
 -include tools/checks.mk
+-include tools/hier.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the
