@@ -1,0 +1,107 @@
+# Checks across the levels: flat timing, clock insertion and skew, partition utilization
+
+HIER := build/hier
+HIER_THREADS := 4
+HIER_TIMER := laypnr -exit -no_splash -threads $(HIER_THREADS)
+HIER_LAYOUT := laypnr -exit -no_splash -threads $(HIER_THREADS)
+HIER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+HIER_PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+HIER_SRAM_LEFS := $(addprefix $(HIER_KIT)/sg13g2_sram/lef/,$(addsuffix .lef,$(CHANNEL_MACROS)))
+HIER_LEFS := $(HIER_PLATFORM_LEF)/sg13g2_tech.lef $(HIER_PLATFORM_LEF)/sg13g2_stdcell.lef $(HIER_SRAM_LEFS)
+
+# Routed partition
+HIER_PARTITION_DEF := $(CHANNEL)/final/$(PARTITION).def
+HIER_PARTITION_NETLIST := $(CHANNEL)/final/$(PARTITION).v
+HIER_PARTITION_SPEF := $(CHANNEL)/final/$(PARTITION).spef
+
+# Top, routed by default. HIER_TOP_STAGE=cts (or place) times the top's
+# placed DEF of that stage with wires estimated from the placement, until
+# the routed top exists.
+HIER_TOP_STAGE ?= final
+ifeq ($(HIER_TOP_STAGE),final)
+  HIER_TOP_NETLIST := build/top/final/$(TOP).v
+  HIER_TOP_SPEF := build/top/final/$(TOP).spef
+  HIER_TOP_INPUTS := $(HIER_TOP_NETLIST) $(HIER_TOP_SPEF)
+else
+  HIER_TOP_DEF := build/top/$(HIER_TOP_STAGE)/$(TOP).def
+  HIER_TOP_NETLIST := $(HIER)/estimate/$(TOP)_$(HIER_TOP_STAGE).v
+  HIER_TOP_SPEF := $(HIER)/estimate/$(TOP)_$(HIER_TOP_STAGE).spef
+  HIER_TOP_INPUTS := $(HIER_TOP_DEF) $(CHANNEL)/views/$(PARTITION).lef $(CHANNEL)/views/$(PARTITION)_slow.lib
+endif
+
+HIER_FLAT := FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_TOP_NETLIST=$(HIER_TOP_NETLIST) \
+  FLAT_TOP_SPEF=$(HIER_TOP_SPEF) FLAT_PARTITION_NETLIST=$(HIER_PARTITION_NETLIST) \
+  FLAT_PARTITION_SPEF=$(HIER_PARTITION_SPEF)
+
+# Fail plainly on a missing input: $(1) files, $(2) the check's name
+HIER_NEED = for file in $(1); do \
+  test -s $$file || { echo "$(2): no file at $$file"; echo "$(2): FAIL"; exit 1; }; done
+
+# Netlist and estimated wires of the top's placed stage
+HIER_ESTIMATE = $(if $(HIER_TOP_DEF), \
+  echo "$(1): top from $(HIER_TOP_DEF) with wires estimated from the placement and not extracted"; \
+  ESTIMATE_DEF=$(HIER_TOP_DEF) \
+  ESTIMATE_LEFS="$(HIER_PLATFORM_LEF)/sg13g2_tech.lef $(HIER_PLATFORM_LEF)/sg13g2_stdcell.lef \
+    $(HIER_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CHANNEL)/views/$(PARTITION).lef" \
+  ESTIMATE_LIBS="$(HIER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(HIER_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(CHANNEL)/views/$(PARTITION)_slow.lib" \
+  ESTIMATE_NETLIST=$(HIER_TOP_NETLIST) ESTIMATE_SPEF=$(HIER_TOP_SPEF) \
+  $(HIER_LAYOUT) scripts/top_estimate.tcl > $(HIER)/estimate/$(TOP)_$(HIER_TOP_STAGE).log 2>&1 \
+  || { tail -20 $(HIER)/estimate/$(TOP)_$(HIER_TOP_STAGE).log; echo "$(1): FAIL"; exit 1; };)
+
+# One session of a timer script: $(1) script, $(2) mode, $(3) corner,
+# $(4) further settings. A session passes only on exit 0 with its own PASS
+# line.
+HIER_SESSION = log=$(HIER)/$(1)/$(2)_$(3).log; \
+  if $(HIER_FLAT) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=constraints/$(TOP)_$(2).sdc $(4) \
+    $(HIER_TIMER) scripts/$(1).tcl > $$log 2>&1; then code=0; else code=$$?; fi; \
+  grep -E "^(flat|flat timing|clock check)( [a-z]+ at [a-z]+)?: " $$log || true; \
+  if [ $$code -ne 0 ] || ! grep -qx "[a-z ]* $(2) at $(3): PASS" $$log; then \
+    echo "session $(2) at $(3) failed (exit $$code), see $$log"; status=1; fi;
+
+.PHONY: flat-timing clock-check utilization-check hier-checks hier-test
+
+hier-checks: flat-timing clock-check utilization-check
+
+# Setup, hold, recovery and removal in both modes at both corners
+flat-timing:
+	@$(call HIER_NEED,$(HIER_PARTITION_NETLIST) $(HIER_PARTITION_SPEF) $(HIER_TOP_INPUTS),flat timing)
+	@mkdir -p $(HIER)/flat_timing $(HIER)/estimate
+	@$(call HIER_ESTIMATE,flat timing)
+	@status=0; \
+	$(call HIER_SESSION,flat_timing,func,slow,FLAT_REPORT=$(HIER)/flat_timing) \
+	$(call HIER_SESSION,flat_timing,func,fast,FLAT_REPORT=$(HIER)/flat_timing) \
+	$(call HIER_SESSION,flat_timing,shift,slow,FLAT_REPORT=$(HIER)/flat_timing) \
+	$(call HIER_SESSION,flat_timing,shift,fast,FLAT_REPORT=$(HIER)/flat_timing) \
+	if [ $$status -ne 0 ]; then echo "flat timing: FAIL"; exit 1; fi; \
+	echo "flat timing: PASS"
+
+# Insertion and skew, bound at the slow corner, the fast one for information
+clock-check:
+	@$(call HIER_NEED,$(HIER_PARTITION_NETLIST) $(HIER_PARTITION_SPEF) $(HIER_TOP_INPUTS),clock check)
+	@mkdir -p $(HIER)/clock_check $(HIER)/estimate
+	@$(call HIER_ESTIMATE,clock check)
+	@status=0; \
+	$(call HIER_SESSION,clock_check,func,slow,CLOCK_BINDING=limit) \
+	$(call HIER_SESSION,clock_check,shift,slow,CLOCK_BINDING=limit) \
+	$(call HIER_SESSION,clock_check,func,fast,CLOCK_BINDING=information) \
+	$(call HIER_SESSION,clock_check,shift,fast,CLOCK_BINDING=information) \
+	if [ $$status -ne 0 ]; then echo "clock check: FAIL"; exit 1; fi; \
+	echo "clock check: PASS"
+
+# Standard cells and SRAMs over the routed partition's core
+utilization-check:
+	@$(call HIER_NEED,$(HIER_PARTITION_DEF) $(HIER_LEFS),utilization)
+	@mkdir -p $(HIER)/utilization
+	@log=$(HIER)/utilization/$(PARTITION).log; \
+	if UTILIZATION_DEF=$(HIER_PARTITION_DEF) UTILIZATION_LEFS="$(HIER_LEFS)" \
+	  $(HIER_LAYOUT) scripts/partition_utilization.tcl > $$log 2>&1; then code=0; else code=$$?; fi; \
+	grep "^utilization: " $$log || true; \
+	if [ $$code -ne 0 ] || ! grep -qx "utilization: PASS" $$log; then exit 1; fi
+
+# Each check on its bad cases
+hier-test:
+	HIER_TIMER="$(HIER_TIMER)" tests/flat_timing_fails.sh $(HIER)/test_flat_timing
+	HIER_TIMER="$(HIER_TIMER)" tests/clock_check_fails.sh $(HIER)/test_clock_check
+	HIER_LAYOUT="$(HIER_LAYOUT)" tests/utilization_fails.sh $(HIER)/test_utilization
