@@ -104,5 +104,12 @@ ci: signoff-quick place-channel equivalence-channel early floorplan-check floorp
     top-route-gate-test
 	@echo "ci: all steps passed"
 
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# then the project's own checks across the hierarchy. Make keeps going past
+# a failing level so that every failure of the run is reported.
+.PHONY: signoff
+signoff:
+	$(MAKE) -k signoff-channel signoff-top checks scan-top hier-checks floorplan-check-routed
+
 clean:
 	rm -rf $(CHANNEL)
