@@ -421,10 +421,15 @@ A path between the top and a partition is split between the two levels. Both
 ends sit at 4.6 ns of ``ch_clkN`` insertion, and the top's part and the
 partition's part together must fit the 7.5 ns period less the 0.2 ns
 uncertainty and the register's setup. Flat timing across the hierarchy checks
-the sum. The partition's budgets are set in its constraints, and you fill the
-table below from them.
+the sum. The partition's budgets are set in its constraints. An input from channel
+control gets 2.0 ns: 0.5 ns of clock to output, up to 900 um of buffered
+wire (1.0 ns) and 0.1 ns of derate, rounded up, which leaves 5.3 ns inside
+the partition. An output gets 3.0 ns: the same wire, about 1.0 ns of logic
+and 0.3 ns of setup at the top, rounded up, which leaves 4.3 ns inside. In
+``shift`` every port gets the top's 10 ns test budget plus about 3 ns of
+wire to the far partition, rounded to 15 ns.
 
-.. list-table:: Partition port budgets (figures from the partition constraints, not yet set)
+.. list-table:: Partition port budgets, as set in the partition constraints
    :header-rows: 1
    :widths: 30 12 30 28
 
@@ -435,39 +440,39 @@ table below from them.
    * - ``adc_data``, ``adc_ovr``, ``adc_valid``
      - in
      - port ``adcN_*``, 3.0 ns at the top
-     - from the partition constraints
+     - input 3.0 ns, hold 0.1 ns
    * - ``cfg_*``
      - in
      - configuration shadow in channel control N
-     - from the partition constraints
+     - input 2.0 ns, hold 0.1 ns
    * - ``coef_req``, ``coef_write``, ``coef_addr``, ``coef_wdata``
      - in
      - coefficient handshake end in channel control N
-     - from the partition constraints
+     - input 2.0 ns, hold 0.1 ns
    * - ``run``
      - in
      - sequencer in channel control N
-     - from the partition constraints
+     - input 2.0 ns, hold 0.1 ns
    * - ``rst_n`` (recovery and removal)
      - in
      - channel reset from the sequencer
-     - from the partition constraints
+     - input 2.0 ns, hold 0.1 ns
    * - ``coef_ack``, ``coef_rdata``
      - out
      - coefficient handshake end in channel control N
-     - from the partition constraints
+     - output 3.0 ns, hold 0.0 ns
    * - ``out_data``, ``out_valid``, ``out_last``
      - out
      - FIFO N write side
-     - from the partition constraints
+     - output 3.0 ns, hold 0.0 ns
    * - ``idle``, ``out_ovr``
      - out
      - sequencer and status in channel control N
-     - from the partition constraints
+     - output 3.0 ns, hold 0.0 ns
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
      - top scan ports (``shift``)
-     - from the partition constraints
+     - 15 ns each way on ``scan_clk``
    * - ``scan_mode``
      - in
      - static, case analysis
