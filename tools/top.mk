@@ -33,7 +33,7 @@ TOP_LAYPNR := laypnr -no_init -threads $(TOP_THREADS) -exit
 # Content of the partition's views and GDS, so that the top's stages rerun
 # when the partition's routed views replace the placed ones, and not on dates
 TOP_VIEW_STAMP := $(TOP_BUILD)/views.sha
-$(TOP_VIEW_STAMP): FORCE
+$(TOP_VIEW_STAMP): FORCE $(TOP_CHANNEL_LEF)
 	@cd $(TOP_ROOT) && scripts/stamp.sh $@ $(TOP_CHANNEL_LEF) $(TOP_CHANNEL_LIB) \
 	  $(wildcard $(TOP_CHANNEL_VIEWS)/acq_channel_typ.lib $(TOP_CHANNEL_VIEWS)/acq_channel_fast.lib) \
 	  $(wildcard $(TOP_ROOT)/build/channel/final/acq_channel.gds)
