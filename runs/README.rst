@@ -1,14 +1,15 @@
 Runs
-================  =============  ==============================  ==========  ==========  ===========  ==========  =====  ===============
-Run               Level          Stage reached                   WNS (ns)    TNS (ns)    Hold (ns)    Overflow    DRC    Cell area um2
-================  =============  ==============================  ==========  ==========  ===========  ==========  =====  ===============
-`ch-place-1`_     acq_channel    global placement                -0.293      -0.801                                      167,607
-`ch-route-1`_     acq_channel    sign-off                        +1.096      0           +0.043       0           0      177,534
-`ch-place-2`_     acq_channel    placement resize                +0.247      0
-`top-place-1`_    quartz_acq     global placement                +0.685      0           +0.096
-`bench-1`_        both           RTL bench
-`top-route-1`_    quartz_acq     global route, 3,849 overflow    +0.68       0           +0.100       3,849
-================  =============  ==============================  ==========  ==========  ===========  ==========  =====  ===============
+=================  =============  ==============================  ==========  ==========  ===========  ==========  =====  ===============
+Run                Level          Stage reached                   WNS (ns)    TNS (ns)    Hold (ns)    Overflow    DRC    Cell area um2
+=================  =============  ==============================  ==========  ==========  ===========  ==========  =====  ===============
+`ch-place-1`_      acq_channel    global placement                -0.293      -0.801                                      167,607
+`ch-route-1`_      acq_channel    sign-off                        +1.096      0           +0.043       0           0      177,534
+`ch-place-2`_      acq_channel    placement resize                +0.247      0
+`top-place-1`_     quartz_acq     global placement                +0.685      0           +0.096
+`bench-1`_         both           RTL bench
+`top-route-1`_     quartz_acq     global route, 3,849 overflow    +0.68       0           +0.100       3,849
+`ch-signoff-1`_    acq_channel    full sign-off                   +1.212      0           +0.064       0           0      178,323
+=================  =============  ==============================  ==========  ==========  ===========  ==========  =====  ===============
 
 .. _ch-place-1: ch-place-1.rst
 .. _ch-route-1: ch-route-1.rst
@@ -16,3 +17,4 @@ Run               Level          Stage reached                   WNS (ns)    TNS
 .. _top-place-1: top-place-1.rst
 .. _bench-1: bench-1.rst
 .. _top-route-1: top-route-1.rst
+.. _ch-signoff-1: ch-signoff-1.rst
