@@ -33,6 +33,14 @@ Power                  29.3 mW           29.45 mW
 Wire length            584,326 um        600,930 um
 =====================  ================  ==================
 
+A second full run, with the row removed, gave the verdict::
+
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS acq_channel: 29 passed; not applicable: frozen, rebuilt,
+    levels, goals, faults
+
+Its check lines are kept in ``acq_channel-signoff.txt``.
+
 Not checked by this run: metal density (the configuration does not ask
 for it), the inside of the kit's SRAMs (black boxes in DRC and LVS), and
 glitch power. The mutants that still survive in the partition (a lost
