@@ -10,11 +10,11 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/trunks.tcl
 # Tree
 #
 # The library's fanout limit of 8 binds clock pins too, so a leaf cluster
-# holds at most 8 sinks, and one spans at most 60 um, about the height of the
-# rows under a FIFO. IHP has no clock buffers: the tree takes the plain
-# buffers from _2 up, with sg13g2_buf_16 at the roots for the runs along the
-# strip. The skew bound of 0.3 ns is half of the 0.6 ns budget, which leaves
-# the rest to the partitions' own trees, and is also the sign-off's bound on
+# holds at most 8 sinks, and one spans at most 60 um. IHP has no clock
+# buffers: the tree takes the plain buffers from _2 up, with sg13g2_buf_16
+# at the roots for the runs along the strip. The skew bound of 0.3 ns is
+# half of the 0.6 ns budget, which leaves the rest to the partitions' own
+# trees, and is also the sign-off's bound on
 # registers behind one interface. Without it the builder would spend skew on
 # data paths. The slew aim of 0.2 ns at the slow corner keeps the clock pins
 # under 0.15 ns at the typical one. The builder's root nets get its wider

@@ -41,8 +41,11 @@ export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.1
 
 # Outline
-export DIE_AREA = 0 0 6540 1000
-export CORE_AREA = 4.8 3.78 6535.2 994.14
+# The height follows from the 42 rows under each FIFO that the floorplan
+# script derives: partition top 774.9 um, 158.76 um of rows, the FIFO's
+# 136.97 um and 6.67 um of rows above it.
+export DIE_AREA = 0 0 6540 1083.16
+export CORE_AREA = 4.8 3.78 6535.2 1077.3
 
 # Floorplan geometry for the hooks, in um
 # The partitions stand six rows above the south edge, so that the ADC ports'
@@ -50,7 +53,7 @@ export CORE_AREA = 4.8 3.78 6535.2 994.14
 export TOP_WEST_END = 250
 export TOP_CHANNEL = 40
 export TOP_PARTITION_Y = 26.46
-export TOP_STRIP_TOP = 990
+export TOP_FIFO_ROWS = 42
 
 # Scan swap ahead of the grid
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl

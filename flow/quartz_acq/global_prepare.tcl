@@ -1,5 +1,7 @@
 # Ahead of global route
 
+source $::env(TOP_NET_LAYERS)
+
 set flow_dir [file dirname [info script]]
 source $flow_dir/modes.tcl
 source $flow_dir/partition_diodes.tcl
@@ -30,7 +32,7 @@ foreach net [$block getNets] {
     }
   }
   if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 700 * [$block getDbUnitsPerMicron]} {
-    set_net_routing -layers Metal4-Metal5 [$net getName]
+    keep_net_layers Metal4-Metal5 [$net getName]
     incr long_nets
   }
 }

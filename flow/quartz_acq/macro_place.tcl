@@ -65,18 +65,34 @@ if {$x - $channel_width > [$core xMax]} {
   error "partitions end at [expr {($x - $channel_width) / double($dbu)}] um, beyond the core"
 }
 
-# FIFO N over the middle of partition N, at the top of the north strip, pins
-# facing south to the partition's pin gap
-set strip_top [um $::env(TOP_STRIP_TOP)]
+# FIFO N over the middle of partition N, pins facing south to the partition's
+# pin gap, with TOP_FIFO_ROWS rows between the partition and the FIFO
+#
+# Under a FIFO only Metal3 and Metal5 run east to west, in these rows, and
+# Metal5 over the FIFO serves only nets without a pin under it. Counted on
+# the placed database of the first layout, which had 20 rows (75.6 um), the
+# worst vertical cut under a FIFO crossed 437 nets with a pin under the FIFO
+# (partition pins in the gap, FIFO pins, cells in the rows), and 671 nets in
+# all. At the pitch of 0.42 um the rows gave 360 tracks on the two layers,
+# and Metal5 over the FIFO, less 18 um of straps, 283 more, with 31 in the
+# rows above it: 121% of the tracks for the pin nets and 100% for the whole
+# cut, which global route could not close. Beside the FIFOs, cuts of up to
+# 90% routed, but under them every pin net turns at a pin. 40 rows
+# (151.2 um) give 720 tracks under the FIFO, 61% for the pin nets and 65%
+# of the 1,034 tracks across the whole cut. They still left global route
+# one track short in three places, all at the west edge of partition 2's
+# pin gap, where the worst cut lies. Two rows more (36 tracks, 5% of that
+# cut) cleared it, so the rows are 42 (158.76 um).
+set fifo_rows $::env(TOP_FIFO_ROWS)
 foreach index {0 1 2 3} {
   set inst $fifo($index)
   set box [$partition($index) getBBox]
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set x [snap_x [expr {([$box xMin] + [$box xMax] - $width) / 2}]]
-  set y [snap_y [expr {$strip_top - $height}]]
-  if {$y < [$box yMax] + $channel_width} {
-    error "FIFO $index leaves no channel above partition $index"
+  set y [snap_y [expr {[$box yMax] + $fifo_rows * $row_height}]]
+  if {$y + $height > [$core yMax]} {
+    error "FIFO $index ends at [expr {($y + $height) / double($dbu)}] um, above the core"
   }
   $inst setOrient R0
   $inst setLocation $x $y
@@ -184,7 +200,7 @@ pin_row $test west [expr {$middle - [llength $bus] * $pitch / 2 - 10.08 - [lleng
 # end, channel control N with the FIFO write side in the strip west of FIFO
 # N's middle, the FIFO read side east of it, and the merge at the centre
 # between FIFO 1 and partition 2.
-# The fences are inclusive, so buffers and other cells may share them.
+# The fences steer global placement only and are taken away after it.
 proc fence {name box prefixes} {
   upvar block block dbu dbu
   lassign $box x1 y1 x2 y2
@@ -218,8 +234,13 @@ set merge_right [expr {[[$partition(2) getBBox] xMin] - $channel_width}]
 
 # The bus slave takes the upper two thirds of the west end, so that its
 # wires to channel control enter the strip directly rather than climbing
-# the channel west of partition 0.
-fence bus [list [$core xMin] [um 350] [um $::env(TOP_WEST_END)] $core_top] \
+# the channel west of partition 0. A band of 20 um along the west edge
+# stays outside the fence. The legalizer keeps cells that joined no fence
+# out of it, and with the fence against the edge the port buffers, repair
+# and hold cells and loose gates of the bus slave (715 cells) piled up in
+# the 50 um of rows below it, where their 719 nets overflowed the upright
+# layers.
+fence bus [list [expr {[$core xMin] + [um 20]}] [um 350] [um $::env(TOP_WEST_END)] $core_top] \
   {u_ahb_slave. u_bus_reset. u_hclk_mux.}
 
 # Channel control N and the write side take the strip under the west half
@@ -256,23 +277,69 @@ fence merge [list $merge_left $strip_bottom $merge_right $core_top] \
 # above catch registers and wrappers only. A logic gate joins the fence of
 # the cells on its nets when three in four of them, and at least two, lie in
 # one fence. Two rounds reach gates two levels from a register. Buffers and
-# inverters stay free, since they often carry a signal from one block to
-# another, and nets with over 16 pins, such as enables, mode and reset nets,
-# give no vote.
+# inverters often carry a signal from one block to another, so they join
+# only when all the cells on their nets lie in one fence. Nets with over 16
+# pins, such as enables, mode and reset nets, give no vote.
+#
+# Placement keeps every cell that joined no fence out of all of them. Before
+# these rules, 844 loose gates and 591 tie cells of the FIFO pins ended in
+# the 20 um of rows between the partitions and the fences, and their wires
+# filled the rows under the FIFOs.
 array set owner {}
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
     set owner([$inst getName]) $group
   }
 }
+
+proc fence_at {x y} {
+  upvar block block
+  foreach group [$block getGroups] {
+    foreach box [[$group getRegion] getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return NULL
+}
+
+# Put each tie cell of a FIFO pin into the fence under that pin
+set ties 0
+foreach inst [$block getInsts] {
+  if {[info exists owner([$inst getName])] || ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set group NULL
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        set box [$other getBBox]
+        set group [fence_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - [um 1]}]]
+      }
+    }
+  }
+  if {$group ne "NULL"} {
+    $group addInst $inst
+    set owner([$inst getName]) $group
+    incr ties
+  }
+}
+puts "Fence ties: $ties tie cells joined the fence under their pin"
+
 for {set round 1} {$round <= 2} {incr round} {
   set joins {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[info exists owner([$inst getName])] || [$master isBlock]
-        || [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+        || [regexp {^sg13g2_(dlygate|tie)} [$master getName]]} {
       continue
     }
+    set unanimous [regexp {^sg13g2_(buf|inv)} [$master getName]]
     set votes {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -288,7 +355,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set total [tcl::mathop::+ 0 {*}[dict values $votes]]
     dict for {group count} $votes {
-      if {$total >= 2 && 4 * $count >= 3 * $total} {
+      if {$total >= 2 && ($unanimous ? $count == $total : 4 * $count >= 3 * $total)} {
         lappend joins $inst $group
       }
     }

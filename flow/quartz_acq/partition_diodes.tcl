@@ -1,10 +1,14 @@
 # Antenna diodes at the partitions' pins
 
-# The partitions' abstract carries no antenna figures, so a top wire into a
-# partition input, or from a partition output into a top gate, can charge a
-# gate past the rule while the router's check passes. Put a diode beside
-# each partition input pin and beside each gate that a partition output
-# drives, then legalize them among the placed cells.
+# The planning abstract of the partition carries no antenna figures, so a
+# top wire into a partition input, or from a partition output into a top
+# gate, can charge a gate past the rule while the router's check passes.
+# Put a diode beside each such partition input pin and beside each gate that
+# such an output drives, then legalize them among the placed cells. A pin
+# whose view states its gate or diffusion area needs none, since the
+# router's check and repair then see it. On the routed partition's view
+# every pin does, and 147 diodes a partition would otherwise crowd the rows
+# over its pin gap, where every pin wire leaves the partition.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
@@ -20,6 +24,7 @@ proc place_diode {net x y} {
 set ::partition_diodes 0
 set input_diodes 0
 set gate_diodes 0
+set stated 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acq_channel"} {
     continue
@@ -28,6 +33,11 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set mterm [$iterm getMTerm]
+    if {[$mterm hasDefaultAntennaModel] || [llength [$mterm getDiffArea]] > 0} {
+      incr stated
       continue
     }
 
@@ -59,6 +69,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "partition_diodes: $stated partition pins state their antenna figures"
 puts "partition_diodes: $input_diodes at partition inputs, $gate_diodes at gates that partition outputs drive"
 
 global_connect

@@ -1,5 +1,7 @@
 # Clock and reset trunks
 
+source $::env(TOP_NET_LAYERS)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -245,9 +247,9 @@ set doubled 0
 foreach net $::trunk_nets {
   set name [$net getName]
   if {[string match ch_clk*_entry_out $name]} {
-    set_net_routing -layers Metal4 $name
+    keep_net_layers Metal4 $name
   } else {
-    set_net_routing -layers Metal4-Metal5 $name
+    keep_net_layers Metal4-Metal5 $name
   }
   if {![string match rst_n_* $name] && ![string match *_clear_repeater_* $name]} {
     assign_ndr -ndr clock_trunk -net $name
