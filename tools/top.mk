@@ -25,6 +25,7 @@ TOP_FLOW := $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
   CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) TOP_BUILD_DIR=$(TOP_BUILD) \
+  PRE_FLOORPLAN_TCL=$(TOP_ROOT)/tools/top_floorplan.tcl TOP_NET_LAYERS=$(TOP_ROOT)/tools/net_layers.tcl \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_LAYPNR := laypnr -no_init -threads $(TOP_THREADS) -exit
 
@@ -63,7 +64,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/quartz_acq.v $(TOP_SDC)
 # Settings files of each stage
 TOP_FLOW_FILES = $(addprefix $(TOP_ROOT)/flow/quartz_acq/,$(1))
 TOP_FLOORPLAN_SETTINGS := $(call TOP_FLOW_FILES,config.mk macro_place.tcl pdn.tcl tracks.tcl fastroute.tcl \
-                          scan_swap.tcl)
+                          scan_swap.tcl) $(TOP_ROOT)/tools/top_floorplan.tcl
 TOP_PLACE_SETTINGS := $(call TOP_FLOW_FILES,edge_buffers.tcl scan_stitch.tcl global_placed.tcl repair_shift.tcl \
                       placed_timing.tcl picture.tcl)
 TOP_CTS_SETTINGS := $(call TOP_FLOW_FILES,clock.mk trunks.tcl modes.tcl scan_clock_balance.tcl tree_repair.tcl \
