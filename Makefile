@@ -111,5 +111,13 @@ ci: signoff-quick place-channel equivalence-channel early floorplan-check floorp
 signoff:
 	$(MAKE) -k signoff-channel signoff-top checks scan-top hier-checks floorplan-check-routed
 
+# Committed layout pictures, drawn from the routed databases and scaled down
+.PHONY: pictures
+pictures: build/top/final/$(TOP).def $(CHANNEL)/final/$(PARTITION).png
+	QT_QPA_PLATFORM=offscreen TOP_PLACE=build/top/final TOP_CHANNEL_LEF=$(CHANNEL)/views/$(PARTITION).lef \
+	  openroad -no_init -exit flow/quartz_acq/picture.tcl
+	convert build/top/final/$(TOP).png -resize 1200x doc/images/$(TOP).png
+	convert $(CHANNEL)/final/$(PARTITION).png -resize 900x runs/$(PARTITION).png
+
 clean:
 	rm -rf $(CHANNEL)

@@ -1,7 +1,7 @@
 Quartz-ACQ integration notes
 ============================
 
-Quartz-ACQ is delivered as one hard block, ``quartz_acq``, of 6,540 x 1,000 um
+Quartz-ACQ is delivered as one hard block, ``quartz_acq``, of 6,540 x 1,083.16 um
 in IHP SG13G2. It contains the four channel partitions ``u_chan0`` to
 ``u_chan3``, the channel FIFOs, the merge and the AHB-Lite slave. It is placed
 between the ADC capture block on its south edge and the acquisition memory on

@@ -244,44 +244,52 @@ Along                      Derivation                                  Size
 =========================  ==========================================  ===========
 width                      west end 250 + 4 x (channel 40 + partition  6,540 um
                            1,529.76) + east margin 11
-height                     south margin 11 + partition 748.44 +        1,000 um
-                           channel 40 + north strip 190 + north
-                           margin 10
+height                     partitions from 26.5 (six rows for the ADC  1,083.16 um
+                           port buffers) + partition 748.44 + 42
+                           rows (158.8) + FIFO 136.97 + margins
 =========================  ==========================================  ===========
 
-The block is 6,540 x 1,000 um (6.54 mm\ :sup:`2`, about 6.5 : 1).
+The block is 6,540 x 1,083.16 um (7.08 mm\ :sup:`2`, 6.04 : 1).
 
 =============  ===================  ==========================  =====================================================
 Region         x (um)               y (um)                      Contents
 =============  ===================  ==========================  =====================================================
-west end       0 to 250             0 to 1,000                  bus slave, registers, ``hclk`` root, reset entry,
+west end       0 to 250             0 to 1,083                  bus slave, registers, ``hclk`` root, reset entry,
                                                                 scan ports, start of the ``scan_clk`` trunk
-``u_chan0``    290 to 1,820         11 to 760                   partition 0
-``u_chan1``    1,860 to 3,389       11 to 760                   partition 1
-``u_chan2``    3,429 to 4,959       11 to 760                   partition 2
-``u_chan3``    4,999 to 6,528       11 to 760                   partition 3
-north strip    250 to 6,540         800 to 990                  FIFO N over partition N, channel control N, beat
+``u_chan0``    290 to 1,820         26 to 775                   partition 0
+``u_chan1``    1,860 to 3,389       26 to 775                   partition 1
+``u_chan2``    3,429 to 4,959       26 to 775                   partition 2
+``u_chan3``    4,999 to 6,528       26 to 775                   partition 3
+north strip    250 to 6,540         775 to 1,077                FIFO N over partition N, channel control N, beat
                                                                 assemblers, merge and memory port at x = 3,409
 =============  ===================  ==========================  =====================================================
 
-The north strip is 190 um tall. It stacks a FIFO SRAM (136.97 um) over about
-50 um of standard-cell rows, 13 rows of 3.78 um. Each FIFO sits at the top of
-the strip over the middle of its partition, R0, pins facing south towards the
-partition's pin gap. Channel control N and beat assembler N sit in the rows
-below and beside it.
+The north strip is 302 um tall, and its height is set by the wires that
+pass under the FIFOs. Each FIFO sits at the top of the strip over the middle
+of its partition, R0, pins facing south towards the partition's pin gap.
+Under a FIFO only Metal3 and Metal5 run east to west (0.42 um pitch), and
+the FIFO blocks Metal1 to Metal4. A count on the first placement found up to
+671 nets crossing the worst cut beside partition 2's pin gap, 437 of them
+with a pin under the FIFO. With 20 rows under each FIFO that cut had 674
+tracks, 100% of the nets and 121% of those with a pin, and global routing
+overflowed by 3,849 tracks. Because every net under the FIFO also turns at a
+pin, the rows are sized for about 60% of the tracks: 40 rows give 720 tracks
+under the FIFO, 61% for the nets with a pin and 65% of the whole cut, and two
+more rows cleared the last edges that were one track short. The strip is
+therefore 42 rows (158.8 um) of cells under each FIFO plus the FIFO itself.
+Channel control N and beat assembler N sit in those rows.
 
 The merge and the memory ports are centred at x = 3,409 um, halfway between
 FIFO 1 and FIFO 2 and the mean of the four FIFO centres (1,055, 2,624, 4,194
 and 5,764 um). Beats from FIFOs 0 and 3 then travel 2.35 mm to the merge and
 those from FIFOs 1 and 2 travel 0.79 mm. Each assembler sends 128 data bits and
 its handshake, so about 260 beat wires pass each point between FIFO 1 and the
-merge, and likewise on the east side. They run on Metal3 and Metal5 in the rows
-and the channel below the FIFOs, and on Metal5 between the FIFOs' straps. The
-bus side of each channel handshake stays at the west end, and about 100 wires
-per channel (estimate) run east along the strip to channel control.
+merge, and likewise on the east side. The bus side of each channel handshake
+stays at the west end, and about 100 wires per channel run east along the
+strip to channel control.
 
 The top's cells take an estimated 0.158 mm\ :sup:`2` (9,000 x 17.6) and its
-FIFOs 0.385 mm\ :sup:`2`, against 1.96 mm\ :sup:`2` outside the partitions. The
+FIFOs 0.385 mm\ :sup:`2`, against 2.5 mm\ :sup:`2` outside the partitions. The
 west end holds the bus domain, an estimated 2,500 cells or
 0.044 mm\ :sup:`2`, which is 18% of its 0.25 mm\ :sup:`2`. The rest leaves
 room for the ``hclk`` tree and the 147 bus, clock, reset and test pins along
