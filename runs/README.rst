@@ -10,6 +10,7 @@ Run                Level          Stage reached                   WNS (ns)    TN
 `top-route-1`_     quartz_acq     global route, 3,849 overflow    +0.68       0           +0.100       3,849
 `ch-signoff-1`_    acq_channel    full sign-off                   +1.212      0           +0.064       0           0      178,323
 `bench-2`_         both           RTL bench and gates
+`top-route-2`_     quartz_acq     routed, sign-off partial        -1.472      -36.48      -0.439       0           0      357,870
 =================  =============  ==============================  ==========  ==========  ===========  ==========  =====  ===============
 
 .. _ch-place-1: ch-place-1.rst
@@ -20,3 +21,4 @@ Run                Level          Stage reached                   WNS (ns)    TN
 .. _top-route-1: top-route-1.rst
 .. _ch-signoff-1: ch-signoff-1.rst
 .. _bench-2: bench-2.rst
+.. _top-route-2: top-route-2.rst
