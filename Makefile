@@ -117,7 +117,7 @@ pictures: build/top/final/$(TOP).def $(CHANNEL)/final/$(PARTITION).png
 	QT_QPA_PLATFORM=offscreen TOP_PLACE=build/top/final TOP_CHANNEL_LEF=$(CHANNEL)/views/$(PARTITION).lef \
 	  openroad -no_init -exit flow/quartz_acq/picture.tcl
 	convert build/top/final/$(TOP).png -resize 1200x doc/images/$(TOP).png
-	convert $(CHANNEL)/final/$(PARTITION).png -resize 900x runs/$(PARTITION).png
+	convert $(CHANNEL)/final/$(PARTITION).png -resize 700x -colors 64 runs/$(PARTITION).png
 
 clean:
 	rm -rf $(CHANNEL)
