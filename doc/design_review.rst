@@ -9,8 +9,8 @@ S2. Each fault below was fixed in the plan, except R11, which was kept for the
 reason given.
 
 A serious fault breaks a requirement as the plan stood, and a minor one weakens
-a margin or a check. Bench runs are named by their ``+test`` argument. A run
-marked planned does not exist yet.
+a margin or a check. Bench runs are named by their ``+test`` argument, and
+layout runs by their record under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +49,10 @@ marked planned does not exist yet.
      - serious
      - ``shift`` holds only ``scan_mode``. ``scan_en`` and ``scan_rst_n`` are
        free inputs timed on ``scan_clk``, with locked budgets.
-     - planned: routed sign-off in ``shift`` at both corners, with recovery
-       and removal
+     - sign-off in ``shift`` at both corners: the partition passes with
+       recovery and removal met (``ch-signoff-1``); the routed top meets
+       recovery and removal but still misses hold on the ADC inputs of
+       ``u_chan3`` in ``shift`` (``top-route-2``, open)
    * - R4
      - A bus access that times out leaves the request toggle out of step. The
        retry then ends OKAY and writes nothing, or a late answer writes torn
@@ -78,7 +80,9 @@ marked planned does not exist yet.
      - The trunk is on Metal5 with double width and spacing and a
        ``sg13g2_buf_16`` every 1.5 to 2 mm, with at most 1.9 ns from the port
        to ``u_chan3``'s clock pin. ``mem_clk`` is built the same way.
-     - planned: the insertion and skew script on the routed top, in ``shift``
+     - the insertion and skew script on the routed top (``top-route-2``):
+       ``scan_clk`` 3.19 ns port to sink and 0.782 ns skew at the slow corner,
+       1.842 ns from the port to ``u_chan3``
    * - R7
      - The beat assembler as drawn needs 6 to 7 ``mem_clk`` cycles a beat,
        against one beat every 6 per channel at R = D = 1, so a FIFO fills in
@@ -108,7 +112,8 @@ marked planned does not exist yet.
      - minor
      - ``reset_sync`` takes ``scan_rst_n`` for its own clear in scan mode, and
        ``scan_mode`` is a partition port.
-     - scan shift simulation through all chains
+     - scan shift simulation through all 22 chains of the routed top and the
+       four of the partition (``make scan-top``, ``make scan-channel``)
    * - R11
      - The locked cell counts are ceilings at twice the planned sizes (34,000
        and 18,000), so a large overshoot passes the size check and would move
