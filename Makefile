@@ -111,6 +111,18 @@ ci: signoff-quick place-channel equivalence-channel early floorplan-check floorp
 signoff:
 	$(MAKE) -k signoff-channel signoff-top checks scan-top hier-checks floorplan-check-routed
 
+# Hand-off views of both levels, gathered from the routed builds
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: route-channel route-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
+	cp $(CHANNEL)/final/$(PARTITION).gds $(CHANNEL)/final/$(PARTITION).v $(CHANNEL)/final/$(PARTITION).spef \
+	  $(CHANNEL)/views/$(PARTITION).lef $(CHANNEL)/views/$(PARTITION)_*.lib $(CHANNEL_SDC) $(HANDOFF)/$(PARTITION)/
+	cp build/top/final/$(TOP).gds build/top/final/$(TOP).v build/top/final/$(TOP).spef \
+	  constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)/
+	ls -l $(HANDOFF)/*
+
 # Committed layout pictures, drawn from the routed databases and scaled down
 .PHONY: pictures
 pictures: build/top/final/$(TOP).def $(CHANNEL)/final/$(PARTITION).png

@@ -12,7 +12,10 @@ you receive and what the chip must provide around the block.
 Hand-off
 --------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds the views from a clean checkout and gathers them
+under ``build/handoff``. In this release the top's LEF and Liberty views are
+not written yet, and one SPEF per level is extracted at nominal RC; the
+sign-off command extracts its own maximum and minimum RC for each corner.
 
 ==================  ==============================================  ==============================================
 View                ``quartz_acq``                                  ``acq_channel``
