@@ -68,6 +68,11 @@ Clock skew, slow            ch_clk0 0.633 ns and ch_clk2 0.630 ns against
 Scan shift, 22 chains       passed, 7,661 flops, longest chain 1,491
 ==========================  ===============================================
 
+A DRC-only run on the same GDS (``--only drc,levels``) reached 0 markers in
+the main rules (front end, back end, wells) and in four of the six extra
+decks; the other two had run for 55 minutes on one core each without
+ending when this record was written, so DRC has no verdict yet.
+
 All these misses are in the layout. They are listed in ``signoff/pending``
 and are the next work: a repair of slew, capacitance and the long crossing
 wires on the routed database, hold repair in shift, and a tighter skew
