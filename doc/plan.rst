@@ -29,6 +29,11 @@ the 5% derate (estimate, before wires and setup). Each SRAM output therefore
 goes straight into a register placed at the macro's pins, with no logic in
 between.
 
+The RTL is frozen at commit 2e8ea42, the last change under ``rtl/``. The
+partition outline and the top outline below follow from its scan netlist.
+From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded with it under ``runs/``.
+
 Levels and names
 ----------------
 
@@ -172,37 +177,43 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 Utilization counts standard cells and macros over the core and is 52% in the
-partition. The outline is fixed at RTL freeze from the scan netlist. Until then
-it rests on the cell estimate below. The average cell area is an estimate for a
-datapath with about one scan flop (``sg13g2_sdfrbp_1``, 68.9 um\ :sup:`2`) in
-seven cells and the rest near 9 um\ :sup:`2`.
+partition. The outline was planned from a cell estimate and fixed at RTL freeze
+from the scan netlist.
+
+The width is set by the north row. The two history SRAMs side by side take
+2 x 702.83 = 1,405.7 um, and a gap of about 114 um between them carries the
+partition's pins to the top, which gives a core 3,167 sites (1,520.16 um)
+wide. The height follows from the area. The plan's estimate assumed 17,000
+cells of 17.6 um\ :sup:`2` on average, about one scan flop
+(``sg13g2_sdfrbp_1``, 68.9 um\ :sup:`2`) in seven cells and the rest near
+9 um\ :sup:`2`, and gave a core 740.88 um tall. The scan netlist is smaller,
+because ``MACS`` = 4 gave about 9,200 cells.
 
 ==========================  =================================================  ===========================
 Item                        Derivation                                         Area
 ==========================  =================================================  ===========================
-Standard cells (estimate)   17,000 x 17.6 um\ :sup:`2`                         0.299 mm\ :sup:`2`
+Standard cells              scan netlist at freeze, chains stitched, port      0.169 mm\ :sup:`2`
+                            buffers and long-wire repeaters in
+                            (169,084 um\ :sup:`2`)
 History SRAMs               2 x 702.83 x 136.97 um (datasheet)                 0.193 mm\ :sup:`2`
 Coefficient SRAM            784.48 x 118.78 um (datasheet)                     0.093 mm\ :sup:`2`
-Total                                                                          0.585 mm\ :sup:`2`
-Core at 52%                 0.585 / 0.52                                       1.125 mm\ :sup:`2`
+Total                                                                          0.455 mm\ :sup:`2`
+Core at 52%                 0.455 / 0.52                                       0.875 mm\ :sup:`2`
 ==========================  =================================================  ===========================
 
-The width is set by the north row. The two history SRAMs side by side take
-2 x 702.83 = 1,405.7 um, and a gap of about 114 um between them carries the
-partition's pins to the top, which gives a core about 1,520 um wide. The height
-follows from the area, 1.125 mm\ :sup:`2` / 1,520 um = 740 um.
+===========  ================================================  ====================
+Figure       Derivation                                        Value
+===========  ================================================  ====================
+height       0.875 mm\ :sup:`2` / 1,520.16 um = 575.3 um,      152 rows of 3.78 um
+             rounded to the nearest row
+core         3,167 sites of 0.48 um by 152 rows                1,520.16 x 574.56 um
+utilization  0.455 mm\ :sup:`2` / 0.873 mm\ :sup:`2`           52.1%
+outline      core, 4.8 um at each side and one row at top and  1,529.76 x 582.12 um
+             bottom
+===========  ================================================  ====================
 
-===================  ===================================================  ========================
-Figure               Derivation                                           Value
-===================  ===================================================  ========================
-core                 3,167 sites of 0.48 um by 196 rows of 3.78 um        1,520.16 x 740.88 um
-utilization          0.585 mm\ :sup:`2` / 1.126 mm\ :sup:`2` (estimate)   51.9%
-outline              core, 4.8 um at each side and one row at top and     1,529.76 x 748.44 um
-                     bottom
-===================  ===================================================  ========================
-
-If the scan netlist's area differs from the estimate, the height changes and
-the width stays.
+The routed partition adds its clock tree and repair buffers, and reads 52.9%
+(ch-signoff-2).
 
 Inside the partition:
 
@@ -211,11 +222,11 @@ Inside the partition:
 - The coefficient SRAM sits at the south-east corner, MX, with its pins facing
   north.
 - Boxcar and CIC sit in the south-west, behind the ADC pins.
-- The FIR fills the 485 um between the two SRAM pin rows
-  (740.88 - 136.97 - 118.78).
+- The FIR fills the 319 um between the two SRAM pin rows
+  (574.56 - 136.97 - 118.78).
 
-The macros leave 0.841 mm\ :sup:`2` of the core for 0.299 mm\ :sup:`2` of
-cells, a local density of about 36% (estimate). Each macro keeps a 10 um halo.
+The macros leave 0.588 mm\ :sup:`2` of the core for 0.169 mm\ :sup:`2` of
+cells, a local density of about 29%. Each macro keeps a 10 um halo.
 
 =====================  ===============================================  =====  ==============================================
 Edge                   Ports                                            Pins   Room
@@ -244,23 +255,26 @@ Along                      Derivation                                  Size
 =========================  ==========================================  ===========
 width                      west end 250 + 4 x (channel 40 + partition  6,540 um
                            1,529.76) + east margin 11
-height                     partitions from 26.5 (six rows for the ADC  1,083.16 um
-                           port buffers) + partition 748.44 + 42
+height                     partitions from 26.5 (six rows for the ADC  916.84 um
+                           port buffers) + partition 582.12 + 42
                            rows (158.8) + FIFO 136.97 + margins
 =========================  ==========================================  ===========
 
-The block is 6,540 x 1,083.16 um (7.08 mm\ :sup:`2`, 6.04 : 1).
+The block is 6,540 x 916.84 um (6.00 mm\ :sup:`2`, 7.13 : 1). The ratio is
+longer than the planned 6 : 1 because the frozen partitions are 166 um
+shorter than planned while their width, and so the block's length, is held by
+the history SRAMs.
 
 =============  ===================  ==========================  =====================================================
 Region         x (um)               y (um)                      Contents
 =============  ===================  ==========================  =====================================================
-west end       0 to 250             0 to 1,083                  bus slave, registers, ``hclk`` root, reset entry,
+west end       0 to 250             0 to 917                    bus slave, registers, ``hclk`` root, reset entry,
                                                                 scan ports, start of the ``scan_clk`` trunk
-``u_chan0``    290 to 1,820         26 to 775                   partition 0
-``u_chan1``    1,860 to 3,389       26 to 775                   partition 1
-``u_chan2``    3,429 to 4,959       26 to 775                   partition 2
-``u_chan3``    4,999 to 6,528       26 to 775                   partition 3
-north strip    250 to 6,540         775 to 1,077                FIFO N over partition N, channel control N, beat
+``u_chan0``    290 to 1,820         26 to 609                   partition 0
+``u_chan1``    1,860 to 3,389       26 to 609                   partition 1
+``u_chan2``    3,429 to 4,959       26 to 609                   partition 2
+``u_chan3``    4,999 to 6,528       26 to 609                   partition 3
+north strip    250 to 6,540         609 to 911                  FIFO N over partition N, channel control N, beat
                                                                 assemblers, merge and memory port at x = 3,409
 =============  ===================  ==========================  =====================================================
 

@@ -1,17 +1,18 @@
 Runs
-=================  =============  ==============================  ==========  ==========  ===========  ==========  =====  ===============
-Run                Level          Stage reached                   WNS (ns)    TNS (ns)    Hold (ns)    Overflow    DRC    Cell area um2
-=================  =============  ==============================  ==========  ==========  ===========  ==========  =====  ===============
-`ch-place-1`_      acq_channel    global placement                -0.293      -0.801                                      167,607
-`ch-route-1`_      acq_channel    sign-off                        +1.096      0           +0.043       0           0      177,534
-`ch-place-2`_      acq_channel    placement resize                +0.247      0
-`top-place-1`_     quartz_acq     global placement                +0.685      0           +0.096
-`bench-1`_         both           RTL bench
-`top-route-1`_     quartz_acq     global route, 3,849 overflow    +0.68       0           +0.100       3,849
-`ch-signoff-1`_    acq_channel    full sign-off                   +1.212      0           +0.064       0           0      178,323
-`bench-2`_         both           RTL bench and gates
-`top-route-2`_     quartz_acq     routed, sign-off partial        -1.472      -36.48      -0.439       0           0      357,870
-=================  =============  ==============================  ==========  ==========  ===========  ==========  =====  ===============
+===============  ===========  =============================  ========  ========  =========  ========  ===  =============
+Run              Level        Stage reached                  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area um2
+===============  ===========  =============================  ========  ========  =========  ========  ===  =============
+`ch-place-1`_    acq_channel  global placement               -0.293    -0.801                              167,607
+`ch-route-1`_    acq_channel  sign-off                       +1.096    0         +0.043     0         0    177,534
+`ch-place-2`_    acq_channel  placement resize               +0.247    0
+`top-place-1`_   quartz_acq   global placement               +0.685    0         +0.096
+`bench-1`_       both         RTL bench
+`top-route-1`_   quartz_acq   global route, 3,849 overflow   +0.68     0         +0.100     3,849
+`ch-signoff-1`_  acq_channel  full sign-off                  +1.212    0         +0.064     0         0    178,323
+`bench-2`_       both         RTL bench and gates
+`top-route-2`_   quartz_acq   routed, sign-off partial       -1.472    -36.48    -0.439     0         0    357,870
+`ch-signoff-2`_  acq_channel  full sign-off, frozen outline  +0.952    0         +0.078     0         0    176,316
+===============  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
 .. _ch-route-1: ch-route-1.rst
@@ -22,3 +23,4 @@ Run                Level          Stage reached                   WNS (ns)    TN
 .. _ch-signoff-1: ch-signoff-1.rst
 .. _bench-2: bench-2.rst
 .. _top-route-2: top-route-2.rst
+.. _ch-signoff-2: ch-signoff-2.rst

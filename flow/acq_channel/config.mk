@@ -31,11 +31,11 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
-# The core is 3,167 sites by 196 rows (1,520.16 x 740.88 um), the plan's
-# outline until RTL freeze sets it for 52% utilization. The margin is 10
-# sites and one row.
-export DIE_AREA = 0 0 1529.76 748.44
-export CORE_AREA = 4.8 3.78 1524.96 744.66
+# The core is 3,167 sites by 152 rows (1,520.16 x 574.56 um), fixed at RTL
+# freeze so that the scan netlist and the SRAMs fill 52% of it. The margin
+# is 10 sites and one row.
+export DIE_AREA = 0 0 1529.76 582.12
+export CORE_AREA = 4.8 3.78 1524.96 578.34
 export MAKE_TRACKS = $(CHANNEL_FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(CHANNEL_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CHANNEL_FLOW_DIR)/macro_place.tcl

@@ -6,10 +6,10 @@ if {[llength $argv] != 2} {
 }
 lassign $argv rtl_file lef_file
 
-# Planned outline: a core of 1,520.16 x 740.88 um with a margin of 10 sites
+# Frozen outline: a core of 1,520.16 x 574.56 um with a margin of 10 sites
 # and one row, and the pin rows, in um
 set width 1529.76
-set height 748.44
+set height 582.12
 set margin 4.8
 set history_width 702.83
 set coefficient_width 784.48

@@ -42,10 +42,10 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Outline
 # The height follows from the 42 rows under each FIFO that the floorplan
-# script derives: partition top 774.9 um, 158.76 um of rows, the FIFO's
+# script derives: partition top 608.58 um, 158.76 um of rows, the FIFO's
 # 136.97 um and 6.67 um of rows above it.
-export DIE_AREA = 0 0 6540 1083.16
-export CORE_AREA = 4.8 3.78 6535.2 1077.3
+export DIE_AREA = 0 0 6540 916.84
+export CORE_AREA = 4.8 3.78 6535.2 910.98
 
 # Floorplan geometry for the hooks, in um
 # The partitions stand six rows above the south edge, so that the ADC ports'
