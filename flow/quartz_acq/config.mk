@@ -78,6 +78,17 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_placed.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_shift.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Electrical repair
+# Wires over 700 um get repeaters ahead of the stock repair, as in the
+# partition. Slew and capacitance are repaired 20% inside their limits,
+# because sign-off extracts the slow corner with about 11% more resistance
+# and capacitance than the flow, and the extracted edges of the first routed
+# top broke the slew limit by up to 1.5 ns on long nets.
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/long_wires.tcl
+export LONG_WIRE_LENGTH = 700
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Later stages
 include $(TOP_FLOW_DIR)/clock.mk
 include $(TOP_FLOW_DIR)/route.mk
