@@ -1,18 +1,12 @@
 # Balance scan_clk across the clock roots
 
 # In shift every root mux passes scan_clk into its functional tree. Delay is
-# added on the scan_clk branch ahead of each nearer root's mux until the
-# middle of its sinks' span meets that of the latest root. The functional
-# clocks keep their insertion. Spans count the partitions' own trees from
-# their views.
-set roots {
-  hclk u_hclk_mux.u_cell
-  mem_clk u_mem_clk_mux.u_cell
-  ch_clk0 g_channel[0].u_ch_clk_mux.u_cell
-  ch_clk1 g_channel[1].u_ch_clk_mux.u_cell
-  ch_clk2 g_channel[2].u_ch_clk_mux.u_cell
-  ch_clk3 g_channel[3].u_ch_clk_mux.u_cell
-}
+# added on the scan_clk branch ahead of each nearer root's mux, and of every
+# copy that the tree builder made of it, until the middle of its sinks' span
+# meets that of the latest root. The functional clocks keep their insertion.
+# Spans count the partitions' own trees from their views.
+source [file join [file dirname [info script]] clock_roots.tcl]
+set roots $::clock_roots
 
 # Span of a functional clock's sinks behind its mux, at the slow corner
 proc tree_span {clock mux} {
@@ -57,8 +51,6 @@ set delays {
 }
 set added 0
 foreach {clock mux} $roots {
-  set box [[[ord::get_db_block] findInst $mux] getBBox]
-  set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
   for {set round 0} {$round < 12} {incr round} {
     set gap [expr {$target - [shift_middle $mux]}]
     set cell ""
@@ -71,9 +63,17 @@ foreach {clock mux} $roots {
     if {$cell eq ""} {
       break
     }
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $mux/A1] -location $location \
-                  -buffer_name scan_clk_delay -net_name scan_clk_delay]
-    set_dont_touch $buffer
+    foreach pin [root_scan_pins [all_registers -clock $clock -clock_pins]] {
+      set root [get_property $pin instance]
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      unset_dont_touch $root
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+                    -buffer_name scan_clk_delay -net_name scan_clk_delay]
+      set_dont_touch $root
+      set_dont_touch $buffer
+    }
     incr added
     estimate_parasitics -placement
   }

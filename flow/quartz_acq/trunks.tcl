@@ -246,17 +246,22 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 set doubled 0
 foreach net $::trunk_nets {
   set name [$net getName]
-  if {[string match ch_clk*_entry_out $name]} {
-    keep_net_layers Metal4 $name
-  } else {
-    keep_net_layers Metal4-Metal5 $name
-  }
+  keep_net_layers Metal4-Metal5 $name
   if {![string match rst_n_* $name] && ![string match *_clear_repeater_* $name]} {
     assign_ndr -ndr clock_trunk -net $name
     incr doubled
   }
 }
 puts "trunks: [llength $::trunk_nets] trunk nets on Metal4 and Metal5, $doubled of them on the double rule"
+
+# Keep each root mux whole
+#
+# The tree builder otherwise copies a root mux to share out its sinks, up to
+# 14 copies of the hclk mux, and each copy takes scan_clk on its own A1.
+source [file join [file dirname [info script]] clock_roots.tcl]
+foreach {clock mux} $::clock_roots {
+  set_dont_touch [get_cells $mux]
+}
 
 global_connect
 detailed_placement
