@@ -405,6 +405,31 @@ foreach index {0 1 2 3} {
 
 puts "Placement blockages: $blocked in the channels, under the partitions and under the FIFOs"
 
+# Keep the first three rows over each partition's pin gap free of cells,
+# for good. About 146 pin wires leave the gap upward there and turn along
+# the strip within a routing cell or two, and the pins of cells placed in
+# those rows took the last upright tracks: the global route of the frozen
+# top ended 2 tracks over the adjusted capacity right above partition 0's
+# output pins. The blockage belongs to the partition, so that it outlives
+# global placement.
+set gap_rows [expr {3 * $row_height}]
+foreach index {0 1 2 3} {
+  set inst $partition($index)
+  set box [$inst getBBox]
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    set pin_box [$iterm getBBox]
+    if {[$pin_box yMax] >= [$box yMax]} {
+      lappend xs [$pin_box xMin] [$pin_box xMax]
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "partition $index has no pins on its north edge"
+  }
+  odb::dbBlockage_create $block [expr {[tcl::mathfunc::min {*}$xs] - [um 10]}] [$box yMax] \
+    [expr {[tcl::mathfunc::max {*}$xs] + [um 10]}] [expr {[$box yMax] + $gap_rows}] $inst
+}
+
 # Every port must have its place
 set unplaced {}
 foreach bterm [$block getBTerms] {

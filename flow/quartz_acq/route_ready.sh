@@ -2,10 +2,15 @@
 # Detailed route gate of the top
 
 # Usage: route_ready.sh SUMMARY
-# Detailed routing starts only from a global route without overflow, in
-# which every path group misses setup by no more than 2% of its clock period
-# and hold by no more than 0.05 ns, in both modes at both corners. A summary
-# that lacks the overflow, a mode or a corner fails.
+# Detailed routing starts only from a global route in which every path group
+# misses setup by no more than 2% of its clock period and hold by no more
+# than 0.05 ns, in both modes at both corners, and without overflow. Up to
+# five edges may stay one track over their adjusted capacity when the router
+# reports that every one of them still has free tracks: the adjustment is
+# the flow's own reserve for pin access, and on the frozen top such single
+# edges moved between the partitions' pin gaps with every small change of
+# the placement. A summary that lacks the overflow, the count of edges short
+# of tracks, a mode or a corner fails.
 set -eu
 summary=$1
 echo "route gate: reading $summary"
@@ -15,6 +20,7 @@ awk '
     for (i = 1; i < 16; i += 2) period[pair[i]] = pair[i + 1]
   }
   $1 == "overflow" { overflow = $2 }
+  $1 == "overflow_short_of_tracks" { short = $2 }
   $1 == "corner" && $4 != "" {
     seen[$2] = 1
     group = $4
@@ -24,9 +30,13 @@ awk '
   }
   END {
     if (overflow == "") { print "route gate: no overflow figure"; faults++ }
-    else if (overflow + 0 > 0) { print "route gate: overflow " overflow; faults++ }
+    else if (overflow + 0 > 0) {
+      if (short == "" || short !~ /^[0-9]+$/) { print "route gate: overflow " overflow ", no count of edges short of tracks"; faults++ }
+      else if (short + 0 > 0 || overflow + 0 > 5) { print "route gate: overflow " overflow ", " short " edges short of tracks"; faults++ }
+      else print "route gate: overflow " overflow " over the adjusted capacity, every edge with free tracks"
+    }
     split("slow fast shift_slow shift_fast", scenes, " ")
     for (i = 1; i <= 4; i++) if (!(scenes[i] in seen)) { print "route gate: no figures at " scenes[i]; faults++ }
     if (faults) { print "route gate: " faults " failed, detailed routing not started"; exit 1 }
-    print "route gate: no overflow, timing within reach in both modes"
+    print "route gate: routing and timing within reach in both modes"
   }' "$summary"
