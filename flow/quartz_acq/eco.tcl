@@ -1,0 +1,261 @@
+# Timing and electrical ECO on the routed top
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set flow_dir [file dirname [info script]]
+set input $::env(TOP_ECO_INPUT)
+set results $::env(RESULTS_DIR)
+set spef $results/eco_extracted.spef
+
+# Read the routed database, taken after fill
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $input
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $flow_dir/modes.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extract the routed wires and time both modes on them
+#
+# The constraints are read again once the wires are in, so that the port
+# budgets count from the extracted mean arrival of each clock, and the wires
+# are read once more after them, since a load set after the wires is timed
+# wrongly until then.
+proc read_wires {spef} {
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+  }
+}
+proc read_modes {} {
+  set_mode func
+  source $::env(TOP_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  source $::env(TOP_SHIFT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_wires $spef
+read_modes
+read_wires $spef
+
+# Worst setup and hold of each scene, and the electrical limits
+proc report_slacks {label} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set line [format "eco: %-8s %-10s" $label $name]
+    foreach side {max min} {
+      set paths [find_timing_paths -scenes $name -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+      append line [format " %s %8.3f" [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+    }
+    puts $line
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+}
+report_slacks before
+
+# Note every cell, its master, place and status before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Buffer the input ports that still reach their loads directly
+#
+# The scan inputs of the top's own chains were joined to their first flops
+# after the port buffers went in, and some were left without one.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[regexp {^sg13g2_(buf|inv)_} [$master getName]] || [$master isBlock]} {
+      continue
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 -location $location \
+    -buffer_name eco_port_buffer -net_name eco_port_net
+  incr port_buffers
+}
+puts "eco: $port_buffers port buffers added"
+
+# Bring the early scan_clk roots towards the mean
+#
+# In shift every top register lies on a port path, since scan_en reaches
+# them all, and each must clock within 1.2 ns of their mean scan_clk
+# arrival. The tree step balanced the roots on estimated wires. On the
+# routed wires of the first top the bus domain's registers clocked 1.22 ns
+# before the mean, so each root whose earliest register is more than 0.9 ns
+# early gets delay cells on its scan_clk inputs until it is not.
+source $flow_dir/clock_roots.tcl
+set roots $::clock_roots
+set_mode func
+set root_pins [dict create]
+foreach {clock mux} $roots {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match sg13g2_* [get_property [get_property $pin instance] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  dict set root_pins $mux $pins
+}
+set_mode shift
+proc shift_arrivals {pins} {
+  lmap pin $pins {get_property $pin arrival_max_rise}
+}
+proc mean_arrival {} {
+  upvar root_pins root_pins
+  set sum 0.0
+  set count 0
+  dict for {mux pins} $root_pins {
+    foreach value [shift_arrivals $pins] {
+      set sum [expr {$sum + $value}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
+set delays {
+  0.50 sg13g2_dlygate4sd3_1
+  0.30 sg13g2_dlygate4sd2_1
+  0.15 sg13g2_dlygate4sd1_1
+}
+set added 0
+foreach {clock mux} $roots {
+  set last ""
+  for {set round 0} {$round < 8} {incr round} {
+    set earliest [tcl::mathfunc::min {*}[shift_arrivals [dict get $root_pins $mux]]]
+    if {$last ne "" && $earliest <= $last} {
+      error "a delay cell on the scan_clk input of $mux did not move its earliest register"
+    }
+    set last $earliest
+    set gap [expr {[mean_arrival] - 0.9 - $earliest}]
+    set cell ""
+    foreach {least name} $delays {
+      if {$gap > $least} {
+        set cell $name
+        break
+      }
+    }
+    if {$cell eq "" && $gap > 0} {
+      set cell [lindex $delays end]
+    }
+    if {$cell eq ""} {
+      break
+    }
+    foreach pin [root_scan_pins [dict get $root_pins $mux]] {
+      set root [get_property $pin instance]
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      unset_dont_touch $root
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+                    -buffer_name eco_scan_clk_delay -net_name eco_scan_clk_delay]
+      set_dont_touch $root
+      set_dont_touch $buffer
+    }
+    incr added
+  }
+  puts [format "eco: scan_clk root %-8s earliest register %.3f ns, mean %.3f ns" $clock \
+    [tcl::mathfunc::min {*}[shift_arrivals [dict get $root_pins $mux]]] [mean_arrival]]
+}
+set_mode func
+puts "eco: $added scan_clk delay cells added"
+
+# Repair slew and capacitance inside the flow's margins, then setup and hold
+# in both modes. Buffers are not removed, so that the port buffers stay.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
+
+# Legalize the new and resized cells around the others
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+dict for {name state} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex $state 2]
+  }
+}
+check_placement -verbose
+
+# Take the wires off every net of a cell that changed or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    set moved [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+  }
+  if {!$moved} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route the changed nets
+global_route -end_incremental
+set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
+detailed_route {*}$route_args
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# Fill the rows again and join the supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Time the result on its own extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_wires $spef
+read_modes
+read_wires $spef
+report_slacks after
+
+write_db $results/6_1_fill.odb
+set_mode func
+write_sdc -no_timestamp $results/6_1_fill.sdc
+puts "eco: wrote $results/6_1_fill.odb"
