@@ -9,7 +9,7 @@ XCHECK_CASE ?=
 XCHECK_PARTITION ?= $(CHANNEL_NETLIST)
 XCHECK_TOP_NETLIST ?= build/top/synth/$(TOP).v
 SCAN_CHANNEL_NETLIST ?= $(CHANNEL_PLACED_NETLIST)
-SCAN_TOP_NETLIST ?= $(firstword $(wildcard build/top/final/$(TOP).v) build/top/place/$(TOP).v)
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard build/top/eco/$(TOP).v) build/top/place/$(TOP).v)
 SCAN_TOP_PARTITION ?= $(firstword $(wildcard $(CHANNEL)/final/$(PARTITION).v) $(CHANNEL_PLACED_NETLIST))
 
 .PHONY: checks xcheck xcheck-netlist xcheck-gates xcheck-test scan-channel scan-top scan-test

@@ -14,13 +14,13 @@ HIER_PARTITION_DEF := $(CHANNEL)/final/$(PARTITION).def
 HIER_PARTITION_NETLIST := $(CHANNEL)/final/$(PARTITION).v
 HIER_PARTITION_SPEF := $(CHANNEL)/final/$(PARTITION).spef
 
-# Top, routed by default. HIER_TOP_STAGE=cts (or place) times the top's
+# Top, routed and repaired by its ECO by default. HIER_TOP_STAGE=cts (or place) times the top's
 # placed DEF of that stage with wires estimated from the placement, until
 # the routed top exists.
-HIER_TOP_STAGE ?= final
-ifeq ($(HIER_TOP_STAGE),final)
-  HIER_TOP_NETLIST := build/top/final/$(TOP).v
-  HIER_TOP_SPEF := build/top/final/$(TOP).spef
+HIER_TOP_STAGE ?= eco
+ifeq ($(HIER_TOP_STAGE),eco)
+  HIER_TOP_NETLIST := build/top/eco/$(TOP).v
+  HIER_TOP_SPEF := build/top/eco/$(TOP).spef
   HIER_TOP_INPUTS := $(HIER_TOP_NETLIST) $(HIER_TOP_SPEF)
 else
   HIER_TOP_DEF := build/top/$(HIER_TOP_STAGE)/$(TOP).def

@@ -29,7 +29,7 @@ TOP_FLOW := $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_LAYPNR := laypnr -no_init -threads $(TOP_THREADS) -exit
 
-.PHONY: synth-top floorplan-top place-top cts-top global-top route-top signoff-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top global-top route-top eco-top views-top signoff-top clean-top
 
 # Content of the partition's views and GDS, so that the top's stages rerun
 # when the partition's routed views replace the placed ones, and not on dates
@@ -65,9 +65,9 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/quartz_acq.v $(TOP_SDC)
 TOP_FLOW_FILES = $(addprefix $(TOP_ROOT)/flow/quartz_acq/,$(1))
 TOP_FLOORPLAN_SETTINGS := $(call TOP_FLOW_FILES,config.mk macro_place.tcl pdn.tcl tracks.tcl fastroute.tcl \
                           scan_swap.tcl) $(TOP_ROOT)/tools/top_floorplan.tcl
-TOP_PLACE_SETTINGS := $(call TOP_FLOW_FILES,edge_buffers.tcl scan_stitch.tcl global_placed.tcl repair_shift.tcl \
+TOP_PLACE_SETTINGS := $(call TOP_FLOW_FILES,long_wires.tcl edge_buffers.tcl scan_stitch.tcl global_placed.tcl repair_shift.tcl \
                       placed_timing.tcl picture.tcl)
-TOP_CTS_SETTINGS := $(call TOP_FLOW_FILES,clock.mk trunks.tcl modes.tcl scan_clock_balance.tcl tree_repair.tcl \
+TOP_CTS_SETTINGS := $(call TOP_FLOW_FILES,clock.mk trunks.tcl modes.tcl clock_roots.tcl scan_clock_balance.tcl tree_repair.tcl \
                     stage_report.tcl) $(TOP_ROOT)/constraints/quartz_acq_shift.sdc
 TOP_GLOBAL_SETTINGS := $(call TOP_FLOW_FILES,route.mk global_prepare.tcl partition_diodes.tcl global_report.tcl)
 TOP_FINAL_SETTINGS := $(call TOP_FLOW_FILES,final_report.tcl)
@@ -122,6 +122,10 @@ $(TOP_BUILD)/global/summary.rpt: $(TOP_BUILD)/cts/summary.rpt $(TOP_GLOBAL_SETTI
 	$(TOP_STAGE_END)
 	awk '/^Total / { total = $$NF } END { if (total == "") exit 1; print "overflow " total }' \
 	  $(@D)/congestion.txt >> $@
+	last=$$(grep "GRT-9010" $(TOP_WORK)/logs/ihp-sg13g2/quartz_acq/base/5_1_grt.log | tail -1); \
+	if [ -z "$$last" ]; then short=0; elif echo "$$last" | grep -q "all have free tracks"; then short=0; \
+	else short=$$(echo "$$last" | sed -n 's/.* \([0-9][0-9]*\) [a-z ]*short of tracks.*/\1/p'); fi; \
+	echo "overflow_short_of_tracks $${short:-unread}" >> $@
 	grep -v "^ " $@ | grep -E "^(stage|corner|limit|overflow|run_time)"
 
 # Detailed route, antenna repair and fill, started only from a clean global
@@ -155,8 +159,51 @@ $(TOP_FINAL) &: $(TOP_BUILD)/route/summary.rpt $(TOP_FINAL_SETTINGS)
 
 route-top: $(TOP_FINAL)
 
+# ECO on the routed database in a flow variant of its own, then its final
+# report and the GDS merged with the partitions'
+TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/quartz_acq/eco
+TOP_ECO_FLOW = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_FLOW)) TOP_STAGE=eco
+TOP_ECO := $(addprefix $(TOP_BUILD)/eco/quartz_acq.,def gds v spef)
+
+eco-top: $(TOP_ECO)
+
+$(TOP_ECO) &: $(TOP_FINAL) $(call TOP_FLOW_FILES,eco.tcl clock_roots.tcl route.mk)
+	@echo "eco: quartz_acq"
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_BUILD)/eco
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_BUILD)/eco
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	start=$$(date +%s); \
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/quartz_acq/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  TOP_ECO_INPUT=$(TOP_RESULTS)/6_1_fill.odb > $(TOP_BUILD)/eco/eco.log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/eco/eco.log; exit 1; }; \
+	grep -q "^eco: wrote" $(TOP_BUILD)/eco/eco.log || { tail -40 $(TOP_BUILD)/eco/eco.log; exit 1; }; \
+	$(TOP_ECO_FLOW) do-6_final.sdc do-6_report do-gds > $(TOP_BUILD)/eco/flow.log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/eco/flow.log; exit 1; }; \
+	echo "run_time_s $$(( $$(date +%s) - start ))" >> $(TOP_BUILD)/eco/summary.rpt
+	for kind in def gds v spef; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_BUILD)/eco/quartz_acq.$$kind; done
+	grep "^eco: " $(TOP_BUILD)/eco/eco.log
+	grep -v "^ " $(TOP_BUILD)/eco/summary.rpt | grep -E "^(stage|corner|limit|antenna|run_time)"
+
+# Abstract and functional timing views of the repaired top, one corner a
+# session, with the partition's views of the same corner
+TOP_VIEWS_DIR := $(TOP_BUILD)/views
+TOP_VIEWS := $(TOP_VIEWS_DIR)/quartz_acq.lef $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/quartz_acq_$(corner).lib)
+TOP_VIEW_RUN = VIEW_DEF=$(TOP_BUILD)/eco/quartz_acq.def VIEW_SPEF=$(TOP_BUILD)/eco/quartz_acq.spef \
+  VIEW_DIR=$(TOP_VIEWS_DIR) VIEW_PARTITION_DIR=$(TOP_CHANNEL_VIEWS) laypnr -exit -threads $(TOP_THREADS) \
+  $(TOP_ROOT)/tools/top_views.tcl
+
+views-top: $(TOP_VIEWS)
+
+$(TOP_VIEWS_DIR)/quartz_acq.lef: $(TOP_ECO) $(TOP_ROOT)/tools/top_views.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(TOP_SDC) > $(@D)/quartz_acq_views.sdc
+	cd $(TOP_ROOT) && VIEW_CORNER=lef $(TOP_VIEW_RUN) > $(@D)/lef.log 2>&1 || { tail -30 $(@D)/lef.log; exit 1; }
+
+$(TOP_VIEWS_DIR)/quartz_acq_%.lib: $(TOP_VIEWS_DIR)/quartz_acq.lef
+	cd $(TOP_ROOT) && VIEW_CORNER=$* $(TOP_VIEW_RUN) > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
+
 # Full sign-off of the routed top, one whole run on the machine at a time
-signoff-top: route-top
+signoff-top: eco-top
 	$(TOP_ROOT)/flow/quartz_acq/wait_whole_signoff.sh
 	cd $(TOP_ROOT) && signoff run signoff/quartz_acq.toml --out build/signoff/quartz_acq
 
