@@ -114,21 +114,22 @@ signoff:
 # Hand-off views of both levels, gathered from the routed builds
 HANDOFF := build/handoff
 .PHONY: handoff
-handoff: route-channel route-top
+handoff: route-channel views-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
 	cp $(CHANNEL)/final/$(PARTITION).gds $(CHANNEL)/final/$(PARTITION).v $(CHANNEL)/final/$(PARTITION).spef \
 	  $(CHANNEL)/views/$(PARTITION).lef $(CHANNEL)/views/$(PARTITION)_*.lib $(CHANNEL_SDC) $(HANDOFF)/$(PARTITION)/
-	cp build/top/final/$(TOP).gds build/top/final/$(TOP).v build/top/final/$(TOP).spef \
+	cp build/top/eco/$(TOP).gds build/top/eco/$(TOP).v build/top/eco/$(TOP).spef \
+	  build/top/views/$(TOP).lef build/top/views/$(TOP)_*.lib \
 	  constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)/
 	ls -l $(HANDOFF)/*
 
 # Committed layout pictures, drawn from the routed databases and scaled down
 .PHONY: pictures
-pictures: build/top/final/$(TOP).def $(CHANNEL)/final/$(PARTITION).png
-	QT_QPA_PLATFORM=offscreen TOP_PLACE=build/top/final TOP_CHANNEL_LEF=$(CHANNEL)/views/$(PARTITION).lef \
+pictures: build/top/eco/$(TOP).def $(CHANNEL)/final/$(PARTITION).png
+	QT_QPA_PLATFORM=offscreen TOP_PLACE=build/top/eco TOP_CHANNEL_LEF=$(CHANNEL)/views/$(PARTITION).lef \
 	  openroad -no_init -exit flow/quartz_acq/picture.tcl
-	convert build/top/final/$(TOP).png -resize 1200x doc/images/$(TOP).png
+	convert build/top/eco/$(TOP).png -resize 1200x doc/images/$(TOP).png
 	convert $(CHANNEL)/final/$(PARTITION).png -resize 700x -colors 64 runs/$(PARTITION).png
 
 clean:

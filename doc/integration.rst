@@ -1,7 +1,7 @@
 Quartz-ACQ integration notes
 ============================
 
-Quartz-ACQ is delivered as one hard block, ``quartz_acq``, of 6,540 x 1,083.16 um
+Quartz-ACQ is delivered as one hard block, ``quartz_acq``, of 6,540 x 916.84 um
 in IHP SG13G2. It contains the four channel partitions ``u_chan0`` to
 ``u_chan3``, the channel FIFOs, the merge and the AHB-Lite slave. It is placed
 between the ADC capture block on its south edge and the acquisition memory on
@@ -13,9 +13,12 @@ Hand-off
 --------
 
 ``make handoff`` builds the views from a clean checkout and gathers them
-under ``build/handoff``. In this release the top's LEF and Liberty views are
-not written yet, and one SPEF per level is extracted at nominal RC; the
-sign-off command extracts its own maximum and minimum RC for each corner.
+under ``build/handoff``. The top's layout is the routed database after its
+timing ECO. Each level has one SPEF, extracted at nominal RC. The sign-off
+command extracts its own maximum and minimum RC for each corner, so time with
+your own extraction or scale this one. The Liberty views are functional
+timing models written from the ``func`` constraints, one corner a session.
+The ``shift`` mode is in its SDC only.
 
 ==================  ==============================================  ==============================================
 View                ``quartz_acq``                                  ``acq_channel``
@@ -24,7 +27,7 @@ GDS                 whole block, partitions merged in               one partitio
 LEF                 abstract for your floorplan                     abstract, as used by the top
 Liberty             slow, typical and fast                          slow, typical and fast
 Netlist             routed Verilog, with scan                       routed Verilog, with scan
-SPEF                each corner                                     each corner
+SPEF                nominal RC                                      nominal RC
 SDC                 ``func`` and ``shift``                          ``func`` and ``shift``
 Run records         ``runs/``, with the sign-off reports' figures   as for the top
 ==================  ==============================================  ==============================================
@@ -62,7 +65,8 @@ memory ports facing the memory. The LEF gives every pin's position.
      - west
      -
 
-Partition N starts at about x = 290 + 1,570 N um and is 1,529.76 um wide. Keep
+Partition N starts at about x = 290 + 1,570 N um and y = 26.46 um, and is
+1,529.76 x 582.12 um. Keep
 the ADC wires short and straight, because their 3.0 ns input budget assumes
 that the capture block abuts. The block routes signals up to TopMetal1 and
 carries power on TopMetal2, so no chip signal may be routed across it.
