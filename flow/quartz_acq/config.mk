@@ -89,6 +89,16 @@ export LONG_WIRE_LENGTH = 700
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Timing repair
+# The repairs keep the repeaters of the long wires. With buffer removal on,
+# the repair after the tree took them out of the bus crossings to channel 3
+# and rebuffered each 5.5 mm net with four inverters of size 2, which met
+# the flow's nominal wires but missed sign-off's by 1.42 ns. Setup is
+# repaired 0.3 ns inside its bound for the 12% more capacitance of
+# sign-off's slow corner.
+export SKIP_BUFFER_REMOVAL = 1
+export SETUP_SLACK_MARGIN = 0.3
+
 # Later stages
 include $(TOP_FLOW_DIR)/clock.mk
 include $(TOP_FLOW_DIR)/route.mk
