@@ -16,13 +16,41 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Extract the routed wires and time both modes on them
 #
-# The constraints are read again once the wires are in, so that the port
-# budgets count from the extracted mean arrival of each clock, and the wires
-# are read once more after them, since a load set after the wires is timed
-# wrongly until then.
+# The kit's extraction rules are nominal only. The slow scenes take their
+# capacitance 12% higher and the fast scenes 12% lower, as sign-off does:
+# with the nominal wires the first ECO read +0.27 ns of setup on the bus
+# crossings to channel 3 and +0.14 ns of shift hold at the fast corner,
+# where sign-off read -1.42 and -0.25 ns. The constraints are read again
+# once the wires are in, so that the port budgets count from the extracted
+# mean arrival of each clock, and the wires are read once more after them,
+# since a load set after the wires is timed wrongly until then.
+proc scale_spef {source target factor} {
+  set input [open $source]
+  set output [open $target w]
+  set section ""
+  while {[gets $input line] >= 0} {
+    if {[regexp {^(\*D_NET\s+\S+\s+)(\S+)$} $line -> head value]} {
+      set line "$head[expr {$value * $factor}]"
+    } elseif {[string index $line 0] eq "*"} {
+      set section [lindex [split $line] 0]
+    } elseif {$section eq "*CAP" && [regexp {^(.*\s)(\S+)$} $line -> head value]} {
+      set line "$head[expr {$value * $factor}]"
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+proc extract_wires {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  scale_spef $spef [file rootname $spef]_slow.spef 1.12
+  scale_spef $spef [file rootname $spef]_fast.spef 0.88
+}
 proc read_wires {spef} {
   foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $spef
+    set corner [expr {[string match *slow [$scene name]] ? "slow" : "fast"}]
+    read_spef -corner [$scene name] [file rootname $spef]_$corner.spef
   }
 }
 proc read_modes {} {
@@ -35,8 +63,7 @@ proc read_modes {} {
   set_mode func
 }
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+extract_wires $spef
 read_wires $spef
 read_modes
 read_wires $spef
@@ -94,14 +121,18 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers port buffers added"
 
-# Bring the early scan_clk roots towards the mean
+# Bring the early scan_clk roots up to the latest
 #
-# In shift every top register lies on a port path, since scan_en reaches
-# them all, and each must clock within 1.2 ns of their mean scan_clk
-# arrival. The tree step balanced the roots on estimated wires. On the
-# routed wires of the first top the bus domain's registers clocked 1.22 ns
-# before the mean, so each root whose earliest register is more than 0.9 ns
-# early gets delay cells on its scan_clk inputs until it is not.
+# In shift every register runs on scan_clk through its root's mux, and the
+# functional crossings between roots become paths on one clock with a hold
+# check. The tree step balanced the roots on estimated wires. On the routed
+# wires of the frozen top the bus domain's registers clocked 1.27 ns before
+# those of channel control 3, and the hold repair of the crossings between
+# them then took the bus crossings past their functional bound. Each root
+# whose earliest register clocks more than 0.25 ns before the latest root's
+# earliest register gets delay cells on its scan_clk inputs until it does
+# not. This also keeps every register within the 1.2 ns of the mean that
+# the shift port budgets allow.
 source $flow_dir/clock_roots.tcl
 set roots $::clock_roots
 set_mode func
@@ -119,17 +150,13 @@ set_mode shift
 proc shift_arrivals {pins} {
   lmap pin $pins {get_property $pin arrival_max_rise}
 }
-proc mean_arrival {} {
+proc earliest_arrival {mux} {
   upvar root_pins root_pins
-  set sum 0.0
-  set count 0
-  dict for {mux pins} $root_pins {
-    foreach value [shift_arrivals $pins] {
-      set sum [expr {$sum + $value}]
-      incr count
-    }
-  }
-  expr {$sum / $count}
+  tcl::mathfunc::min {*}[shift_arrivals [dict get $root_pins $mux]]
+}
+set target 0.0
+foreach {clock mux} $roots {
+  set target [expr {max($target, [earliest_arrival $mux])}]
 }
 set delays {
   0.50 sg13g2_dlygate4sd3_1
@@ -140,12 +167,12 @@ set added 0
 foreach {clock mux} $roots {
   set last ""
   for {set round 0} {$round < 8} {incr round} {
-    set earliest [tcl::mathfunc::min {*}[shift_arrivals [dict get $root_pins $mux]]]
+    set earliest [earliest_arrival $mux]
     if {$last ne "" && $earliest <= $last} {
       error "a delay cell on the scan_clk input of $mux did not move its earliest register"
     }
     set last $earliest
-    set gap [expr {[mean_arrival] - 0.9 - $earliest}]
+    set gap [expr {$target - 0.25 - $earliest}]
     set cell ""
     foreach {least name} $delays {
       if {$gap > $least} {
@@ -171,14 +198,31 @@ foreach {clock mux} $roots {
     }
     incr added
   }
-  puts [format "eco: scan_clk root %-8s earliest register %.3f ns, mean %.3f ns" $clock \
-    [tcl::mathfunc::min {*}[shift_arrivals [dict get $root_pins $mux]]] [mean_arrival]]
+  puts [format "eco: scan_clk root %-8s earliest register %.3f ns, latest root's %.3f ns" $clock \
+    [earliest_arrival $mux] $target]
 }
 set_mode func
 puts "eco: $added scan_clk delay cells added"
 
+# Read the constraints again, so that the port budgets count from the new
+# mean arrival
+read_modes
+read_wires $spef
+
+# Aim scan_en at the partitions
+#
+# The partitions hold scan_en low in their functional views, so the top sees
+# no path from scan_en into them, while the functional constraints bound
+# scan_en to every register by 7.5 ns. Flat timing found up to 2.2 ns from
+# a partition's scan_en pin to its clock gates at the slow corner, so the
+# repair aims scan_en at each partition pin by 5.0 ns.
+set_mode func
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins u_chan*/scan_en]
+
 # Repair slew and capacitance inside the flow's margins, then setup and hold
 # in both modes. Buffers are not removed, so that the port buffers stay.
+# No wire length is set here: on the routed top that put chains of size-1
+# buffers on the scan_clk trunk and on the memory port's accept path.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
@@ -248,8 +292,7 @@ global_connect
 check_placement
 
 # Time the result on its own extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+extract_wires $spef
 read_wires $spef
 read_modes
 read_wires $spef
