@@ -1,7 +1,8 @@
 # Timing and electrical ECO on the routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set flow_dir [file dirname [info script]]
+set ::flow_dir [file dirname [file normalize [info script]]]
+set flow_dir $::flow_dir
 set input $::env(TOP_ECO_INPUT)
 set results $::env(RESULTS_DIR)
 set spef $results/eco_extracted.spef
@@ -16,34 +17,33 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Extract the routed wires and time both modes on them
 #
-# The kit's extraction rules are nominal only. The slow scenes take their
-# capacitance 12% higher and the fast scenes 12% lower, as sign-off does:
-# with the nominal wires the first ECO read +0.27 ns of setup on the bus
-# crossings to channel 3 and +0.14 ns of shift hold at the fast corner,
-# where sign-off read -1.42 and -0.25 ns. The constraints are read again
-# once the wires are in, so that the port budgets count from the extracted
-# mean arrival of each clock, and the wires are read once more after them,
-# since a load set after the wires is timed wrongly until then.
+# The wires are extracted in OpenROAD from a DEF of the database, because
+# the router's own extraction read up to 0.6 ns more slack than sign-off on
+# the same layout. The kit's extraction rules are nominal only, so the slow
+# scenes take their capacitance 12% higher and the fast scenes 12% lower,
+# as sign-off does. With the router's nominal wires the first ECO read
+# +0.27 ns of setup on the bus crossings to channel 3 where sign-off read
+# -1.42 ns. The constraints are read again once the wires are in, so that
+# the port budgets count from the extracted mean arrival of each clock, and
+# the wires are read once more after them, since a load set after the wires
+# is timed wrongly until then.
 proc scale_spef {source target factor} {
   set input [open $source]
-  set output [open $target w]
-  set section ""
-  while {[gets $input line] >= 0} {
-    if {[regexp {^(\*D_NET\s+\S+\s+)(\S+)$} $line -> head value]} {
-      set line "$head[expr {$value * $factor}]"
-    } elseif {[string index $line 0] eq "*"} {
-      set section [lindex [split $line] 0]
-    } elseif {$section eq "*CAP" && [regexp {^(.*\s)(\S+)$} $line -> head value]} {
-      set line "$head[expr {$value * $factor}]"
-    }
-    puts $output $line
-  }
+  set text [read $input]
   close $input
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" text]} {
+    error "no capacitance unit of 1 PF in $source"
+  }
+  set output [open $target w]
+  puts -nonewline $output $text
   close $output
 }
 proc extract_wires {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set def [file rootname $spef].def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit [file join $::flow_dir extract.tcl] >& [file rootname $spef].log
   scale_spef $spef [file rootname $spef]_slow.spef 1.12
   scale_spef $spef [file rootname $spef]_fast.spef 0.88
 }
@@ -62,7 +62,6 @@ proc read_modes {} {
   set_propagated_clock [all_clocks]
   set_mode func
 }
-define_process_corner -ext_model_index 0 X
 extract_wires $spef
 read_wires $spef
 read_modes
@@ -70,6 +69,7 @@ read_wires $spef
 
 # Worst setup and hold of each scene, and the electrical limits
 proc report_slacks {label} {
+  set least ""
   foreach scene [sta::scenes] {
     set name [$scene name]
     set line [format "eco: %-8s %-10s" $label $name]
@@ -77,21 +77,27 @@ proc report_slacks {label} {
       set paths [find_timing_paths -scenes $name -path_delay $side -group_path_count 1 -endpoint_path_count 1]
       set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
       append line [format " %s %8.3f" [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+      set least [expr {$least eq "" ? $worst : min($least, $worst)}]
     }
     puts $line
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+  return $least
 }
 report_slacks before
 
-# Note every cell, its master, place and status before the edits
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+# Note every cell, its master, place and status before the edits, and open
+# the routing for changes
+proc begin_round {} {
+  global block before
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  remove_fillers
+  global_route -start_incremental
 }
-
-remove_fillers
-global_route -start_incremental
+begin_round
 
 # Buffer the input ports that still reach their loads directly
 #
@@ -209,94 +215,119 @@ puts "eco: $added scan_clk delay cells added"
 read_modes
 read_wires $spef
 
-# Aim scan_en at the partitions
-#
-# The partitions hold scan_en low in their functional views, so the top sees
-# no path from scan_en into them, while the functional constraints bound
-# scan_en to every register by 7.5 ns. Flat timing found up to 2.2 ns from
-# a partition's scan_en pin to its clock gates at the slow corner, so the
-# repair aims scan_en at each partition pin by 5.0 ns.
-set_mode func
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins u_chan*/scan_en]
+proc repair_round {} {
+  # Aim scan_en at the partitions
+  #
+  # The partitions hold scan_en low in their functional views, so the top sees
+  # no path from scan_en into them, while the functional constraints bound
+  # scan_en to every register by 7.5 ns. Flat timing found up to 2.2 ns from
+  # a partition's scan_en pin to its clock gates at the slow corner, so the
+  # repair aims scan_en at each partition pin by 5.0 ns.
+  set_mode func
+  set_max_delay 5.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins u_chan*/scan_en]
 
-# Repair slew and capacitance inside the flow's margins, then setup and hold
-# in both modes. Buffers are not removed, so that the port buffers stay.
-# No wire length is set here: on the routed top that put chains of size-1
-# buffers on the scan_clk trunk and on the memory port's accept path.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
-
-# Legalize the new and resized cells around the others
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  # Repair slew and capacitance inside the flow's margins, then setup and hold
+  # in both modes. Buffers are not removed, so that the port buffers stay.
+  # No wire length is set here: on the routed top that put chains of size-1
+  # buffers on the scan_clk trunk and on the memory port's accept path.
+  # scan_mode is freed in both modes for this repair, because its nets are
+  # constant in each and would be passed over, while sign-off holds them to
+  # the slew limit as well.
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_mode]
   }
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_mode func
+  set_case_analysis 0 [get_ports scan_mode]
+  set_mode shift
+  set_case_analysis 1 [get_ports scan_mode]
+  set_mode func
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
 }
-puts "eco: [llength $changed] new or resized cells"
-detailed_placement
-dict for {name state} $before {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [lindex $state 2]
-  }
-}
-check_placement -verbose
 
-# Take the wires off every net of a cell that changed or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set moved 1
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    set moved [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
-  }
-  if {!$moved} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+proc finish_round {label} {
+  global block before spef
+  # Legalize the new and resized cells around the others
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  puts "eco: [llength $changed] new or resized cells"
+  detailed_placement
+  dict for {name state} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex $state 2]
+    }
   }
-}
-puts "eco: [dict size $touched] nets to route again"
+  check_placement -verbose
 
-# Route the changed nets
-global_route -end_incremental
-set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
-detailed_route {*}$route_args
-for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {incr round} {
-  repair_antennas
+  # Take the wires off every net of a cell that changed or moved
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved 1
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      set moved [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+    }
+    if {!$moved} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+
+  # Route the changed nets
+  global_route -end_incremental
+  set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
   detailed_route {*}$route_args
+  for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+
+  # Fill the rows again and join the supplies of the new cells
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  # Time the result on its own extraction
+  extract_wires $spef
+  read_wires $spef
+  read_modes
+  read_wires $spef
+  return [report_slacks $label]
 }
 
-# Fill the rows again and join the supplies of the new cells
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Time the result on its own extraction
-extract_wires $spef
-read_wires $spef
-read_modes
-read_wires $spef
-report_slacks after
+# Repair and route, and once more if the extracted result still misses
+repair_round
+if {[finish_round after] < 0} {
+  begin_round
+  repair_round
+  finish_round again
+}
 
 write_db $results/6_1_fill.odb
 set_mode func

@@ -1,0 +1,10 @@
+# Extraction of the top for its ECO
+
+# Runs in OpenROAD on a DEF of the routed top
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(EXTRACT_DEF)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(EXTRACT_SPEF)
