@@ -167,7 +167,7 @@ TOP_ECO := $(addprefix $(TOP_BUILD)/eco/quartz_acq.,def gds v spef)
 
 eco-top: $(TOP_ECO)
 
-$(TOP_ECO) &: $(TOP_FINAL) $(call TOP_FLOW_FILES,eco.tcl clock_roots.tcl route.mk)
+$(TOP_ECO) &: $(TOP_FINAL) $(call TOP_FLOW_FILES,eco.tcl extract.tcl clock_roots.tcl route.mk)
 	@echo "eco: quartz_acq"
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_BUILD)/eco
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_BUILD)/eco
