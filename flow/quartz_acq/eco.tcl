@@ -141,6 +141,23 @@ puts "eco: $port_buffers port buffers added"
 # the shift port budgets allow.
 source $flow_dir/clock_roots.tcl
 set roots $::clock_roots
+
+# Turn the tree step's delay cells into plain buffers first. They were sized
+# on estimated wires, and on the extracted ones the 1 ns cell that they put
+# ahead of the ch_clk3 root made that root the latest by far. A buffer of
+# the same pins keeps every net and its wires.
+set tree_delays {}
+set plain [[ord::get_db] findMaster sg13g2_buf_2]
+foreach inst [$block getInsts] {
+  if {[string match scan_clk_delay* [$inst getName]]} {
+    lappend tree_delays $inst
+    $inst setDoNotTouch 0
+    $inst swapMaster $plain
+    $inst setDoNotTouch 1
+  }
+}
+puts "eco: [llength $tree_delays] scan_clk delay cells of the tree step made plain buffers"
+
 set_mode func
 set root_pins [dict create]
 foreach {clock mux} $roots {

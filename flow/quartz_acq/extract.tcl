@@ -1,6 +1,7 @@
-# Extraction of the top for its ECO
+# Extraction of a routed level
 
-# Runs in OpenROAD on a DEF of the routed top
+# Runs in OpenROAD on a DEF, for the top's ECO and the checks across the
+# levels
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
