@@ -33,6 +33,38 @@ HIER_FLAT := FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_TOP_NETLIST=$(HIER
   FLAT_TOP_SPEF=$(HIER_TOP_SPEF) FLAT_PARTITION_NETLIST=$(HIER_PARTITION_NETLIST) \
   FLAT_PARTITION_SPEF=$(HIER_PARTITION_SPEF)
 
+# Wires of both routed levels, extracted in openroad from their DEF as the
+# sign-off command extracts them, with the capacitance 12% higher at the
+# slow corner and 12% lower at the fast one. laypnr's own extraction, which
+# the flow writes, read up to 0.6 ns more slack on the same layout.
+HIER_WIRES := $(HIER)/wires
+HIER_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+HIER_EXTRACT = mkdir -p $(HIER_WIRES); \
+  TECH_LEF=$(HIER_PLATFORM_LEF)/sg13g2_tech.lef SC_LEF=$(HIER_PLATFORM_LEF)/sg13g2_stdcell.lef \
+  ADDITIONAL_LEFS="$(2)" RCX_RULES=$(HIER_RULES) EXTRACT_DEF=$(1) EXTRACT_SPEF=$@ \
+  openroad -no_init -no_splash -exit flow/quartz_acq/extract.tcl > $(@:.spef=.log) 2>&1 \
+  || { tail -20 $(@:.spef=.log); echo "extraction of $(1): FAIL"; exit 1; }
+HIER_SCALE = sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(1) PF/' $< > $@ && grep -q "^\*C_UNIT $(1) PF$$" $@ \
+  || { echo "no capacitance unit of 1 PF in $<"; rm -f $@; exit 1; }
+
+$(HIER_WIRES)/$(PARTITION)_nominal.spef: $(HIER_PARTITION_DEF) flow/quartz_acq/extract.tcl
+	$(call HIER_EXTRACT,$<,$(HIER_SRAM_LEFS))
+
+$(HIER_WIRES)/$(TOP)_nominal.spef: build/top/eco/$(TOP).def flow/quartz_acq/extract.tcl
+	$(call HIER_EXTRACT,$<,$(HIER_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CHANNEL)/views/$(PARTITION).lef)
+
+$(HIER_WIRES)/%_slow.spef: $(HIER_WIRES)/%_nominal.spef
+	$(call HIER_SCALE,1.12)
+
+$(HIER_WIRES)/%_fast.spef: $(HIER_WIRES)/%_nominal.spef
+	$(call HIER_SCALE,0.88)
+
+ifeq ($(HIER_TOP_STAGE),eco)
+  HIER_CORNER_WIRES = FLAT_TOP_SPEF=$(HIER_WIRES)/$(TOP)_$(1).spef \
+    FLAT_PARTITION_SPEF=$(HIER_WIRES)/$(PARTITION)_$(1).spef
+  HIER_WIRE_FILES := $(foreach level,$(TOP) $(PARTITION),$(foreach corner,slow fast,$(HIER_WIRES)/$(level)_$(corner).spef))
+endif
+
 # Fail plainly on a missing input: $(1) files, $(2) the check's name
 HIER_NEED = for file in $(1); do \
   test -s $$file || { echo "$(2): no file at $$file"; echo "$(2): FAIL"; exit 1; }; done
@@ -54,7 +86,8 @@ HIER_ESTIMATE = $(if $(HIER_TOP_DEF), \
 # $(4) further settings. A session passes only on exit 0 with its own PASS
 # line.
 HIER_SESSION = log=$(HIER)/$(1)/$(2)_$(3).log; \
-  if $(HIER_FLAT) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=constraints/$(TOP)_$(2).sdc $(4) \
+  if $(HIER_FLAT) $(call HIER_CORNER_WIRES,$(3)) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+    FLAT_SDC=constraints/$(TOP)_$(2).sdc $(4) \
     $(HIER_TIMER) scripts/$(1).tcl > $$log 2>&1; then code=0; else code=$$?; fi; \
   grep -E "^(flat|flat timing|clock check)( [a-z]+ at [a-z]+)?: " $$log || true; \
   if [ $$code -ne 0 ] || ! grep -qx "[a-z ]* $(2) at $(3): PASS" $$log; then \
@@ -65,7 +98,7 @@ HIER_SESSION = log=$(HIER)/$(1)/$(2)_$(3).log; \
 hier-checks: flat-timing clock-check utilization-check
 
 # Setup, hold, recovery and removal in both modes at both corners
-flat-timing:
+flat-timing: $(HIER_WIRE_FILES)
 	@$(call HIER_NEED,$(HIER_PARTITION_NETLIST) $(HIER_PARTITION_SPEF) $(HIER_TOP_INPUTS),flat timing)
 	@mkdir -p $(HIER)/flat_timing $(HIER)/estimate
 	@$(call HIER_ESTIMATE,flat timing)
@@ -78,7 +111,7 @@ flat-timing:
 	echo "flat timing: PASS"
 
 # Insertion and skew, bound at the slow corner, the fast one for information
-clock-check:
+clock-check: $(HIER_WIRE_FILES)
 	@$(call HIER_NEED,$(HIER_PARTITION_NETLIST) $(HIER_PARTITION_SPEF) $(HIER_TOP_INPUTS),clock check)
 	@mkdir -p $(HIER)/clock_check $(HIER)/estimate
 	@$(call HIER_ESTIMATE,clock check)
