@@ -233,7 +233,7 @@ read_modes
 read_wires $spef
 
 proc repair_round {} {
-  # Aim scan_en at the partitions
+  # Aim scan_en and the scan inputs at the partitions
   #
   # The partitions hold scan_en low in their functional views, so the top sees
   # no path from scan_en into them, while the functional constraints bound
@@ -242,6 +242,12 @@ proc repair_round {} {
   # repair aims scan_en at each partition pin by 5.0 ns.
   set_mode func
   set_max_delay 5.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins u_chan*/scan_en]
+
+  # The scan inputs of the partitions' chains are bounded the same way and
+  # reach the first flop of each chain a few cells behind the pin, so they
+  # are aimed at the pins by 6.5 ns. Flat timing found scan_in[9] 0.35 ns
+  # late at partition 2's first flop.
+  set_max_delay 6.5 -ignore_clock_latency -from [get_ports scan_in*] -to [get_pins u_chan*/scan_in*]
 
   # Repair slew and capacitance inside the flow's margins, then setup and hold
   # in both modes. Buffers are not removed, so that the port buffers stay.
