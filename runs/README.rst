@@ -12,6 +12,8 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 `bench-2`_       both         RTL bench and gates
 `top-route-2`_   quartz_acq   routed, sign-off partial       -1.472    -36.48    -0.439     0         0    357,870
 `ch-signoff-2`_  acq_channel  full sign-off, frozen outline  +0.952    0         +0.078     0         0    176,316
+`top-route-3`_   quartz_acq   full sign-off, frozen outline  -1.421    -17.41    -0.254     1         0    364,840
+`top-eco-1`_     quartz_acq   ECO, full sign-off             -0.054    -0.054    +0.136     3         0    406,119
 ===============  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -24,3 +26,5 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 .. _bench-2: bench-2.rst
 .. _top-route-2: top-route-2.rst
 .. _ch-signoff-2: ch-signoff-2.rst
+.. _top-route-3: top-route-3.rst
+.. _top-eco-1: top-eco-1.rst

@@ -53,5 +53,18 @@ on one setup endpoint::
 The placer put ``cfg_rate[4]`` and ``cfg_rate[5]`` of channel 2 at x =
 3,580 um, 450 um west of the other 28 configuration registers, and the
 shadow's load enable reaches them through 25 stages of buffers. Neither
-the flow's 0.3 ns setup margin nor two ECO rounds closed it; moving the
-two registers is the next step.
+the flow's 0.3 ns setup margin nor two ECO rounds closed it. Moving every
+configuration register more than 150 um from its group's median into the
+group met the period in the ECO (+0.058 ns), but the moved registers kept
+their far clock leaves: the ``ch_clk0`` skew rose to 0.646 ns and the
+``scan_clk`` insertion to 5.12 ns. Clocking them from their group's own
+leaf instead left setup at -0.127 ns. The move was therefore left out, and
+the endpoint stays listed with the sign-off's figure.
+
+On sign-off's extraction the project's own checks then read one flat
+endpoint on the same path (-0.265 ns), every ``ch_clkN`` within its skew
+(0.26 to 0.40 ns), and ``scan_clk`` at 4.83 ns of insertion and 0.85 ns of
+skew, against 4.6 and 0.8 ns. The two 2 mm Metal5 segments of the
+``scan_clk`` trunk take about 1 ns each with the slow corner's 12% more
+capacitance, and the roots are aligned to the latest for hold in shift,
+which sets the insertion.
