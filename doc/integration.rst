@@ -13,7 +13,9 @@ Hand-off
 --------
 
 ``make handoff`` builds the views from a clean checkout and gathers them
-under ``build/handoff``. The top's layout is the routed database after its
+under ``build/handoff``. This release is not signed off: the top misses
+setup on one endpoint at the slow corner, and the open items are listed
+with their figures in ``signoff/pending``. The top's layout is the routed database after its
 timing ECO. Each level has one SPEF, extracted at nominal RC. The sign-off
 command extracts its own maximum and minimum RC for each corner, so time with
 your own extraction or scale this one. The Liberty views are functional
