@@ -105,11 +105,18 @@ ci: signoff-quick place-channel equivalence-channel early floorplan-check floorp
 	@echo "ci: all steps passed"
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# then the project's own checks across the hierarchy. Make keeps going past
-# a failing level so that every failure of the run is reported.
+# then the project's own checks across the hierarchy. Each step is a make of
+# its own, because the top takes the partition's views, and the checks the
+# top's repaired netlist, only when they exist as make starts. Every step
+# runs even after a failing one, so that every failure of the run is
+# reported.
 .PHONY: signoff
 signoff:
-	$(MAKE) -k signoff-channel signoff-top checks scan-top hier-checks floorplan-check-routed
+	status=0; \
+	$(MAKE) -k signoff-channel || status=1; \
+	$(MAKE) -k signoff-top || status=1; \
+	$(MAKE) -k checks scan-top hier-checks floorplan-check-routed || status=1; \
+	exit $$status
 
 # Hand-off views of both levels, gathered from the routed builds
 HANDOFF := build/handoff
