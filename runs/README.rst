@@ -14,6 +14,7 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 `ch-signoff-2`_  acq_channel  full sign-off, frozen outline  +0.952    0         +0.078     0         0    176,316
 `top-route-3`_   quartz_acq   full sign-off, frozen outline  -1.421    -17.41    -0.254     1         0    364,840
 `top-eco-1`_     quartz_acq   ECO, full sign-off             -0.054    -0.054    +0.136     3         0    406,119
+`signoff-1`_     both         make signoff, clean checkout   -0.046    -0.046    +0.133     3         0    405,736
 ===============  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -28,3 +29,4 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 .. _ch-signoff-2: ch-signoff-2.rst
 .. _top-route-3: top-route-3.rst
 .. _top-eco-1: top-eco-1.rst
+.. _signoff-1: signoff-1.rst
