@@ -15,6 +15,7 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 `top-route-3`_   quartz_acq   full sign-off, frozen outline  -1.421    -17.41    -0.254     1         0    364,840
 `top-eco-1`_     quartz_acq   ECO, full sign-off             -0.054    -0.054    +0.136     3         0    406,119
 `signoff-1`_     both         make signoff, clean checkout   -0.046    -0.046    +0.133     3         0    405,736
+`signoff-2`_     both         make signoff, clean checkout   +0.079    0         +0.135     3         0    414,024
 ===============  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -30,3 +31,4 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 .. _top-route-3: top-route-3.rst
 .. _top-eco-1: top-eco-1.rst
 .. _signoff-1: signoff-1.rst
+.. _signoff-2: signoff-2.rst
