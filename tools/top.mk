@@ -205,7 +205,7 @@ $(TOP_VIEWS_DIR)/quartz_acq_%.lib: $(TOP_VIEWS_DIR)/quartz_acq.lef
 # Full sign-off of the routed top, one whole run on the machine at a time
 signoff-top: eco-top
 	$(TOP_ROOT)/flow/quartz_acq/wait_whole_signoff.sh
-	cd $(TOP_ROOT) && signoff run signoff/quartz_acq.toml --out build/signoff/quartz_acq
+	cd $(TOP_ROOT) && signoff run signoff/quartz_acq.toml --out build/signoff/quartz_acq $(SIGNOFF_FLAGS)
 
 clean-top:
 	rm -rf $(TOP_BUILD)

@@ -27,8 +27,10 @@ if {$corner eq "lef"} {
 
 # Write the functional timing model of one corner, the partition by its own
 # model of that corner
+# The cells come from the flow platform's library, as the flow and the
+# sign-off command read them
 lassign [dict get $corners $corner] cells memories
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 read_liberty $kit/sg13g2_sram/lib/${fifo}_$memories.lib
 read_liberty $partition_views/acq_channel_$corner.lib
 read_def $::env(VIEW_DEF)

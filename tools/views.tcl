@@ -26,10 +26,17 @@ if {$corner eq "lef"} {
 }
 
 # Write the timing model of one corner
+# The flow platform's copy of a view comes first, as the flow and the
+# sign-off command read it: the kit's later cell library gives input
+# capacitance ranges whose upper end the timer takes in late analysis.
 lassign [dict get $corners $corner] cells memories
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 foreach macro $macros {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$memories.lib
+  set view $platform/lib/${macro}_$memories.lib
+  if {![file readable $view]} {
+    set view $kit/sg13g2_sram/lib/${macro}_$memories.lib
+  }
+  read_liberty $view
 }
 read_def $::env(VIEW_DEF)
 read_spef $::env(VIEW_SPEF)
