@@ -26,8 +26,20 @@ set partition_spef [input_file FLAT_PARTITION_SPEF]
 
 # Liberty of one corner
 # The SRAMs' fast view is characterized at -55 C, the nearest there is to
-# the cells' -40 C.
+# the cells' -40 C. Each view comes from the flow platform's copy where it
+# has one, as the layout flow and the sign-off command read it, and from the
+# kit otherwise. The kit's own cell library is a later revision that gives
+# each input a capacitance range, whose upper end the timer takes in late
+# analysis: 0.0485 pF against 0.0419 pF at an inv_16 input, and 0.22 ns
+# more on a 50-stage path of the top than sign-off read.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+proc view_file {platform_file kit_file} {
+  if {[file readable $platform_file]} {
+    return $platform_file
+  }
+  return $kit_file
+}
 set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 switch $corner {
   slow {
@@ -42,11 +54,13 @@ switch $corner {
     error "FLAT_CORNER is $corner, not slow or fast"
   }
 }
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+set libraries [list [view_file $platform_lib/sg13g2_stdcell_$cell_corner.lib \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]]
 foreach master $sram_masters {
-  lappend libraries $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
+  lappend libraries [view_file $platform_lib/${master}_$sram_corner.lib \
+    $kit/sg13g2_sram/lib/${master}_$sram_corner.lib]
 }
-puts "flat: reading the $corner corner"
+puts "flat: reading the $corner corner from [join $libraries {, }]"
 foreach library $libraries {
   if {![file readable $library]} {
     error "no Liberty at $library"
