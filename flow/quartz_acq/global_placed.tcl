@@ -17,18 +17,13 @@ foreach group [$block getGroups] {
 }
 puts "global_placed: $fences fences taken away"
 
-# Pull stray configuration registers back to their channel's group
+# Report the spread of each channel's configuration shadow
 #
-# The configuration shadow of each channel loads on one enable from channel
-# control. The placer drew two of channel 2's 30 registers 450 um west,
-# towards the bus wires that feed them, and after the tree and two rounds
-# of the ECO's repair the enable still reached them 0.046 ns late at
-# sign-off. A register more than 150 um from the median place of its
-# channel's shadow moves to that place here, ahead of the legalizer, the
-# scan stitch and the tree, so that it takes its chain neighbours and its
-# clock leaf from there.
+# The 21 shadow registers of a channel load on one enable from channel
+# control, so they must stay together above their partition. The floorplan
+# keeps their load multiplexers in their fence; this reports the farthest
+# register from the group's median place, for the run record.
 set dbu [$block getDbUnitsPerMicron]
-set pulled 0
 foreach index {0 1 2 3} {
   set group {}
   foreach inst [$block getInsts] {
@@ -43,15 +38,14 @@ foreach index {0 1 2 3} {
   set ys [lsort -integer [lmap inst $group {lindex [$inst getLocation] 1}]]
   set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
   set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
+  set farthest 0.0
   foreach inst $group {
     lassign [$inst getLocation] x y
-    if {hypot($x - $middle_x, $y - $middle_y) > 150 * $dbu} {
-      $inst setLocation $middle_x $middle_y
-      incr pulled
-    }
+    set farthest [expr {max($farthest, hypot($x - $middle_x, $y - $middle_y) / $dbu)}]
   }
+  puts [format "global_placed: channel %d shadow of %d registers at %.0f %.0f um, farthest %.0f um from it" \
+    $index [llength $group] [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}] $farthest]
 }
-puts "global_placed: $pulled configuration registers pulled back to their group"
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/edge_buffers.tcl

@@ -331,6 +331,57 @@ foreach inst [$block getInsts] {
 }
 puts "Fence ties: $ties tie cells joined the fence under their pin"
 
+# Put the gate ahead of a register's data pin into the register's fence
+#
+# A gate whose output reaches only data pins of registers in one fence joins
+# that fence ahead of the vote. The load multiplexers of each channel's
+# configuration shadow take the shadow's load enable and its own output
+# from channel control, but their data from the bus registers at the west
+# end, and by vote they joined the bus fence. Placed there, 3.5 mm from
+# their registers, they took the load enable, a one-cycle path on ch_clkN,
+# twice across the block through 25 buffers, where only the bus data, a
+# crossing bounded at 7.5 ns, needs to cross.
+proc is_register {master} {
+  regexp {^sg13g2_(s?df|dl[hl])} [$master getName]
+}
+set ahead 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[info exists owner([$inst getName])] || [$master isBlock] || [is_register $master]
+      || [regexp {^sg13g2_(dlygate|tie)} [$master getName]]} {
+    continue
+  }
+  set fence ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set register [$load getInst]
+      if {![is_register [$register getMaster]] || [[$load getMTerm] getName] ne "D"
+          || ![info exists owner([$register getName])]} {
+        set fence NULL
+        break
+      }
+      if {$fence eq ""} {
+        set fence $owner([$register getName])
+      } elseif {$fence ne $owner([$register getName])} {
+        set fence NULL
+        break
+      }
+    }
+  }
+  if {$fence ni {"" NULL}} {
+    $fence addInst $inst
+    set owner([$inst getName]) $fence
+    incr ahead
+  }
+}
+puts "Fence data gates: $ahead gates joined the fence of the registers that they feed"
+
 for {set round 1} {$round <= 2} {incr round} {
   set joins {}
   foreach inst [$block getInsts] {
