@@ -131,39 +131,56 @@ puts "eco: $port_buffers port buffers added"
 #
 # In shift every register runs on scan_clk through its root's mux, and the
 # functional crossings between roots become paths on one clock with a hold
-# check. The tree step balanced the roots on estimated wires. On the routed
-# wires of the frozen top the bus domain's registers clocked 1.27 ns before
-# those of channel control 3, and the hold repair of the crossings between
-# them then took the bus crossings past their functional bound. Each root
-# whose earliest register clocks more than 0.25 ns before the latest root's
-# earliest register gets delay cells on its scan_clk inputs until it does
-# not. This also keeps every register within the 1.2 ns of the mean that
-# the shift port budgets allow.
+# check. The tree step balanced the roots on estimated wires. Each root
+# whose latest register clocks more than 0.1 ns before the latest register
+# of the slowest root gets delay cells on its scan_clk input until it does
+# not, so that the insertion stays that of the slowest root and the spread
+# that of the widest root's own tree. The delay cells go behind each root's
+# tap buffer, so that the trunk's nets and wires, on which the arrivals are
+# measured, stay as they are.
 source $flow_dir/clock_roots.tcl
 set roots $::clock_roots
 
-# Turn the tree step's delay cells into plain buffers first. They were sized
-# on estimated wires, and on the extracted ones the 1 ns cell that they put
-# ahead of the ch_clk3 root made that root the latest by far. A buffer of
-# the same pins keeps every net and its wires.
+# Take out the tree step's delay cells first. They were sized on estimated
+# wires, and on the extracted ones the 1 ns cell that they put ahead of the
+# ch_clk3 root made that root the latest by far. They sit between a root's
+# tap buffer and its mux, so only those short nets change.
 set tree_delays {}
-set plain [[ord::get_db] findMaster sg13g2_buf_2]
 foreach inst [$block getInsts] {
   if {[string match scan_clk_delay* [$inst getName]]} {
-    lappend tree_delays $inst
     $inst setDoNotTouch 0
-    $inst swapMaster $plain
-    $inst setDoNotTouch 1
+    lappend tree_delays [$inst getName]
   }
 }
-puts "eco: [llength $tree_delays] scan_clk delay cells of the tree step made plain buffers"
+if {[llength $tree_delays] > 0} {
+  foreach {clock mux} $roots {
+    unset_dont_touch [get_cells $mux]
+  }
+  remove_buffers [get_cells $tree_delays]
+  foreach {clock mux} $roots {
+    set_dont_touch [get_cells $mux]
+  }
+}
+puts "eco: [llength $tree_delays] scan_clk delay cells of the tree step taken out"
 
+# Take each root's registers from the functional mode, where every root has
+# a clock of its own. Clock gates are stages of the tree, not sinks.
 set_mode func
 set root_pins [dict create]
 foreach {clock mux} $roots {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[string match sg13g2_* [get_property [get_property $pin instance] ref_name]]} {
+    set cell [get_property $pin instance]
+    if {![string match sg13g2_* [get_property $cell ref_name]]} {
+      continue
+    }
+    set drives_clock 0
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[get_property $output is_clock]} {
+        set drives_clock 1
+      }
+    }
+    if {!$drives_clock} {
       lappend pins $pin
     }
   }
@@ -173,38 +190,38 @@ set_mode shift
 proc shift_arrivals {pins} {
   lmap pin $pins {get_property $pin arrival_max_rise}
 }
-proc earliest_arrival {mux} {
+proc latest_arrival {mux} {
   upvar root_pins root_pins
-  tcl::mathfunc::min {*}[shift_arrivals [dict get $root_pins $mux]]
+  tcl::mathfunc::max {*}[shift_arrivals [dict get $root_pins $mux]]
 }
 set target 0.0
 foreach {clock mux} $roots {
-  set target [expr {max($target, [earliest_arrival $mux])}]
+  set target [expr {max($target, [latest_arrival $mux])}]
 }
+# Each cell is added only where the gap is at least its own delay at the
+# slow corner, so that no root passes the slowest one
 set delays {
-  0.50 sg13g2_dlygate4sd3_1
-  0.30 sg13g2_dlygate4sd2_1
-  0.15 sg13g2_dlygate4sd1_1
+  0.60 sg13g2_dlygate4sd3_1
+  0.31 sg13g2_dlygate4sd2_1
+  0.22 sg13g2_dlygate4sd1_1
+  0.10 sg13g2_buf_2
 }
 set added 0
 foreach {clock mux} $roots {
   set last ""
-  for {set round 0} {$round < 8} {incr round} {
-    set earliest [earliest_arrival $mux]
-    if {$last ne "" && $earliest <= $last} {
-      error "a delay cell on the scan_clk input of $mux did not move its earliest register"
+  for {set round 0} {$round < 12} {incr round} {
+    set latest [latest_arrival $mux]
+    if {$last ne "" && $latest <= $last} {
+      error "a delay cell on the scan_clk input of $mux did not move its latest register"
     }
-    set last $earliest
-    set gap [expr {$target - 0.25 - $earliest}]
+    set last $latest
+    set gap [expr {$target - $latest}]
     set cell ""
     foreach {least name} $delays {
-      if {$gap > $least} {
+      if {$gap >= $least} {
         set cell $name
         break
       }
-    }
-    if {$cell eq "" && $gap > 0} {
-      set cell [lindex $delays end]
     }
     if {$cell eq ""} {
       break
@@ -221,8 +238,8 @@ foreach {clock mux} $roots {
     }
     incr added
   }
-  puts [format "eco: scan_clk root %-8s earliest register %.3f ns, latest root's %.3f ns" $clock \
-    [earliest_arrival $mux] $target]
+  puts [format "eco: scan_clk root %-8s latest register %.3f ns, slowest root's %.3f ns" $clock \
+    [latest_arrival $mux] $target]
 }
 set_mode func
 puts "eco: $added scan_clk delay cells added"

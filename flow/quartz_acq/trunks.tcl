@@ -130,21 +130,48 @@ set trunk_y [expr {$partition_top + [um $::env(TOP_CHANNEL)] / 2 + [um 7.56]}]
 
 # scan_clk
 #
-# Repeaters at the west end and at 2.0 and 3.9 mm keep each Metal5 segment
-# under 2 mm. Each root mux takes scan_clk from the segment that passes it.
+# Repeaters every 1.0 mm carry scan_clk along the strip, the first of them
+# at the port. The plan derives the pitch from the routed trunk's resistance
+# and capacitance at the slow corner, in which the single-cut vias of the
+# trunk's Metal4 jogs around the grid's via stacks carry more than half the
+# resistance. Each root mux takes scan_clk through
+# a tap buffer beside it, so that the delay cells that later balance the
+# roots hang behind the tap: a change to them then never reroutes a trunk
+# net, whose routed delay the balancing has measured.
 set port_net [[$block findBTerm scan_clk] getNet]
 set sinks [take_sinks $port_net]
 if {[llength $sinks] != 6} {
   error "scan_clk reaches [llength $sinks] pins, expected the six root muxes"
 }
-repeater_chain scan_clk $port_net $sinks [list [um $::env(TOP_WEST_END)] [um 2000] [um 3900]] $trunk_y
+set taps {}
+foreach iterm $sinks {
+  set mux [$iterm getInst]
+  set tap_name scan_clk_tap_[llength $taps]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $tap_name]
+  set tap_net [odb::dbNet_create $block ${tap_name}_out]
+  [$tap findITerm X] connect $tap_net
+  $iterm connect $tap_net
+  $tap setLocation {*}[$mux getLocation]
+  $tap setPlacementStatus PLACED
+  lappend taps [$tap findITerm A]
+}
+set positions [lmap x [list $::env(TOP_WEST_END) 1000 2000 3000 4000 5000] {um $x}]
+repeater_chain scan_clk $port_net $taps $positions $trunk_y
+foreach iterm $taps {
+  [$iterm getInst] setDoNotTouch 1
+}
 
 # Put the first repeater right at the port, so that the port's own driver
-# sees no long wire; the far root then meets its 1.9 ns sooner
+# sees no long wire
 set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 [$block findInst scan_clk_repeater_0] setLocation [expr {[$core xMin] + [um 5]}] [$port_box yMin]
-foreach iterm $sinks {
-  puts "trunks: scan_clk to [plain_name [$iterm getInst]] on [[$iterm getNet] getName]"
+foreach iterm $taps {
+  set tap [$iterm getInst]
+  set mux [[lindex [[output_net $tap] getITerms] 0] getInst]
+  if {$mux eq $tap} {
+    set mux [[lindex [[output_net $tap] getITerms] 1] getInst]
+  }
+  puts "trunks: scan_clk to [plain_name $mux] through [plain_name $tap] on [[$iterm getNet] getName]"
 }
 
 # mem_clk
