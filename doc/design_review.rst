@@ -48,7 +48,7 @@ layout runs by their record under ``runs/``.
        untimed in it.
      - serious
      - ``shift`` holds only ``scan_mode``. ``scan_en`` and ``scan_rst_n`` are
-       free inputs timed on ``scan_clk``, with locked budgets.
+       free inputs timed on ``scan_clk``, with the specification's budgets.
      - sign-off in ``shift`` at both corners: the partition passes with
        recovery and removal met (``ch-signoff-1``); the routed top meets
        recovery and removal but still misses hold on the ADC inputs of
@@ -115,11 +115,11 @@ layout runs by their record under ``runs/``.
      - scan shift simulation through all 22 chains of the routed top and the
        four of the partition (``make scan-top``, ``make scan-channel``)
    * - R11
-     - The locked cell counts are ceilings at twice the planned sizes (34,000
-       and 18,000), so a large overshoot passes the size check and would move
-       the outline.
+     - The specification's cell limits are ceilings at twice the planned sizes
+       (34,000 and 18,000), so a large overshoot passes the size check and
+       would move the outline.
      - minor
-     - None. Synthesis settings alone move the count by half, so the lock is
+     - None. Synthesis settings alone move the count by half, so the limit is
        kept as a ceiling. The count against 17,000 and 9,000 is reported at the
        first synthesis, ``MACS`` is set to come nearest, and the outline
        follows the netlist at freeze.

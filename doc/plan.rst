@@ -42,11 +42,20 @@ Level      Module           Instances                 Planned size             M
 =========  ===============  ========================  =======================  ==========================================
 Top        ``quartz_acq``   1                         9,000 cells              4 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``
                                                                                (channel FIFOs)
-Partition  ``acq_channel``  ``u_chan0`` to            17,000 cells at          1 x ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+Partition  ``acq_channel``  ``u_chan0`` to            9,200 cells at           1 x ``RM_IHPSG13_1P_256x64_c2_bm_bist``
                             ``u_chan3``               ``MACS`` = 4             (coefficients), 2 x
                                                                                ``RM_IHPSG13_2P_256x32_c2_bm_bist``
                                                                                (history)
 =========  ===============  ========================  =======================  ==========================================
+
+The specification estimated 17,000 cells a partition, and the first plan
+took that figure. The first synthesis at ``MACS`` = 4, the largest legal
+value, gave 9,214 cells with every function in place, 1,121 of them
+registers, and the planned size is that count. The estimate was high
+because the channel keeps its history and coefficients in its three SRAMs:
+its only flops are the pipeline registers of the input, boxcar, CIC and
+FIR and the control counters, and its logic is the adders and the eight
+16x8 products of the four MACs, about 8,100 gates in all.
 
 The block holds 16 SRAMs. Cells that need care in timing or test sit behind
 wrappers, one module each:
@@ -382,38 +391,102 @@ balanced to 2.7 ns within 0.6 ns.
 Scan clock
 ~~~~~~~~~~
 
-``scan_clk`` runs from the west edge along the north strip on Metal5 with
-double width and spacing, in the rows below the FIFOs and their straps.
-TopMetal1 is vertical and carries the top's straps, so it is not used for the
-trunk. The run to ``u_chan3``'s ``clk`` pin is about 5.9 mm. Three
-``sg13g2_buf_16`` repeaters, at the west end and at about 2.0 and 3.9 mm, keep
-each segment under 2 mm.
+``scan_clk`` runs from the west edge along the north strip on Metal4 and
+Metal5 with double width and spacing, in the rows below the FIFOs and their
+straps. TopMetal1 is vertical and carries the top's straps, so it is not used
+for the trunk. Each of the six root muxes takes ``scan_clk`` through a tap
+buffer (``sg13g2_buf_4``) placed beside it, and the delay that balances the
+roots is added behind the tap. The trunk's nets then never change once they
+are routed and measured.
 
-============================  ============  ===================================
-Sink point                    From port     Budget
-============================  ============  ===================================
-``hclk``                      0.1 mm        delay added to reach 4.6 ns
-``u_chan0`` clock pin         1.2 mm        delay added to reach 4.6 ns
-``u_chan1`` clock pin         2.7 mm        delay added to reach 4.6 ns
-``mem_clk``                   3.4 mm        delay added to reach 4.6 ns
-``u_chan2`` clock pin         4.3 mm        delay added to reach 4.6 ns
-``u_chan3`` clock pin         5.9 mm        at most 1.9 ns, no added delay
-============================  ============  ===================================
+The repeater pitch follows from the routed trunk of run ``signoff-2``, which
+had a repeater at the port and at 2.0 and 3.9 mm, extracted as sign-off
+extracts it (the kit's rules, capacitance 12% higher at the slow corner).
+Between the port and the 2.0 mm repeater the router drew 2,040 um of Metal5
+and 481 um of Metal4 in short runs between the strip's other wires, with 66
+Metal4-to-Metal5 vias of 20 ohm each. That segment read 2,701 ohm and
+0.375 pF at the slow corner. Before the ECO rerouted it, the same segment had
+139 vias and read 4,439 ohm and 0.432 pF. The vias carry half to two thirds
+of the resistance, and the extraction gives the double-width wire no less
+resistance than a plain one. Per micron of trunk, that is:
 
-The far root has at most 1.9 ns from the ``scan_clk`` port to ``u_chan3``'s
-clock pin, which leaves the partition's 2.7 ns within 4.6 ns. With the router's
-Metal5 resistance and capacitance at double width (about 0.34 ohm/um and 0.1
-fF/um), a 2 mm segment has an Elmore delay of about 70 ps. The repeaters, the
-root mux and the gate take most of the 1.9 ns (estimate). Delay is added on the
-``scan_clk`` branch ahead of each nearer root's mux, so that all sinks meet 4.6
-ns within 0.8 ns while the functional clocks keep their insertion. The
-project's insertion and skew script measures these figures flat across the
-levels on the routed top, and gives the real margins.
+==========================  ==========================  ==========================
+Figure                      Rerouted segment            Segment as first routed
+==========================  ==========================  ==========================
+Resistance r                1.35 ohm/um                 2.2 ohm/um
+Capacitance c, slow         0.188 fF/um                 0.217 fF/um
+r x c                       0.254 ns/mm\ :sup:`2`       0.477 ns/mm\ :sup:`2`
+==========================  ==========================  ==========================
+
+A ``sg13g2_buf_16`` at the slow corner has an input capacitance of
+0.016 pF, a delay of 0.083 ns with a sharp input and no load, 0.30 ns more
+per pF of load, and 0.23 ns more per ns of input slew (the kit's Liberty). A
+segment of length L then takes about
+
+    t(L) = 0.088 ns + 0.30 ns/pF x c x L + (0.38 + 0.23 x 0.9) x r x c x L\ :sup:`2`
+
+where 0.38 r c L\ :sup:`2` is the wire's own delay and 0.9 r c L\ :sup:`2`
+the slew that it hands to the next repeater. The delay per millimetre is
+least at L = 0.77 mm for the rerouted figures and 0.56 mm for the first
+route. The model gives 0.40 ns/mm at the old 2 mm pitch, against 0.37 and
+0.51 ns/mm measured on the two 2 mm segments of ``signoff-2``.
+
+============  ==================  ===================
+Pitch         Rerouted figures    First-route figures
+============  ==================  ===================
+0.6 mm        0.29 ns/mm          0.38 ns/mm
+0.8 mm        0.28 ns/mm          0.40 ns/mm
+1.0 mm        0.29 ns/mm          0.43 ns/mm
+2.0 mm        0.40 ns/mm          0.67 ns/mm
+============  ==================  ===================
+
+The trunk has a repeater at the port and one every 1.0 mm after it, at 1.0,
+2.0, 3.0, 4.0 and 5.0 mm, six in all. At 1.0 mm the delay is within 3% of the
+least for the rerouted figures and within 15% for the first route, with two
+to four repeaters fewer than the shorter pitches need. A larger repeater buys
+little, because the segment's delay is set by the wire.
+
+The expected arrivals at each root's tap below add the repeater at the port
+(0.16 ns), the trunk up to the root at 0.29 ns/mm (rerouted figures) or
+0.43 ns/mm (first-route figures) and the tap (about 0.12 ns). The root mux
+adds 0.21 ns, and the latest sink behind a channel root lies about 1.85 ns
+behind its mux (1.10 ns of it inside the partition), 1.67 ns for
+``mem_clk`` and 0.69 ns for ``hclk``, as on the routed top of ``signoff-2``.
+
+================  ========  ====================  ========================
+Root              Position  Expected at the tap   Measured (``top-route-4``)
+================  ========  ====================  ========================
+``hclk``          0.14 mm   0.32 to 0.34 ns       0.33 ns
+``ch_clk0``       0.46 mm   0.41 to 0.48 ns       0.49 ns
+``ch_clk1``       2.03 mm   0.87 to 1.16 ns       1.23 ns
+``mem_clk``       3.38 mm   1.27 to 1.74 ns       1.79 ns
+``ch_clk2``       3.60 mm   1.33 to 1.84 ns       1.87 ns
+``ch_clk3``       5.14 mm   1.78 to 2.51 ns       2.38 ns
+================  ========  ====================  ========================
+
+The routed trunk follows the first-route figures: each 1.0 mm segment has
+38 to 74 single-cut vias, where it steps onto Metal4 and back around the
+grid's via stacks at nearly every TopMetal1 strap, and takes 0.41 to
+0.46 ns. The farthest sink is therefore expected at 2.51 + 0.21 + 1.85 =
+4.57 ns, and ``ch_clk3`` sets the insertion.
+
+Each nearer root then gets delay cells behind its tap until its latest sink
+comes within 0.1 ns of the slowest root's, without passing it. The skew is
+then the spread of the widest root's own tree, about 0.45 ns, plus that
+step. On the routed top of ``top-route-4`` the project's insertion and skew
+script reads 4.359 ns and 0.337 ns at the slow corner, flat across the
+levels on sign-off's extraction, which leaves 0.24 ns and 0.46 ns of the
+limits. The margin on insertion rests on how the router threads the trunk
+between the straps: the same trunk with its last repeater left out was
+routed with 76 to 80 vias per segment and read 4.689 ns. Pre-routing the
+trunk on a straight track, or double-cut vias for its jogs, would take that
+spread away. The router did not take the double-cut vias named in the
+trunk's routing rule, so neither is done.
 
 Timing budgets across the boundary
 ----------------------------------
 
-The top's port budgets are locked in the specification's limits:
+The top's port budgets are the specification's limits:
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +598,7 @@ needs. The four channels together need a grant in two cycles of three. The
 bench's sustained workload runs all four channels at R = 1 and D = 1 for part
 of its length, requires that no beat is dropped, and prints ``FIGURE
 input_msps``. At one group per running cycle that figure is 6 x 133.33 = 800,
-the locked goal.
+the specification's goal.
 
 MACS and legal sets
 -------------------
@@ -533,8 +606,9 @@ MACS and legal sets
 ``MACS`` is the number of multiply-accumulate units per channel, an RTL
 parameter in ``acq_pkg``. It is 2 or 4, never 3, because one coefficient word
 holds four taps and the history is read from two banks. The planned value is 4.
-It is set after the first synthesis to the value that brings the partition
-nearest 17,000 cells. You can read it from ``INFO``.
+It was set after the first synthesis to the value that brought the partition
+nearest the specification's estimate of 17,000 cells, which is 4, the largest
+legal value (9,214 cells). You can read it from ``INFO``.
 
 A result with T taps takes ceil(T / ``MACS``) cycles, and the FIR has R x D
 cycles per result. A set is therefore legal when T <= ``MACS`` x R x D.
