@@ -207,5 +207,21 @@ signoff-top: eco-top
 	$(TOP_ROOT)/flow/quartz_acq/wait_whole_signoff.sh
 	cd $(TOP_ROOT) && signoff run signoff/quartz_acq.toml --out build/signoff/quartz_acq $(SIGNOFF_FLAGS)
 
+# DRC of the routed top with the kit's extra rule decks as well, which the
+# top's own configuration leaves out. Run it alone, in the background: the
+# decks run one core each, and some take over an hour on this die.
+TOP_DRC_EXTRA := $(TOP_BUILD)/drc_extra
+TOP_DRC_PATIENCE ?= 6
+.PHONY: drc-extra-top
+drc-extra-top: $(TOP_ECO)
+	rm -rf $(TOP_DRC_EXTRA)
+	mkdir -p $(TOP_DRC_EXTRA)
+	cp $(TOP_BUILD)/eco/quartz_acq.def $(TOP_BUILD)/eco/quartz_acq.gds $(TOP_DRC_EXTRA)/
+	sed -e 's|^extra_rules = false|extra_rules = true|' \
+	  -e 's|build/top/eco/quartz_acq\.|build/top/drc_extra/quartz_acq.|' \
+	  -e '1i patience = $(TOP_DRC_PATIENCE)' $(TOP_ROOT)/signoff/quartz_acq.toml > $(TOP_DRC_EXTRA)/quartz_acq.toml
+	grep -qx "extra_rules = true" $(TOP_DRC_EXTRA)/quartz_acq.toml
+	cd $(TOP_ROOT) && signoff run $(TOP_DRC_EXTRA)/quartz_acq.toml --only drc --out build/signoff/quartz_acq_drc_extra
+
 clean-top:
 	rm -rf $(TOP_BUILD)
