@@ -1,0 +1,1 @@
+../xcheck_valid_reset/merge_arbiter.sv
