@@ -155,3 +155,27 @@ $(CHANNEL)/views/$(PARTITION)_%.lib: $(CHANNEL)/views/$(PARTITION).lef
 	VIEW_CORNER=$* VIEW_DEF=$(CHANNEL)/final/$(PARTITION).def VIEW_SPEF=$(CHANNEL)/final/$(PARTITION).spef \
 	  VIEW_DIR=$(@D) laypnr -exit -threads $(THREADS) tools/views.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -30 $(@D)/$*.log; exit 1; }
+
+# Hand-off views of the partition
+#
+# Each corner's view times the wires as the sign-off command extracts them,
+# scaled for that corner, and the typical one the nominal extraction. The
+# views above, from the router's own extraction, give clock-to-output up to
+# 0.13 ns early against the routed partition at the slow corner. The top is
+# built and signed off on those, because a change of its inputs reroutes its
+# scan_clk trunk, whose insertion is measured on the routed top.
+CHANNEL_HANDOFF_VIEWS := $(CHANNEL)/handoff_views
+VIEW_WIRES_slow := slow
+VIEW_WIRES_typ := nominal
+VIEW_WIRES_fast := fast
+$(CHANNEL_HANDOFF_VIEWS)/$(PARTITION).lef: $(CHANNEL)/views/$(PARTITION).lef
+	mkdir -p $(@D)
+	cp $< $@
+	cp $(CHANNEL)/views/$(PARTITION)_views.sdc $(@D)/
+
+$(CHANNEL_HANDOFF_VIEWS)/$(PARTITION)_%.lib: $(CHANNEL_HANDOFF_VIEWS)/$(PARTITION).lef \
+  $(foreach wires,slow nominal fast,build/hier/wires/$(PARTITION)_$(wires).spef)
+	VIEW_CORNER=$* VIEW_DEF=$(CHANNEL)/final/$(PARTITION).def \
+	  VIEW_SPEF=build/hier/wires/$(PARTITION)_$(VIEW_WIRES_$*).spef \
+	  VIEW_DIR=$(@D) laypnr -exit -threads $(THREADS) tools/views.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -30 $(@D)/$*.log; exit 1; }
