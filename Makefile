@@ -31,6 +31,7 @@ include tools/partition.mk
 -include tools/top.mk
 -include tools/checks.mk
 -include tools/hier.mk
+-include tools/workload.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the
@@ -61,9 +62,11 @@ $(CHANNEL)/final/$(PARTITION).png: $(CHANNEL)/final/$(PARTITION).def
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 
-# Full sign-off of the routed partition
+# Full sign-off of the routed partition. SIGNOFF_FLAGS passes flags to the
+# sign-off command at both levels, such as --release --record for a release.
+SIGNOFF_FLAGS ?=
 signoff-channel: route-channel
-	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION)
+	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION) $(SIGNOFF_FLAGS)
 
 # Early sign-off on each level
 early: early-channel early-top
@@ -118,18 +121,164 @@ signoff:
 	$(MAKE) -k checks scan-top hier-checks floorplan-check-routed || status=1; \
 	exit $$status
 
-# Hand-off views of both levels, gathered from the routed builds
+# Hand-off views of both levels
+#
+# Each level is built through its own targets, in a make of its own as for
+# sign-off, because the top takes the partition's views only when they exist
+# as make starts. Then both levels' wires are extracted, the stand-alone
+# constraints are written and checked against the project's, and every view
+# is gathered in build/handoff with a manifest. Every input is a variable,
+# so that the steps after the layouts can also run on a copy of them.
 HANDOFF := build/handoff
-.PHONY: handoff
-handoff: route-channel views-top
+HANDOFF_WORK := build/handoff_work
+HANDOFF_CHANNEL_FINAL ?= $(CHANNEL)/final
+HANDOFF_CHANNEL_VIEWS ?= $(CHANNEL)/handoff_views
+HANDOFF_TOP_FINAL ?= build/top/eco
+HANDOFF_TOP_VIEWS ?= build/top/views
+HANDOFF_WIRES ?= build/hier/wires
+HANDOFF_FINAL_$(PARTITION) = $(HANDOFF_CHANNEL_FINAL)
+HANDOFF_FINAL_$(TOP) = $(HANDOFF_TOP_FINAL)
+HANDOFF_VIEWS_$(PARTITION) = $(HANDOFF_CHANNEL_VIEWS)
+HANDOFF_VIEWS_$(TOP) = $(HANDOFF_TOP_VIEWS)
+HANDOFF_TIMER := openroad -no_init -no_splash -threads 4 -exit
+HANDOFF_SCRIPTS := scripts/handoff_design.tcl scripts/handoff_sdc.tcl
+HANDOFF_CORNER_WIRES := slow:slow typ:nominal fast:fast
+
+# Runs and commits for the manifest
+HANDOFF_RUN ?= handoff
+HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+HANDOFF_LAYOUT_RUN ?= $(HANDOFF_RUN)
+HANDOFF_LAYOUT_COMMIT ?= $(HANDOFF_COMMIT)
+HANDOFF_TOP_VIEWS_RUN ?= $(HANDOFF_LAYOUT_RUN)
+HANDOFF_TOP_VIEWS_COMMIT ?= $(HANDOFF_LAYOUT_COMMIT)
+
+# Extracted wires of a level at every corner, and the settings that read them
+HANDOFF_SPEFS = $(foreach pair,$(HANDOFF_CORNER_WIRES),$(HANDOFF_WIRES)/$(1)_$(lastword $(subst :, ,$(pair))).spef)
+HANDOFF_LEVEL_ENV = HANDOFF_LEVEL=$(1) HANDOFF_CHANNEL_VIEWS=$(HANDOFF_CHANNEL_VIEWS) \
+  HANDOFF_SPEF_SLOW=$(HANDOFF_WIRES)/$(1)_slow.spef HANDOFF_SPEF_TYP=$(HANDOFF_WIRES)/$(1)_nominal.spef \
+  HANDOFF_SPEF_FAST=$(HANDOFF_WIRES)/$(1)_fast.spef
+
+.PHONY: handoff handoff-views handoff-sdc handoff-sdc-check handoff-sdc-test handoff-accuracy handoff-accuracy-one
+
+handoff:
+	$(MAKE) route-channel
+	$(MAKE) views-top
+	$(MAKE) handoff-views
+
+# Stand-alone constraints of each level and mode, with the reference pins
+# of the routed layout found at the slow and fast corners, where the plan
+# meets setup and hold
+HANDOFF_SDCS := $(foreach level,$(PARTITION) $(TOP),$(foreach mode,func shift,$(HANDOFF_WORK)/sdc/$(level)_$(mode).sdc))
+HANDOFF_GENERATE = $(call HANDOFF_LEVEL_ENV,$(1)) HANDOFF_CORNERS="slow fast" HANDOFF_DEF=$< \
+  HANDOFF_SDC=$(word 2,$^) HANDOFF_OUT=$@ $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
+  || { tail -20 $(@:.sdc=.log); exit 1; }; grep "^handoff sdc" $(@:.sdc=.log)
+
+handoff-sdc: $(HANDOFF_SDCS)
+
+$(HANDOFF_WORK)/sdc/$(PARTITION)_%.sdc: $(HANDOFF_CHANNEL_FINAL)/$(PARTITION).def constraints/$(PARTITION)_%.sdc \
+  $(call HANDOFF_SPEFS,$(PARTITION)) $(HANDOFF_SCRIPTS)
+	mkdir -p $(@D)
+	$(call HANDOFF_GENERATE,$(PARTITION))
+
+$(HANDOFF_WORK)/sdc/$(TOP)_%.sdc: $(HANDOFF_TOP_FINAL)/$(TOP).def constraints/$(TOP)_%.sdc \
+  $(call HANDOFF_SPEFS,$(TOP)) $(HANDOFF_CHANNEL_VIEWS)/$(PARTITION).lef $(HANDOFF_SCRIPTS)
+	mkdir -p $(@D)
+	$(call HANDOFF_GENERATE,$(TOP))
+
+# The same worst slacks from the stand-alone constraints as from the
+# project's, on each level's netlist and wires
+HANDOFF_COMPARED := $(HANDOFF_WORK)/compare/passed
+HANDOFF_COMPARE = $(call HANDOFF_LEVEL_ENV,$(1)) HANDOFF_NETLIST=$(HANDOFF_FINAL_$(1))/$(1).v \
+  HANDOFF_TIMER="$(HANDOFF_TIMER)" scripts/handoff_sdc_compare.sh $(HANDOFF_WORK)/compare $(1) \
+  $(foreach mode,func shift,$(mode):constraints/$(1)_$(mode).sdc:$(HANDOFF_WORK)/sdc/$(1)_$(mode).sdc)
+
+handoff-sdc-check: $(HANDOFF_COMPARED)
+
+$(HANDOFF_COMPARED): $(HANDOFF_SDCS) scripts/handoff_slacks.tcl scripts/handoff_sdc_compare.sh
+	rm -f $@
+	$(call HANDOFF_COMPARE,$(PARTITION))
+	$(call HANDOFF_COMPARE,$(TOP))
+	touch $@
+
+# The comparison on its bad cases
+handoff-sdc-test: $(HANDOFF_CHANNEL_FINAL)/$(PARTITION).v $(call HANDOFF_SPEFS,$(PARTITION))
+	$(call HANDOFF_LEVEL_ENV,$(PARTITION)) HANDOFF_NETLIST=$< HANDOFF_TIMER="$(HANDOFF_TIMER)" \
+	  tests/handoff_sdc_fails.sh $(HANDOFF_WORK)/test_sdc
+
+# Liberty views against each level's routed timing at every corner. The
+# wires are the hand-off's, or with HANDOFF_ACCURACY_WIRES = final the
+# level's own SPEF from which its views were written.
+HANDOFF_ACCURACY_LEVELS ?= $(PARTITION) $(TOP)
+HANDOFF_ACCURACY_WIRES ?= extracted
+HANDOFF_ACCURACY_OUT ?= $(HANDOFF_WORK)/accuracy
+HANDOFF_ACCURACY_SPEF = $(if $(filter final,$(HANDOFF_ACCURACY_WIRES)),$(HANDOFF_FINAL_$(1))/$(1).spef,$(HANDOFF_WIRES)/$(1)_$(2).spef)
+HANDOFF_ACCURACY_RUN = $(call HANDOFF_LEVEL_ENV,$(1)) HANDOFF_NETLIST=$(HANDOFF_FINAL_$(1))/$(1).v \
+  ACCURACY_SDC=constraints/$(1)_func.sdc ACCURACY_VALUES=$(HANDOFF_ACCURACY_OUT)/$(1)_$(2).values
+
+handoff-accuracy: $(foreach level,$(HANDOFF_ACCURACY_LEVELS),$(HANDOFF_VIEWS_$(level))/$(level).lef \
+  $(HANDOFF_FINAL_$(level))/$(level).v $(if $(filter final,$(HANDOFF_ACCURACY_WIRES)),,$(call HANDOFF_SPEFS,$(level))))
+	mkdir -p $(HANDOFF_ACCURACY_OUT)
+	for level in $(HANDOFF_ACCURACY_LEVELS); do \
+	  case $$level in $(PARTITION)) views=$(HANDOFF_CHANNEL_VIEWS);; *) views=$(HANDOFF_TOP_VIEWS);; esac; \
+	  for pair in $(HANDOFF_CORNER_WIRES); do \
+	    corner=$${pair%%:*}; wires=$${pair##*:}; \
+	    table=$(HANDOFF_ACCURACY_OUT)/$${level}_$$corner.txt; \
+	    echo "accuracy: $$level at $$corner, view $$views/$${level}_$$corner.lib"; \
+	    $(MAKE) --no-print-directory handoff-accuracy-one HANDOFF_ACCURACY_LEVEL=$$level \
+	      HANDOFF_ACCURACY_CORNER=$$corner HANDOFF_ACCURACY_CORNER_WIRES=$$wires HANDOFF_ACCURACY_VIEWS=$$views \
+	      > $$table.log 2>&1 || { tail -20 $$table.log; exit 1; }; \
+	    grep -E "^(level|$$level) " $$table.log > $$table; \
+	    awk 'NR > 1 { key = $$3 " " $$5; size = $$8 < 0 ? -$$8 : $$8; count[key]++; sum[key] += $$8; \
+	      if (size > worst[key]) worst[key] = size } \
+	      END { for (key in count) printf "  %-24s %3d samples, mean %7.1f ps, worst %7.1f ps\n", key, count[key], \
+	        sum[key] / count[key], worst[key] }' $$table | sort; \
+	  done; \
+	done
+
+handoff-accuracy-one:
+	@$(call HANDOFF_ACCURACY_RUN,$(HANDOFF_ACCURACY_LEVEL),$(HANDOFF_ACCURACY_CORNER)) ACCURACY_SIDE=view \
+	  ACCURACY_VIEW=$(HANDOFF_ACCURACY_VIEWS)/$(HANDOFF_ACCURACY_LEVEL)_$(HANDOFF_ACCURACY_CORNER).lib \
+	  ACCURACY_VIEW_LEF=$(HANDOFF_ACCURACY_VIEWS)/$(HANDOFF_ACCURACY_LEVEL).lef \
+	  $(HANDOFF_TIMER) scripts/view_accuracy.tcl
+	@$(call HANDOFF_ACCURACY_RUN,$(HANDOFF_ACCURACY_LEVEL),$(HANDOFF_ACCURACY_CORNER)) ACCURACY_SIDE=routed \
+	  HANDOFF_CORNERS=$(HANDOFF_ACCURACY_CORNER) \
+	  HANDOFF_SPEF_$(shell echo $(HANDOFF_ACCURACY_CORNER) | tr a-z A-Z)=$(call HANDOFF_ACCURACY_SPEF,$(HANDOFF_ACCURACY_LEVEL),$(HANDOFF_ACCURACY_CORNER_WIRES)) \
+	  $(HANDOFF_TIMER) scripts/view_accuracy.tcl 2>&1 | grep -v -E "^\[(INFO|WARNING) (ODB|ORD|STA-16)|^  (sg13g2|RM_)|^handoff: "
+
+# Gather the views, the wires of every corner and the stand-alone
+# constraints. The typical corner takes the nominal extraction.
+HANDOFF_VIEW_FILES = $(addprefix $(HANDOFF_FINAL_$(1))/$(1).,gds v) $(HANDOFF_VIEWS_$(1))/$(1).lef \
+  $(foreach corner,slow typ fast,$(HANDOFF_VIEWS_$(1))/$(1)_$(corner).lib)
+
+handoff-views: $(foreach level,$(PARTITION) $(TOP),$(call HANDOFF_VIEW_FILES,$(level)) $(call HANDOFF_SPEFS,$(level))) \
+  $(HANDOFF_SDCS) $(HANDOFF_COMPARED)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
-	cp $(CHANNEL)/final/$(PARTITION).gds $(CHANNEL)/final/$(PARTITION).v $(CHANNEL)/final/$(PARTITION).spef \
-	  $(CHANNEL)/views/$(PARTITION).lef $(CHANNEL)/views/$(PARTITION)_*.lib $(CHANNEL_SDC) $(HANDOFF)/$(PARTITION)/
-	cp build/top/eco/$(TOP).gds build/top/eco/$(TOP).v build/top/eco/$(TOP).spef \
-	  build/top/views/$(TOP).lef build/top/views/$(TOP)_*.lib \
-	  constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)/
-	ls -l $(HANDOFF)/*
+	manifest=$(HANDOFF)/MANIFEST; \
+	printf "Quartz-ACQ hand-off, gathered by run %s at commit %s\n\n" $(HANDOFF_RUN) $(HANDOFF_COMMIT) > $$manifest; \
+	printf "%-34s %-16s %-12s %s\n" file sha256 run commit >> $$manifest; \
+	add() { cp $$1 $(HANDOFF)/$$2; \
+	  printf "%-34s %-16s %-12s %s\n" $$2 $$(sha256sum $(HANDOFF)/$$2 | cut -c1-16) $$3 $$4 >> $$manifest; }; \
+	for level in $(PARTITION) $(TOP); do \
+	  case $$level in \
+	    $(PARTITION)) final=$(HANDOFF_CHANNEL_FINAL); views=$(HANDOFF_CHANNEL_VIEWS); \
+	      views_run="$(HANDOFF_LAYOUT_RUN) $(HANDOFF_LAYOUT_COMMIT)";; \
+	    *) final=$(HANDOFF_TOP_FINAL); views=$(HANDOFF_TOP_VIEWS); \
+	      views_run="$(HANDOFF_TOP_VIEWS_RUN) $(HANDOFF_TOP_VIEWS_COMMIT)";; \
+	  esac; \
+	  add $$final/$$level.gds $$level/$$level.gds $(HANDOFF_LAYOUT_RUN) $(HANDOFF_LAYOUT_COMMIT); \
+	  add $$final/$$level.v $$level/$$level.v $(HANDOFF_LAYOUT_RUN) $(HANDOFF_LAYOUT_COMMIT); \
+	  add $$views/$$level.lef $$level/$$level.lef $$views_run; \
+	  for corner in slow typ fast; do add $$views/$${level}_$$corner.lib $$level/$${level}_$$corner.lib $$views_run; done; \
+	  for pair in $(HANDOFF_CORNER_WIRES); do \
+	    add $(HANDOFF_WIRES)/$${level}_$${pair##*:}.spef $$level/$${level}_$${pair%%:*}.spef \
+	      $(HANDOFF_LAYOUT_RUN) $(HANDOFF_LAYOUT_COMMIT); \
+	  done; \
+	  for mode in func shift; do \
+	    add $(HANDOFF_WORK)/sdc/$${level}_$$mode.sdc $$level/$${level}_$$mode.sdc $(HANDOFF_RUN) $(HANDOFF_COMMIT); \
+	  done; \
+	done
+	cat $(HANDOFF)/MANIFEST
 
 # Committed layout pictures, drawn from the routed databases and scaled down
 .PHONY: pictures
