@@ -12,31 +12,47 @@ you receive and what the chip must provide around the block.
 Hand-off
 --------
 
-``make handoff`` builds the views from a clean checkout and gathers them
-under ``build/handoff``. This release is not signed off: the top misses
-setup on one endpoint at the slow corner, and the open items are listed
-with their figures in ``signoff/pending``. The top's layout is the routed database after its
-timing ECO. Each level has one SPEF, extracted at nominal RC. The sign-off
-command extracts its own maximum and minimum RC for each corner, so time with
-your own extraction or scale this one. The Liberty views are functional
-timing models written from the ``func`` constraints, one corner a session.
-The ``shift`` mode is in its SDC only.
+``make handoff`` builds the views of both levels from a clean checkout and
+gathers them under ``build/handoff``, with a ``MANIFEST`` that names each
+file's checksum and the run and commit that made it.
 
 ==================  ==============================================  ==============================================
 View                ``quartz_acq``                                  ``acq_channel``
 ==================  ==============================================  ==============================================
 GDS                 whole block, partitions merged in               one partition
 LEF                 abstract for your floorplan                     abstract, as used by the top
-Liberty             slow, typical and fast                          slow, typical and fast
+Liberty             slow, typical and fast, ``func`` mode           slow, typical and fast, ``func`` mode
 Netlist             routed Verilog, with scan                       routed Verilog, with scan
-SPEF                nominal RC                                      nominal RC
-SDC                 ``func`` and ``shift``                          ``func`` and ``shift``
+SPEF                slow, typical and fast                          slow, typical and fast
+SDC                 ``func`` and ``shift``, stand-alone             ``func`` and ``shift``, stand-alone
 Run records         ``runs/``, with the sign-off reports' figures   as for the top
 ==================  ==============================================  ==============================================
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
-(1.32 V, -40 C). You need only the top's views to place and time the block. The
-partition's views come along for flat timing and for debugging.
+(1.32 V, -40 C). You need only the top's views to place and time the block.
+The partition's views come along for flat timing and for debugging.
+
+Each SPEF is OpenROAD's extraction of the routed level with the kit's rules,
+which are nominal. The slow file has the capacitance scaled by 1.12 and the
+fast one by 0.88, as the sign-off command scales it, and the typical one is
+the nominal extraction. The Liberty views are timing models written from
+the ``func`` constraints on those wires, one corner a session, and the
+``shift`` mode is in its SDC only. Each hand-off SDC reads on its own: it
+holds the clocks, uncertainties, derates, case analysis, drivers and loads,
+the port delays with the register clock pin that they count from, and every
+exception with its reason. It gives the same worst slacks on the routed
+netlist as the project's constraints, which use a helper of the sign-off
+command to find that pin. The record ``handoff-1`` gives the comparison and
+how far the Liberty views lie from the routed timing.
+
+Some figures rest on models that were not checked here:
+
+- The SRAMs' timing views are the kit's. Their fast view is characterized at
+  -55 C rather than the cells' -40 C.
+- Signal integrity (crosstalk delay and noise) and electromigration on
+  signal wires were not analysed.
+- At the top, DRC runs the kit's main rules. The extra rule decks were run
+  once on their own, as the record of the release says.
 
 Placement
 ---------
@@ -123,6 +139,20 @@ Port               Rate       What the chip must provide
 ``adcN_link_up``   async      high while the link of channel N is up, driven from a register
 =================  =========  ======================================================================
 
+The block's own trees take each clock from its port to every register. Balance
+your clock sources against these insertions, measured flat across both levels
+at the slow corner on the routed block (run ``top-route-4``):
+
+============  ==============================  ========  ==================================
+Clock         Port to latest sink             Skew      Notes
+============  ==============================  ========  ==================================
+``ch_clkN``   2.24 to 2.41 ns                 0.20 to   1.08 to 1.09 ns of it inside the
+                                              0.32 ns   partition
+``mem_clk``   2.01 ns                         0.33 ns
+``hclk``      1.24 ns                         0.04 ns
+``scan_clk``  4.36 ns, in ``shift``           0.34 ns   every register of the block
+============  ==============================  ========  ==================================
+
 ``ch_clkN`` may stop and return at any time, high or low, and each channel
 stops and restarts alone. The block gates the channel clocks without a
 runt pulse, but it cannot filter one from the source, so every high and low
@@ -168,8 +198,19 @@ Port                Hookup
 
 Chains 0 to 15 are the partitions' chains (chain 4N + c is chain c of
 ``u_chanN``), chain 16 is on the ``hclk`` root, chain 17 on the ``mem_clk``
-root and chains 18 to 21 on the ``ch_clk0`` to ``ch_clk3`` roots. The chain
-lengths are in the run records. Because ``scan_en`` is free in the ``shift``
+root and chains 18 to 21 on the ``ch_clk0`` to ``ch_clk3`` roots. Each chain
+stays within one clock root.
+
+==============  ===========  ====================
+Chains          Flops each   Root
+==============  ===========  ====================
+0 to 15         280 or 281   the partitions
+16              550          ``hclk``
+17              1,491        ``mem_clk``
+18 to 21        284          ``ch_clk0`` to 3
+==============  ===========  ====================
+
+A pattern therefore takes 1,491 shift cycles, set by chain 17. Because ``scan_en`` is free in the ``shift``
 constraints, both shift and capture at 25 MHz are timed. At-speed capture is
 not provided.
 
@@ -177,9 +218,11 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal and from
-1.08 to 1.32 V. Its supply pins are horizontal TopMetal2 straps across the
-whole block, and the LEF gives their positions. Join every strap to the chip
-grid. Static IR drop in the block stays within 1.5% of the supply. The chip
+1.08 to 1.32 V. Its supply pins are horizontal TopMetal2 straps, 4.0 um wide
+at a pitch of 50.4 um, across the whole block, and the LEF gives their
+positions. Join every strap to the chip grid. The block's static drop was
+computed with every strap held at the supply, so it does not include the
+chip grid's own drop. Static IR drop in the block stays within 1.5% of the supply. The chip
 grid up to those straps must keep its own drop within the other 1.5%, so that
 the two together stay within 3% per rail.
 

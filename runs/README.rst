@@ -16,6 +16,9 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 `top-eco-1`_     quartz_acq   ECO, full sign-off             -0.054    -0.054    +0.136     3         0    406,119
 `signoff-1`_     both         make signoff, clean checkout   -0.046    -0.046    +0.133     3         0    405,736
 `signoff-2`_     both         make signoff, clean checkout   +0.079    0         +0.135     3         0    414,024
+`top-route-4`_   quartz_acq   routed, ECO, own checks        +0.257    0         +0.127     2         0    389,463
+`bench-3`_       both         RTL bench, 5 seeds, gates
+`handoff-1`_     both         hand-off views
 ===============  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -32,3 +35,6 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 .. _top-eco-1: top-eco-1.rst
 .. _signoff-1: signoff-1.rst
 .. _signoff-2: signoff-2.rst
+.. _top-route-4: top-route-4.rst
+.. _bench-3: bench-3.rst
+.. _handoff-1: handoff-1.rst

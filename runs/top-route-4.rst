@@ -68,7 +68,11 @@ register to the slowest root's without passing it::
 Each 1.0 mm segment has 38 to 74 single-cut vias, where it steps around the
 grid's via stacks at nearly every TopMetal1 strap, and takes 0.41 to 0.46 ns.
 A variant without the repeater at 5.0 mm was routed with 76 to 80 vias per
-segment and read 4.689 ns of insertion, so the run keeps the repeater. The
+segment and read 4.689 ns of insertion, so the run keeps the repeater. A
+second variant, the same top built on partition views written from
+sign-off's extraction, put the slowest root's latest register at 4.626 ns
+in its ECO. Any change of the top's inputs therefore draws the trunk's
+route again, and the top stays built on the partition's first views. The
 trunk's routing rule was also given the kit's double-cut vias, which the
 router did not use, and they were taken out again.
 
