@@ -10,7 +10,10 @@ reason given.
 
 A serious fault breaks a requirement as the plan stood, and a minor one weakens
 a margin or a check. Bench runs are named by their ``+test`` argument, and
-layout runs by their record under ``runs/``.
+layout runs by their record under ``runs/``. As of the release, every bench
+run named below passes in run ``release-1`` at both levels, on the RTL and
+on the synthesized and routed netlists, and so do the scan shift
+simulations.
 
 .. list-table::
    :header-rows: 1
@@ -49,10 +52,8 @@ layout runs by their record under ``runs/``.
      - serious
      - ``shift`` holds only ``scan_mode``. ``scan_en`` and ``scan_rst_n`` are
        free inputs timed on ``scan_clk``, with the specification's budgets.
-     - sign-off in ``shift`` at both corners: the partition passes with
-       recovery and removal met (``ch-signoff-1``); the routed top meets
-       recovery and removal but still misses hold on the ADC inputs of
-       ``u_chan3`` in ``shift`` (``top-route-2``, open)
+     - sign-off in ``shift`` at both corners, with recovery and removal
+       reported: both levels pass in the release run ``release-1``
    * - R4
      - A bus access that times out leaves the request toggle out of step. The
        retry then ends OKAY and writes nothing, or a late answer writes torn
@@ -78,11 +79,12 @@ layout runs by their record under ``runs/``.
        4.6 ns.
      - serious
      - The trunk is on Metal5 with double width and spacing and a
-       ``sg13g2_buf_16`` every 1.5 to 2 mm, with at most 1.9 ns from the port
-       to ``u_chan3``'s clock pin. ``mem_clk`` is built the same way.
-     - the insertion and skew script on the routed top (``top-route-2``):
-       ``scan_clk`` 3.19 ns port to sink and 0.782 ns skew at the slow corner,
-       1.842 ns from the port to ``u_chan3``
+       ``sg13g2_buf_16`` repeater. The plan first set one every 1.5 to 2 mm,
+       and later derived 1.0 mm from the routed trunk, with a tap buffer at
+       each root. ``mem_clk`` is built the same way.
+     - the insertion and skew script on the routed top: ``scan_clk``
+       4.359 ns port to sink and 0.337 ns skew at the slow corner
+       (``top-route-4``, and again in ``release-1``)
    * - R7
      - The beat assembler as drawn needs 6 to 7 ``mem_clk`` cycles a beat,
        against one beat every 6 per channel at R = D = 1, so a FIFO fills in

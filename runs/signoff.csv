@@ -7,22 +7,22 @@ acq_channel,excepted_endpoints,0
 acq_channel,exceptions,3
 acq_channel,hold_slack_ns,0.078192
 acq_channel,period_ns,7.5
-acq_channel,power_mw,29.3492
+acq_channel,power_mw,31.2058
 acq_channel,setup_slack_ns,0.951859
 acq_channel,synth_cells,9211
 acq_channel,timed_endpoints,8268
 acq_channel,wire_length_um,555300
 quartz_acq,bench_input_msps,800
-quartz_acq,cell_area_um2,406119
+quartz_acq,cell_area_um2,389463
 quartz_acq,core_area_um2,5.92438e+06
 quartz_acq,die_area_um2,5.99613e+06
-quartz_acq,excepted_endpoints,7482
+quartz_acq,excepted_endpoints,7486
 quartz_acq,exceptions,16
-quartz_acq,hold_slack_ns,0.135498
+quartz_acq,hold_slack_ns,0.135988
 quartz_acq,max_delays_ns,7.5
 quartz_acq,period_ns,7.5
-quartz_acq,power_mw,145.45
-quartz_acq,setup_slack_ns,-0.053825
+quartz_acq,power_mw,154.953
+quartz_acq,setup_slack_ns,0.256688
 quartz_acq,synth_cells,10657
-quartz_acq,timed_endpoints,27134
-quartz_acq,wire_length_um,3.8469e+06
+quartz_acq,timed_endpoints,27136
+quartz_acq,wire_length_um,3.5918e+06
