@@ -51,8 +51,12 @@ Some figures rest on models that were not checked here:
   -55 C rather than the cells' -40 C.
 - Signal integrity (crosstalk delay and noise) and electromigration on
   signal wires were not analysed.
-- At the top, DRC runs the kit's main rules. The extra rule decks were run
-  once on their own, as the record of the release says.
+- At the top, the sign-off's DRC runs the kit's main rules. The extra rule
+  decks ran once on their own on the release layout (run ``drc-extra-1``)
+  and found no marker outside the partitions and SRAMs.
+- The netlists leave out the antenna diodes that the layouts and SPEF hold
+  (147 in a partition, 72 at the top). The timer warns about their pins
+  when it reads a SPEF onto a netlist, and leaves out their 1.1 fF each.
 
 Placement
 ---------
@@ -141,7 +145,7 @@ Port               Rate       What the chip must provide
 
 The block's own trees take each clock from its port to every register. Balance
 your clock sources against these insertions, measured flat across both levels
-at the slow corner on the routed block (run ``top-route-4``):
+at the slow corner on the routed block (run ``release-1``):
 
 ============  ==============================  ========  ==================================
 Clock         Port to latest sink             Skew      Notes
@@ -222,7 +226,8 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal and from
 at a pitch of 50.4 um, across the whole block, and the LEF gives their
 positions. Join every strap to the chip grid. The block's static drop was
 computed with every strap held at the supply, so it does not include the
-chip grid's own drop. Static IR drop in the block stays within 1.5% of the supply. The chip
+chip grid's own drop. It is 0.075% at the top and 0.046% inside a partition
+(run ``release-1``). Static IR drop in the block stays within 1.5% of the supply. The chip
 grid up to those straps must keep its own drop within the other 1.5%, so that
 the two together stay within 3% per rail.
 

@@ -19,6 +19,9 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 `top-route-4`_   quartz_acq   routed, ECO, own checks        +0.257    0         +0.127     2         0    389,463
 `bench-3`_       both         RTL bench, 5 seeds, gates
 `handoff-1`_     both         hand-off views
+`signoff-3`_     both         full sign-off, with record     +0.257    0         +0.136     2         0    389,463
+`release-1`_     both         make signoff --release, clean  +0.257    0         +0.136     2         0    389,463
+`drc-extra-1`_   quartz_acq   DRC with the extra decks                                                0
 ===============  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -38,3 +41,6 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 .. _top-route-4: top-route-4.rst
 .. _bench-3: bench-3.rst
 .. _handoff-1: handoff-1.rst
+.. _signoff-3: release-1.rst
+.. _release-1: release-1.rst
+.. _drc-extra-1: release-1.rst
