@@ -50,8 +50,9 @@ Partition  ``acq_channel``  ``u_chan0`` to            9,200 cells at           1
 
 The specification estimated 17,000 cells a partition, and the first plan
 took that figure. The first synthesis at ``MACS`` = 4, the largest legal
-value, gave 9,214 cells with every function in place, 1,121 of them
-registers, and the planned size is that count. The estimate was high
+value, gave 9,204 cells with every function in place, 1,121 of them
+registers (run ``ch-place-1``), and the planned size is that count. The
+netlist at RTL freeze has 9,211 (run ``release-1``). The estimate was high
 because the channel keeps its history and coefficients in its three SRAMs:
 its only flops are the pipeline registers of the input, boxcar, CIC and
 FIR and the control counters, and its logic is the adders and the eight
@@ -310,6 +311,22 @@ its handshake, so about 260 beat wires pass each point between FIFO 1 and the
 merge, and likewise on the east side. The bus side of each channel handshake
 stays at the west end, and about 100 wires per channel run east along the
 strip to channel control.
+
+Placement keeps each block in its region of this table through fences that
+steer global placement only: the bus slave in the west end, channel control
+N with the FIFO write side in the strip west of FIFO N's middle, the read
+side east of it, and the merge at the centre. Synthesis flattens the modules,
+so the floorplan script assigns each unnamed gate to a fence from the data
+flow. A gate that feeds only data pins of one fence's registers belongs with
+those registers, because the path into a register is timed on its own clock
+while the wire that crosses the block is a crossing with 7.5 ns to run. The
+load multiplexers of each configuration shadow take their data from the
+bus registers but their enable and the held value from channel control, so
+they stay over their partition, and the bus data makes the long run. The
+other gates join the fence that holds three in four of the cells on their
+nets. In run ``top-route-4`` each channel's shadow registers lay within
+46 to 170 um of their median place after global placement, and the load
+enable reached them through four buffers.
 
 The top's cells take an estimated 0.158 mm\ :sup:`2` (9,000 x 17.6) and its
 FIFOs 0.385 mm\ :sup:`2`, against 2.5 mm\ :sup:`2` outside the partitions. The
@@ -608,7 +625,7 @@ parameter in ``acq_pkg``. It is 2 or 4, never 3, because one coefficient word
 holds four taps and the history is read from two banks. The planned value is 4.
 It was set after the first synthesis to the value that brought the partition
 nearest the specification's estimate of 17,000 cells, which is 4, the largest
-legal value (9,214 cells). You can read it from ``INFO``.
+legal value (9,204 cells, run ``ch-place-1``). You can read it from ``INFO``.
 
 A result with T taps takes ceil(T / ``MACS``) cycles, and the FIR has R x D
 cycles per result. A set is therefore legal when T <= ``MACS`` x R x D.
