@@ -27,11 +27,20 @@ CHANNEL_EQUIVALENT := $(CHANNEL)/equivalence/passed
 
 all: place-channel
 
+# Release 1.1, the counter clear, is an ECO on release 1.0. Its RTL and
+# bench are patches in eco/clear that make applies to a copy of rtl/ and tb/
+# in build/eco/clear, so that rtl/ and tb/ stay as released.
+ECO := clear
+ECO_COPY := build/eco/$(ECO)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_APPLIED := $(ECO_COPY)/applied
+
 include tools/partition.mk
 -include tools/top.mk
 -include tools/checks.mk
 -include tools/hier.mk
 -include tools/workload.mk
+-include tools/clear.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the
@@ -43,6 +52,23 @@ else
 endif
 
 synth-channel: $(CHANNEL_NETLIST)
+
+# Patched copy of the released RTL and bench
+.PHONY: eco-copy
+eco-copy: $(ECO_APPLIED)
+
+$(ECO_COPY)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES)
+
+$(ECO_APPLIED): $(ECO_COPY)/inputs.sha
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/$(ECO)"; exit 1; }
+	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb $@
+	cp -r rtl tb $(ECO_COPY)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_COPY) -i $(abspath .)/$$patch || exit 1; \
+	done
+	touch $@
 
 place-channel: $(CHANNEL_PLACED) $(CHANNEL)/place/timing_func.rpt $(CHANNEL)/place/timing_shift.rpt \
                $(CHANNEL)/place/$(PARTITION).png

@@ -279,14 +279,20 @@ Offset    Name        Reset         Fields
 0x00      CTRL        0x0           [1:0] request: 0 stop, 1 load, 2 run (3 is refused, bits 31 to 2 ignored)
 0x04      CFG         0x0           [7:0] R-1, [10:8] D-1, [14:12] set, [22:16] T-1
 0x08      STATUS      0x0 or 0x8    [1:0] state, [2] illegal, [3] link, [4] pending, [5] over-range, [6] dropped
-0x0C      DROPS       0x0           [15:0] beats dropped since reset, saturating
-0x10      DISCARDS    0x0           [15:0] drains abandoned since reset, saturating
+0x0C      DROPS       0x0           [15:0] beats dropped since reset or the last clear, saturating
+0x10      DISCARDS    0x0           [15:0] drains abandoned since reset or the last clear, saturating
 ========  ==========  ============  ==============================================================================
+
+In release 1.0 ``DROPS`` and ``DISCARDS`` are read-only, and a write to
+either gets ERROR. From release 1.1 on, a write to either clears that
+counter, as described under counter clear below. Software can then clear
+both at the start of each record without stopping the channel or resetting
+the block.
 
 ``INFO`` at 0x0400 reads ``MACS`` in bits 2 to 0 and 4 in bits 7 to 4.
 
 ``STATUS.illegal`` is T > ``MACS`` x R x D for the CFG register as it stands.
-``link`` and ``over-range`` are synchronized copies, ``dropped`` is 1 once
+``link`` and ``over-range`` are synchronized copies, ``dropped`` is 1 while
 ``DROPS`` is not 0, and ``pending`` is described below. ``STATUS`` reads 0
 after reset, except ``link``, which follows ``adcN_link_up``.
 
@@ -304,6 +310,9 @@ Access rules:
 - DROPS, DISCARDS and coefficient accesses go to channel control and need its
   clock. The data phase waits until channel control answers, for at most 64
   ``hclk`` cycles.
+- DROPS and DISCARDS reads are served in every channel state. Writes to them
+  are served in every channel state from release 1.1 on, and get ERROR in
+  release 1.0.
 
 Channel handshake. Channel control answers each forwarded access. A
 coefficient access that it finds outside load is answered as not performed and
@@ -317,6 +326,26 @@ until the late answer arrives, which clears ``pending``. A timed-out
 coefficient write still lands if the channel is in load when its clock
 returns, and is dropped otherwise. Read the word back once ``pending`` is 0 to
 learn which.
+
+Counter clear (release 1.1). A 32-bit write to ``DROPS`` or ``DISCARDS`` of
+channel N goes to channel control as a read of the same register does, with
+the same handshake, wait state and time-out, in every channel state. The
+written data is ignored. Channel control sets the counter to 0 at the edge at
+which it answers, and the write then ends OKAY. A beat dropped, or a drain
+abandoned, in the same ``ch_clkN`` cycle as the clear is counted after it, so
+the counter then reads 1. A saturated counter (0xFFFF) clears like any other.
+Clearing ``DROPS`` also clears ``STATUS.dropped``, which keeps its meaning: a
+``STATUS`` read after the OKAY of the clear reads ``dropped`` as 0 unless a
+beat was dropped since, and the next dropped beat sets it again. A clear
+changes nothing else: the FIFO, the channel's state and the other counter
+stay as they are.
+
+A clear that timed out (ERROR, ``STATUS.pending`` set) takes effect when
+channel control answers it late, in whatever state the channel is then, and
+that answer clears ``pending``. Read the counter once ``pending`` is 0. A
+clear issued while the block reset is asserted is not taken, as no transfer
+is. Channel control is not reset at a channel stop, so a clear during the
+channel's own reset is served and the counters survive the stop.
 
 Requests that meet
 ------------------
@@ -338,4 +367,15 @@ Two or more channels hold a beat in one cycle         round-robin from the chann
 Request changes while stopping                        the end of the drain reads the request
                                                       as it then stands
 CTRL write during a time-out pending                  served, CTRL is local
+Counter clear in mid-traffic while beats are dropped  (1.1) beats dropped after the clear's edge
+                                                      are counted from 0, ``dropped`` set again
+Counter clear in the cycle of a dropped beat          (1.1) DROPS reads 1, ``dropped`` is 1
+Counter clear in the cycle of an abandoned drain      (1.1) DISCARDS reads 1
+Counter clear of a saturated counter                  (1.1) reads 0, counts from 0 again
+Counter clear with the channel's clock stopped        (1.1) ERROR at the time-out, ``pending`` set;
+                                                      cleared at the late answer, ``pending`` 0
+Counter clear during the channel's reset at a stop    (1.1) served, OKAY, counter reads 0
+Counter clear during a time-out pending               ERROR at once, nothing changes, as for a
+                                                      read
+Counter clear during the block reset                  not taken, as any transfer
 ====================================================  ==========================================
