@@ -43,10 +43,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the design with the partition as a black box
-puts "synth_top: reading RTL"
-set sources [lsort [glob rtl/*.sv]]
-set package rtl/acq_pkg.sv
+# Read the design with the partition as a black box, from rtl/ or from
+# the patched copy that SYNTH_RTL_DIR names
+set rtl_dir rtl
+if {[info exists ::env(SYNTH_RTL_DIR)] && $::env(SYNTH_RTL_DIR) ne ""} {
+  set rtl_dir $::env(SYNTH_RTL_DIR)
+}
+puts "synth_top: reading RTL from $rtl_dir"
+set sources [lsort [glob $rtl_dir/*.sv]]
+set package $rtl_dir/acq_pkg.sv
 read_rtl -top quartz_acq -blackbox acq_channel $package {*}[lsearch -all -inline -not -exact $sources $package]
 read_sdc -read_dir /opt/signoff $sdc
 
