@@ -1,6 +1,6 @@
 # Checks across the levels: flat timing, clock insertion and skew, partition utilization
 
-HIER := build/hier
+HIER ?= build/hier
 HIER_THREADS := 4
 HIER_TIMER := laypnr -exit -no_splash -threads $(HIER_THREADS)
 HIER_LAYOUT := laypnr -exit -no_splash -threads $(HIER_THREADS)
@@ -14,13 +14,15 @@ HIER_PARTITION_DEF := $(CHANNEL)/final/$(PARTITION).def
 HIER_PARTITION_NETLIST := $(CHANNEL)/final/$(PARTITION).v
 HIER_PARTITION_SPEF := $(CHANNEL)/final/$(PARTITION).spef
 
-# Top, routed and repaired by its ECO by default. HIER_TOP_STAGE=cts (or place) times the top's
+# Top, routed and repaired by its ECO by default, or the routed top in
+# HIER_TOP_FINAL. HIER_TOP_STAGE=cts (or place) times the top's
 # placed DEF of that stage with wires estimated from the placement, until
 # the routed top exists.
 HIER_TOP_STAGE ?= eco
+HIER_TOP_FINAL ?= build/top/eco
 ifeq ($(HIER_TOP_STAGE),eco)
-  HIER_TOP_NETLIST := build/top/eco/$(TOP).v
-  HIER_TOP_SPEF := build/top/eco/$(TOP).spef
+  HIER_TOP_NETLIST := $(HIER_TOP_FINAL)/$(TOP).v
+  HIER_TOP_SPEF := $(HIER_TOP_FINAL)/$(TOP).spef
   HIER_TOP_INPUTS := $(HIER_TOP_NETLIST) $(HIER_TOP_SPEF)
 else
   HIER_TOP_DEF := build/top/$(HIER_TOP_STAGE)/$(TOP).def
@@ -50,7 +52,7 @@ HIER_SCALE = sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(1) PF/' $< > $@ && grep -q "^\*C_
 $(HIER_WIRES)/$(PARTITION)_nominal.spef: $(HIER_PARTITION_DEF) flow/quartz_acq/extract.tcl
 	$(call HIER_EXTRACT,$<,$(HIER_SRAM_LEFS))
 
-$(HIER_WIRES)/$(TOP)_nominal.spef: build/top/eco/$(TOP).def flow/quartz_acq/extract.tcl
+$(HIER_WIRES)/$(TOP)_nominal.spef: $(HIER_TOP_FINAL)/$(TOP).def flow/quartz_acq/extract.tcl
 	$(call HIER_EXTRACT,$<,$(HIER_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CHANNEL)/views/$(PARTITION).lef)
 
 $(HIER_WIRES)/%_slow.spef: $(HIER_WIRES)/%_nominal.spef

@@ -185,17 +185,22 @@ $(TOP_ECO) &: $(TOP_FINAL) $(call TOP_FLOW_FILES,eco.tcl extract.tcl clock_roots
 	grep -v "^ " $(TOP_BUILD)/eco/summary.rpt | grep -E "^(stage|corner|limit|antenna|run_time)"
 
 # Abstract and functional timing views of the repaired top, one corner a
-# session, with the partition's views of the same corner
-TOP_VIEWS_DIR := $(TOP_BUILD)/views
+# session, with the partition's views of the same corner. The layout, its
+# extracted wires and the output folder can name another routed top, such
+# as release 1.1's.
+TOP_VIEWS_DIR ?= $(TOP_BUILD)/views
+TOP_VIEWS_FINAL ?= $(TOP_BUILD)/eco
+TOP_VIEWS_LAYOUT ?= $(TOP_ECO)
+TOP_VIEWS_WIRES ?= build/hier/wires
 TOP_VIEWS := $(TOP_VIEWS_DIR)/quartz_acq.lef $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/quartz_acq_$(corner).lib)
-TOP_VIEW_RUN = VIEW_DEF=$(TOP_BUILD)/eco/quartz_acq.def \
-  VIEW_SPEF=$(TOP_ROOT)/build/hier/wires/quartz_acq_$(VIEW_WIRES_$*).spef \
+TOP_VIEW_RUN = VIEW_DEF=$(TOP_VIEWS_FINAL)/quartz_acq.def \
+  VIEW_SPEF=$(TOP_ROOT)/$(TOP_VIEWS_WIRES)/quartz_acq_$(VIEW_WIRES_$*).spef \
   VIEW_DIR=$(TOP_VIEWS_DIR) VIEW_PARTITION_DIR=$(TOP_ROOT)/build/channel/handoff_views \
   laypnr -exit -threads $(TOP_THREADS) $(TOP_ROOT)/tools/top_views.tcl
 
 views-top: $(TOP_VIEWS)
 
-$(TOP_VIEWS_DIR)/quartz_acq.lef: $(TOP_ECO) $(TOP_ROOT)/tools/top_views.tcl $(TOP_SDC) build/channel/handoff_views/acq_channel.lef
+$(TOP_VIEWS_DIR)/quartz_acq.lef: $(TOP_VIEWS_LAYOUT) $(TOP_ROOT)/tools/top_views.tcl $(TOP_SDC) build/channel/handoff_views/acq_channel.lef
 	mkdir -p $(@D)
 	grep -v set_driving_cell $(TOP_SDC) > $(@D)/quartz_acq_views.sdc
 	cd $(TOP_ROOT) && VIEW_CORNER=lef $(TOP_VIEW_RUN) > $(@D)/lef.log 2>&1 || { tail -30 $(@D)/lef.log; exit 1; }
@@ -205,7 +210,7 @@ $(TOP_VIEWS_DIR)/quartz_acq.lef: $(TOP_ECO) $(TOP_ROOT)/tools/top_views.tcl $(TO
 # router's own extraction gave clock-to-output up to 0.2 ns early against the
 # routed top at the slow corner.
 $(TOP_VIEWS_DIR)/quartz_acq_%.lib: $(TOP_VIEWS_DIR)/quartz_acq.lef build/channel/handoff_views/acq_channel_%.lib \
-  $(foreach wires,slow nominal fast,build/hier/wires/quartz_acq_$(wires).spef)
+  $(foreach wires,slow nominal fast,$(TOP_VIEWS_WIRES)/quartz_acq_$(wires).spef)
 	cd $(TOP_ROOT) && VIEW_CORNER=$* $(TOP_VIEW_RUN) > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
 
 # Full sign-off of the routed top, one whole run on the machine at a time

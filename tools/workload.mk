@@ -1,14 +1,15 @@
 # Sustained workload in poppy: every channel stopped and restarted at random
 # phase, over several seeds at RTL, once on the routed netlists of both
 # levels, and on bad cases that it must fail. Everything is written under
-# build/workload.
+# WORKLOAD, build/workload by default. WORKLOAD_RTL_DIR and
+# WORKLOAD_BENCH_DIR can name a patched copy of rtl/ and tb/.
 #
 #   make workload-seeds    the workload at RTL, one run per seed of WORKLOAD_SEEDS
 #   make workload-gates    the workload on WORKLOAD_TOP_NETLIST with WORKLOAD_PARTITION_NETLIST
 #                          as every u_chanN, the kit's cell and SRAM models, scan held off
 #   make workload-test     the bad cases tests/cases/workload_*, each of which must fail
 
-WORKLOAD := build/workload
+WORKLOAD ?= build/workload
 WORKLOAD_SEEDS ?= 1 2 3 4 5
 WORKLOAD_GATE_SEED ?= 1
 WORKLOAD_PERIOD_NS ?= 7.5
@@ -24,8 +25,11 @@ WORKLOAD_MODELS := $(WORKLOAD_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(WORKLOAD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(WORKLOAD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(WORKLOAD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-WORKLOAD_RTL := rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-WORKLOAD_BENCH := tb/acq_model_pkg.sv tb/acq_scoreboard_pkg.sv tb/quartz_acq_tb.sv
+WORKLOAD_RTL_DIR ?= rtl
+WORKLOAD_BENCH_DIR ?= tb
+WORKLOAD_RTL := $(WORKLOAD_RTL_DIR)/acq_pkg.sv \
+  $(filter-out $(WORKLOAD_RTL_DIR)/acq_pkg.sv,$(sort $(wildcard $(WORKLOAD_RTL_DIR)/*.sv)))
+WORKLOAD_BENCH := $(addprefix $(WORKLOAD_BENCH_DIR)/,acq_model_pkg.sv acq_scoreboard_pkg.sv quartz_acq_tb.sv)
 WORKLOAD_SIM = timeout $(WORKLOAD_TIMEOUT) poppy sim -nospecify --timescale 1ns/1ps --top quartz_acq_tb
 
 .PHONY: workload-seeds workload-gates workload-test

@@ -1,17 +1,20 @@
 #!/bin/bash
 # Four-state check of the control outputs
 
-# Usage: xcheck.sh --out DIR [--case DIR] [--partition NETLIST [--top-netlist NETLIST]]
+# Usage: xcheck.sh --out DIR [--rtl DIR] [--case DIR] [--partition NETLIST [--top-netlist NETLIST]]
 # The files of a case folder stand in for the RTL files of the same name.
+# --rtl reads the RTL from another folder, such as a patched copy of rtl/.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=""
+rtl_dir=""
 case_dir=""
 partition=""
 top_netlist=""
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$2; shift 2 ;;
+    --rtl) rtl_dir=$2; shift 2 ;;
     --case) case_dir=$2; shift 2 ;;
     --partition) partition=$2; shift 2 ;;
     --top-netlist) top_netlist=$2; shift 2 ;;
@@ -26,7 +29,11 @@ fail() {
 }
 
 # Check the inputs and tools
-[ -n "$out" ] || fail "usage: xcheck.sh --out DIR [--case DIR] [--partition NETLIST [--top-netlist NETLIST]]"
+[ -n "$out" ] || fail "usage: xcheck.sh --out DIR [--rtl DIR] [--case DIR] [--partition NETLIST [--top-netlist NETLIST]]"
+rtl=$root/rtl
+if [ -n "$rtl_dir" ]; then
+  rtl=$(cd "$rtl_dir" 2> /dev/null && pwd) || fail "no RTL folder at $rtl_dir"
+fi
 command -v poppy > /dev/null || fail "the simulator poppy is not installed"
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 models=(
@@ -43,9 +50,17 @@ done
 if [ -n "$case_dir" ]; then
   ls "$case_dir"/*.sv > /dev/null 2>&1 || fail "no RTL file in the case folder $case_dir"
   for file in "$case_dir"/*.sv; do
-    [ -f "$root/rtl/$(basename "$file")" ] || fail "$file takes the place of no RTL file"
+    [ -f "$rtl/$(basename "$file")" ] || fail "$file takes the place of no RTL file"
   done
 fi
+while read -r file; do
+  if [ "${file#rtl/}" != "$file" ]; then
+    [ -f "$rtl/${file#rtl/}" ] || fail "no file ${file#rtl/} in the RTL folder $rtl"
+  fi
+done < "$root/tests/xcheck.f"
+for file in "$rtl"/*.sv; do
+  grep -qx "rtl/$(basename "$file")" "$root/tests/xcheck.f" || fail "$file is not in the file list tests/xcheck.f"
+done
 if [ -n "$partition" ]; then
   [ -f "$partition" ] || fail "no partition netlist at $partition"
 fi
@@ -66,6 +81,8 @@ while read -r file; do
   elif [ -n "$case_dir" ] && [ -f "$case_dir/$name" ]; then
     echo "$case_dir/$name"
     echo "xcheck: $case_dir/$name in place of $file" >&2
+  elif [ "${file#rtl/}" != "$file" ]; then
+    echo "$rtl/${file#rtl/}"
   else
     echo "$root/$file"
   fi
@@ -78,7 +95,7 @@ done
 if [ -n "$top_netlist" ]; then
   what="the top netlist $top_netlist with the partition netlist $partition"
 else
-  what="the top RTL${partition:+ with the partition netlist $partition}${case_dir:+ with the case $case_dir}"
+  what="the top RTL${rtl_dir:+ in $rtl_dir}${partition:+ with the partition netlist $partition}${case_dir:+ with the case $case_dir}"
 fi
 echo "xcheck: simulating $what, log in $out/sim.log"
 start=$(date +%s%N)
