@@ -41,6 +41,7 @@ include tools/partition.mk
 -include tools/hier.mk
 -include tools/workload.mk
 -include tools/clear.mk
+-include tools/clear_checks.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the
@@ -94,14 +95,18 @@ SIGNOFF_FLAGS ?=
 signoff-channel: route-channel
 	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION) $(SIGNOFF_FLAGS)
 
-# Early sign-off on each level
-early: early-channel early-top
+# Early sign-off on each level, and on the patched top's netlist
+early: early-channel early-top early-clear
 
 early-channel: $(CHANNEL_PLACED)
 	signoff run signoff/$(PARTITION).toml --early $(CHANNEL_PLACED)
 
 early-top: $(TOP_EARLY_INPUT)
 	signoff run signoff/$(TOP).toml --early $(TOP_EARLY_INPUT)
+
+.PHONY: early-clear
+early-clear: $(CLEAR_NETLIST)
+	signoff run signoff/$(TOP)_$(ECO).toml --early $(abspath $(CLEAR_NETLIST))
 
 # Floorplan and scan targets
 floorplan-check: $(CHANNEL_PLACED)
@@ -124,27 +129,37 @@ route-gate-test:
 top-route-gate-test:
 	tests/top_route_ready_fails.sh
 
-# Bench and design rules on both levels
-signoff-quick:
+# Bench and design rules on both levels, and on the patched copy of the ECO
+signoff-quick: $(ECO_APPLIED)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_quick
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out build/signoff/$(PARTITION)_quick
+	signoff run signoff/$(TOP)_$(ECO).toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_$(ECO)_quick
 
 ci: signoff-quick place-channel equivalence-channel early floorplan-check floorplan-check-test route-gate-test \
     top-route-gate-test
 	@echo "ci: all steps passed"
 
+# Full sign-off of the release 1.1 top, after its ECO on release 1.0's top
+.PHONY: signoff-clear
+signoff-clear: eco-clear
+	flow/quartz_acq/wait_whole_signoff.sh
+	signoff run signoff/$(TOP)_$(ECO).toml --out build/signoff/$(TOP)_$(ECO) $(SIGNOFF_FLAGS)
+
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# then the project's own checks across the hierarchy. Each step is a make of
-# its own, because the top takes the partition's views, and the checks the
-# top's repaired netlist, only when they exist as make starts. Every step
-# runs even after a failing one, so that every failure of the run is
-# reported.
+# then the project's own checks across the hierarchy: the partition, release
+# 1.0's top and its checks, then the ECO of release 1.1 on that top and its
+# checks. Each step is a make of its own, because the top takes the
+# partition's views, and the checks the top's repaired netlist, only when
+# they exist as make starts. Every step runs even after a failing one, so
+# that every failure of the run is reported.
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) -k signoff-channel || status=1; \
 	$(MAKE) -k signoff-top || status=1; \
 	$(MAKE) -k checks scan-top hier-checks floorplan-check-routed || status=1; \
+	$(MAKE) -k signoff-clear || status=1; \
+	$(MAKE) -k clear-checks || status=1; \
 	exit $$status
 
 # Hand-off views of both levels
@@ -154,7 +169,8 @@ signoff:
 # as make starts. Then both levels' wires are extracted, the stand-alone
 # constraints are written and checked against the project's, and every view
 # is gathered in build/handoff with a manifest. Every input is a variable,
-# so that the steps after the layouts can also run on a copy of them.
+# so that the steps after the layouts can also run on a copy of them, or on
+# release 1.1's top, whose hand-off is gathered beside release 1.0's.
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_CHANNEL_FINAL ?= $(CHANNEL)/final
@@ -190,6 +206,7 @@ handoff:
 	$(MAKE) route-channel
 	$(MAKE) views-top
 	$(MAKE) handoff-views
+	$(MAKE) handoff-clear
 
 # Stand-alone constraints of each level and mode, with the reference pins
 # of the routed layout found at the slow and fast corners, where the plan
@@ -278,7 +295,7 @@ HANDOFF_VIEW_FILES = $(addprefix $(HANDOFF_FINAL_$(1))/$(1).,gds v) $(HANDOFF_VI
 
 handoff-views: $(foreach level,$(PARTITION) $(TOP),$(call HANDOFF_VIEW_FILES,$(level)) $(call HANDOFF_SPEFS,$(level))) \
   $(HANDOFF_SDCS) $(HANDOFF_COMPARED)
-	rm -rf $(HANDOFF)
+	rm -rf $(HANDOFF)/MANIFEST $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
 	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
 	manifest=$(HANDOFF)/MANIFEST; \
 	printf "Quartz-ACQ hand-off, gathered by run %s at commit %s\n\n" $(HANDOFF_RUN) $(HANDOFF_COMMIT) > $$manifest; \

@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. They took concrete cases
 through it step by step, recomputed its budgets and reported only faults they
 could show. A second review of the corrected plan found two more cases, S1 and
-S2. Each fault below was fixed in the plan, except R11, which was kept for the
+S2. Rows C1 to C3 are the failing cases found for the change of release
+1.1, the counter clear, in a review of its specification and plan by a
+reviewer who had no part in them. Each fault below was fixed in the plan, except R11, which was kept for the
 reason given.
 
 A serious fault breaks a requirement as the plan stood, and a minor one weakens
@@ -140,3 +142,58 @@ simulations.
      - serious
      - The answer carries a not-performed flag, and the bus then gives ERROR.
      - ``test=coef_race``
+
+   * - C1
+     - After a clear's OKAY, a ``STATUS`` read could still show ``dropped``
+       from before: the bit and the answer cross on separate synchronizers,
+       and the channel's clock may stop right after the answer.
+     - serious
+     - ``dropped`` is cleared at the same ``ch_clkN`` edge as the counter and
+       the answer. The bus ends the clear two ``hclk`` edges after it sees the
+       answer, so a ``STATUS`` read that follows the OKAY, and the first one
+       that shows ``pending`` as 0 after a late clear, read it cleared.
+     - @C1@
+   * - C2
+     - An ERROR of a clear did not tell whether it took effect: ERROR at once
+       while another access was pending changes nothing, and a time-out lands
+       later.
+     - serious
+     - An access sampled while ``pending`` reads 1 is never forwarded. A timed-out
+       clear is listed as an exception to "ERROR changes nothing", and software
+       reads ``STATUS`` until ``pending`` is 0 before a clear, so its ERROR is
+       always a time-out.
+     - @C2@
+   * - C3
+     - "In the same cycle as the clear" was not tied to any edge, so a clear
+       beside a drop or an abandoned drain had no defined outcome.
+     - minor
+     - The specification gives the edges at which each event is counted and
+       the edge of the clear, and an event at the clear's edge counts after it.
+     - @C3@
+   * - C4
+     - A late clear also erases drops counted after the clock returned and
+       before the answer, against "every beat is delivered or counted".
+     - minor
+     - Stated: after a timed-out clear the count starts at the answer. The
+       FIFO section counts since the last clear, and a clear during the
+       channel's reset is served only while ``ch_clkN`` runs.
+     - @C4@
+   * - C5
+     - The plan did not record release 1.1, the address bit that carries the
+       write, or that no flop is added.
+     - minor
+     - The plan names the bit, the patch, and why the chains and trees stay
+       as released.
+     - the frozen table of the ECO's sign-off in run ``release-1.1``
+   * - C6
+     - Software could not tell release 1.0 from 1.1.
+     - minor
+     - The specification gives the probe: a ``DROPS`` write with ``pending``
+       at 0 gets ERROR in 1.0 and OKAY in 1.1.
+     - @C6@
+   * - C7
+     - An answer in the last wait cycle of a clear had no defined outcome.
+     - minor
+     - The answer wins and ends the access with OKAY, and ``pending`` is 1
+       from the time-out until the answer.
+     - none: the bench cannot place an answer in a given wait cycle

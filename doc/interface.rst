@@ -185,7 +185,8 @@ the write side counts 64 beats between its pointer and the synchronized read
 pointer, the whole beat is dropped and counted in ``DROPS``. The read pointer
 reaches the write side two or three ``ch_clkN`` edges after a beat leaves the
 FIFO, so a beat can be dropped just after a slot was freed. Every beat that a
-channel completes is either delivered or counted in ``DROPS``.
+channel completes is either delivered or counted in ``DROPS``, up to its
+saturation and, from release 1.1 on, since its last clear.
 Beats of one channel reach ``mem_wdata`` in order, with none lost other than
 the dropped ones and the partial beat at a stop.
 
@@ -330,22 +331,47 @@ learn which.
 Counter clear (release 1.1). A 32-bit write to ``DROPS`` or ``DISCARDS`` of
 channel N goes to channel control as a read of the same register does, with
 the same handshake, wait state and time-out, in every channel state. The
-written data is ignored. Channel control sets the counter to 0 at the edge at
-which it answers, and the write then ends OKAY. A beat dropped, or a drain
-abandoned, in the same ``ch_clkN`` cycle as the clear is counted after it, so
-the counter then reads 1. A saturated counter (0xFFFF) clears like any other.
-Clearing ``DROPS`` also clears ``STATUS.dropped``, which keeps its meaning: a
-``STATUS`` read after the OKAY of the clear reads ``dropped`` as 0 unless a
-beat was dropped since, and the next dropped beat sets it again. A clear
-changes nothing else: the FIFO, the channel's state and the other counter
-stay as they are.
+written data is ignored. Channel control sets the counter to 0 at the
+``ch_clkN`` edge at which it answers, and the write then ends OKAY. A dropped
+beat is counted one edge after its first word meets the full FIFO, and an
+abandoned drain one edge after its channel reset is asserted (edge S+1 of
+the restart). An event
+counted at the edge of the answer is counted after the clear, so the counter
+then reads 1, and one counted at an earlier edge is cleared. A saturated
+counter (0xFFFF) clears like any other.
 
-A clear that timed out (ERROR, ``STATUS.pending`` set) takes effect when
-channel control answers it late, in whatever state the channel is then, and
-that answer clears ``pending``. Read the counter once ``pending`` is 0. A
-clear issued while the block reset is asserted is not taken, as no transfer
-is. Channel control is not reset at a channel stop, so a clear during the
-channel's own reset is served and the counters survive the stop.
+Clearing ``DROPS`` also clears ``STATUS.dropped`` at the same edge, and the
+bit keeps its meaning. The bus side ends the clear with OKAY two ``hclk``
+edges after its synchronizer has seen the answer, so a ``STATUS`` read whose
+address phase follows the OKAY reads ``dropped`` as 0 unless a beat was
+dropped since. The next dropped beat sets it again. A clear changes nothing
+else: the FIFO, the channel's state and the other counter stay as they are.
+
+A clear that times out (ERROR, ``STATUS.pending`` set) still takes effect
+when channel control answers it late, in whatever state the channel is
+then, and that answer clears ``pending``. Like a timed-out coefficient write,
+it is an exception to the rule that an ERROR changes nothing. Events counted
+before the late answer are cleared with the rest, so after a timed-out clear
+the count starts at the answer. The first ``STATUS`` read that shows
+``pending`` as 0 also shows ``dropped`` as cleared. An access whose address
+phase is sampled while ``pending`` reads 1 gets ERROR at once and is never
+forwarded, even when the late answer arrives in that cycle. ``pending`` is 1
+from the time-out until the answer, and an answer in the last wait cycle
+ends the access with OKAY. To know whether a clear took effect, read
+``STATUS`` until ``pending`` is 0 before the clear. An ERROR of the clear is
+then always a time-out, and the clear has landed once ``pending`` is 0
+again.
+
+A clear issued while the block reset is asserted is not taken, as no
+transfer is. Channel control is not reset at a channel stop, so a clear while
+the channel's own reset is asserted is served as long as ``ch_clkN`` runs,
+and the counters survive the stop. With ``ch_clkN`` stopped, the clear times
+out as above.
+
+You can tell the releases apart by a write to ``DROPS`` with ``pending`` at 0:
+release 1.0 answers it with ERROR and leaves ``pending`` at 0, and release 1.1
+with OKAY, or with ERROR and ``pending`` set while the channel's clock is
+stopped.
 
 Requests that meet
 ------------------
@@ -374,8 +400,13 @@ Counter clear in the cycle of an abandoned drain      (1.1) DISCARDS reads 1
 Counter clear of a saturated counter                  (1.1) reads 0, counts from 0 again
 Counter clear with the channel's clock stopped        (1.1) ERROR at the time-out, ``pending`` set;
                                                       cleared at the late answer, ``pending`` 0
-Counter clear during the channel's reset at a stop    (1.1) served, OKAY, counter reads 0
-Counter clear during a time-out pending               ERROR at once, nothing changes, as for a
-                                                      read
+Counter clear during the channel's reset at a stop    (1.1) with ``ch_clkN`` running: served,
+                                                      OKAY, counter reads 0
+Counter clear during a time-out pending               ERROR at once, not forwarded, nothing
+                                                      changes, as for a read
+Late answer of a timed-out clear after new drops      (1.1) the count starts at the answer, the
+                                                      drops before it are cleared
+Counter read against a clear of the same counter      cannot happen: one access is in flight
+                                                      at a time
 Counter clear during the block reset                  not taken, as any transfer
 ====================================================  ==========================================

@@ -34,6 +34,17 @@ partition outline and the top outline below follow from its scan netlist.
 From the freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, and is recorded with it under ``runs/``.
 
+Release 1.1 adds the counter clear as an ECO on release 1.0. The frozen RTL
+under ``rtl/`` stays as released and builds release 1.0. The change is the
+patch ``eco/clear/rtl.patch``, which the build applies to a copy. The bus
+sends a counter write as a counter read with bit 8 of the forwarded address
+set. A counter access leaves that bit unused, so the crossing keeps its
+registers and its scheme, and no flop is added. The scan chains and the
+clock trees of the released top therefore stay as they are. In channel
+control the clear is decoded from the registered copy of that bit, so it is
+a path on ``ch_clkN`` and not a new crossing. The layout change is a
+scripted ECO on the released routed top, described in its run record.
+
 Levels and names
 ----------------
 
