@@ -129,6 +129,37 @@ reason = "the layout swaps every top flop to its scan twin after the floorplan a
 start = "build/top/eco/quartz_acq.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal2"]
+except = [
+  "_10583_", "_10584_", "_10586_", "_10589_", "_10590_", "_10591_", "_10593_", "_10595_",
+  "_10596_", "_10599_", "_10600_", "_10602_", "_10604_", "_10606_", "_10607_", "_10608_",
+  "_10609_", "_10610_", "_10611_", "_10640_", "_10641_", "_10644_", "_10645_", "_10647_",
+  "_10648_", "_10649_", "_10650_", "_10651_", "_10652_", "_10653_", "_10654_", "_10655_",
+  "_10656_", "_10657_", "_10658_", "_10659_", "_10660_", "_10661_", "_10662_", "_10663_",
+  "_10664_", "_10665_", "_10666_", "_10667_", "_10668_", "_10669_", "_10684_", "_10685_",
+  "_10687_", "_10690_", "_10691_", "_10692_", "_10694_", "_10696_", "_10697_", "_10698_",
+  "_10699_", "_10700_", "_10701_", "_10702_", "_10703_", "_10704_", "_10705_", "_10706_",
+  "_10707_", "_10708_", "_10709_", "_10710_", "_10711_", "_10712_", "_10713_", "_10722_",
+  "_10723_", "_10726_", "_10727_", "_10729_", "_10730_", "_10731_", "_10732_", "_10733_",
+  "_10734_", "_10735_", "_10736_", "_10737_", "_10738_", "_10739_", "_10740_", "_10741_",
+  "_10742_", "_10743_", "_10744_", "_10745_", "_10746_", "_10747_", "_10748_", "_10749_",
+  "_10750_", "_10751_", "_10762_", "_10763_", "_10765_", "_10768_", "_10769_", "_10770_",
+  "_10772_", "_10774_", "_10775_", "_10778_", "_10779_", "_10781_", "_10782_", "_10783_",
+  "_10784_", "_10785_", "_10786_", "_10787_", "_10788_", "_10789_", "_10790_", "_10791_",
+  "_10800_", "_10801_", "_10804_", "_10805_", "_10808_", "_10809_", "_10811_", "_10812_",
+  "_10813_", "_10814_", "_10815_", "_10816_", "_10817_", "_10818_", "_10819_", "_10820_",
+  "_10821_", "_10822_", "_10823_", "_10824_", "_10825_", "_10826_", "_10827_", "_10828_",
+  "_10829_", "_10844_", "_10845_", "_10847_", "_10850_", "_10851_", "_10852_", "_10854_",
+  "_10856_", "_10857_", "_10859_", "_10860_", "_10861_", "_10862_", "_10863_", "_10864_",
+  "_10865_", "_10866_", "_10867_", "_10868_", "_10869_", "_10870_", "_10871_", "_10872_",
+  "_10873_", "_10881_", "_10882_", "_10885_", "_10886_", "_10889_", "_10890_", "_10891_",
+  "_10893_", "_10895_", "_10896_", "_10899_", "_10900_", "_10901_", "_10902_", "_10903_",
+  "_10904_", "_10905_", "_10906_", "_10907_", "_10908_", "_10909_", "_10910_", "_11678_",
+  "_11679_", "_11772_", "_11773_", "_11867_", "_11868_", "_11962_", "_11963_", "_15473_",
+  "_15479_", "_15480_", "_15481_", "_15484_", "_15485_", "_15486_", "_15487_", "_15488_",
+  "_15491_", "_15493_", "_15494_", "_16387_", "_16388_", "_16389_", "_16390_", "_16475_",
+  "_16476_", "_16477_", "_16478_", "hold8950", "hold9148", "hold9232",
+]
+reason = "the patch rebuilds the cones of 138 register inputs from the new synthesis and leaves these routed cells of the old cones unread, so the ECO removes them; the list is the edit list's removed cells, written by make clear-except"
 
 # Bounds of the change, at twice the estimate from the patch before the first
 # ECO run (run eco-1). The patched counters and bus decode give 138 register
