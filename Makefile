@@ -159,8 +159,14 @@ signoff:
 	$(MAKE) -k signoff-top || status=1; \
 	$(MAKE) -k checks scan-top hier-checks floorplan-check-routed || status=1; \
 	$(MAKE) -k signoff-clear || status=1; \
-	$(MAKE) -k clear-checks || status=1; \
+	$(MAKE) -k clear-checks clear-layout-test || status=1; \
 	exit $$status
+
+# The ECO's own checks of its edit list, splice, held wires and frozen except
+# list, each on a bad case made from the ECO's outputs
+.PHONY: clear-layout-test
+clear-layout-test: $(CLEAR)/final/$(TOP).def
+	tests/clear_layout_fails.sh $(CLEAR) $(CLEAR)/test_layout
 
 # Hand-off views of both levels
 #
@@ -330,6 +336,28 @@ pictures: build/top/eco/$(TOP).def $(CHANNEL)/final/$(PARTITION).png
 	  openroad -no_init -exit flow/quartz_acq/picture.tcl
 	convert build/top/eco/$(TOP).png -resize 1200x doc/images/$(TOP).png
 	convert $(CHANNEL)/final/$(PARTITION).png -resize 700x -colors 64 runs/$(PARTITION).png
+
+# DRC of the release 1.1 top with the kit's extra rule decks as well, as
+# drc-extra-top runs it on release 1.0's top
+CLEAR_DRC_EXTRA := $(CLEAR)/drc_extra
+.PHONY: drc-extra-clear
+drc-extra-clear: $(CLEAR)/final/$(TOP).gds
+	rm -rf $(CLEAR_DRC_EXTRA)
+	mkdir -p $(CLEAR_DRC_EXTRA)
+	cp $(CLEAR)/final/$(TOP).def $(CLEAR)/final/$(TOP).gds $(CLEAR_DRC_EXTRA)/
+	sed -e 's|^extra_rules = false|extra_rules = true|' \
+	  -e 's|build/clear/final/$(TOP)\.|$(CLEAR_DRC_EXTRA)/$(TOP).|' \
+	  -e '1i patience = $(TOP_DRC_PATIENCE)' signoff/$(TOP)_$(ECO).toml > $(CLEAR_DRC_EXTRA)/$(TOP)_$(ECO).toml
+	grep -qx "extra_rules = true" $(CLEAR_DRC_EXTRA)/$(TOP)_$(ECO).toml
+	signoff run $(CLEAR_DRC_EXTRA)/$(TOP)_$(ECO).toml --only drc --out build/signoff/$(TOP)_$(ECO)_drc_extra
+
+# Picture of the release 1.1 ECO: its new cells and rerouted nets on the top
+.PHONY: picture-clear
+picture-clear: $(CLEAR)/final/$(TOP).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_NETS=$(CLEAR)/eco/work/changed_nets.txt \
+	  PICTURE_CHANNEL_LEF=$(CHANNEL)/views/$(PARTITION).lef PICTURE_FILE=$(CLEAR)/final/$(TOP)_eco.png \
+	  openroad -no_init -exit flow/quartz_acq/clear_picture.tcl
+	convert $(CLEAR)/final/$(TOP)_eco.png -resize 1200x runs/eco-1.png
 
 clean:
 	rm -rf $(CHANNEL)

@@ -58,6 +58,36 @@ Some figures rest on models that were not checked here:
   (147 in a partition, 72 at the top). The timer warns about their pins
   when it reads a SPEF onto a netlist, and leaves out their 1.1 fF each.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one function for software: a write to ``DROPS`` or
+``DISCARDS`` clears that counter (interface specification, section
+Registers). It is an ECO on the routed top of release 1.0, so the block's
+outline, ports, pins, clock trees, scan chains and power straps stay as
+released, and the partitions are the same.
+
+==========================  ============================================================
+View                        In release 1.1
+==========================  ============================================================
+``acq_channel`` views       unchanged, the same files as release 1.0
+``quartz_acq`` LEF          unchanged, equal to release 1.0's
+``quartz_acq`` GDS          replace: 452 cells added and 222 removed in the bus slave
+                            and the four channel controls
+``quartz_acq`` netlist      replace
+``quartz_acq`` SPEF         replace, every corner
+``quartz_acq`` Liberty      replace, every corner
+SDC                         replace: the same budgets, but the port delays of five
+                            clocks refer to other registers at the mean clock arrival
+==========================  ============================================================
+
+``make handoff`` gathers release 1.1's views of the top in
+``build/handoff/release-1.1`` beside release 1.0's, each set with its own
+``MANIFEST``. Your floorplan, power grid, clock and scan hookup need no
+change. Re-run your flat timing and LVS with the new netlist, SPEF and GDS.
+Software that never writes the counters sees no difference, and a write to
+either counter now gets OKAY where it got ERROR.
+
 Placement
 ---------
 
@@ -286,6 +316,11 @@ served. Then:
 
 If the clock does not return, ``STATUS.pending`` stays set until ``rst_n``.
 
+In release 1.1, read ``STATUS`` until ``pending`` is 0 before you clear a
+counter. An ERROR of the clear is then a time-out, and the clear lands when
+the clock returns, as ``pending`` returning to 0 shows. Drops counted before
+that answer are cleared with the rest.
+
 Known limits
 ------------
 
@@ -295,7 +330,7 @@ Known limits
 - A timed-out coefficient write may still land later, if the channel is in load
   when its clock returns.
 - A beat that arrives at a full FIFO is dropped whole and counted in ``DROPS``,
-  which saturates at 65,535.
+  which saturates at 65,535. In release 1.1 a write clears it.
 - The coefficients are not reset and are random after power-up until you load
   them.
 - The SRAMs are disabled in scan and their BIST ports are tied off, so neither

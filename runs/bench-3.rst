@@ -112,16 +112,16 @@ counts as before.
 Seeds, run ``bench-3``
 ----------------------
 
-``make workload-seeds`` runs the workload at RTL in poppy
-(``poppy sim -f build/workload/seeds/files.f --top quartz_acq_tb --seed N``
-with ``+test=workload +seed=N +period_ns=7.5``) for ``WORKLOAD_SEEDS`` = 1
+``make workload-seeds`` runs the workload at RTL in the simulator (its
+command is in ``tools/workload.mk``), with ``+test=workload +seed=N
++period_ns=7.5``, for ``WORKLOAD_SEEDS`` = 1
 2 3 4 5. The seed sets the ADC data, the sink's ready pattern, the channel
 order and every random wait, and so the phase of each stop and restart.
 Each channel gets 2 link-loss restarts and 1 software restart, and every
 seed gives the same counts for each channel.
 
 ====  ========  ========  ===========  ===========  ==========  =======  ===========  =======  ======
-Seed  Restarts  Longest,  Longest,     Over the     Mismatches  Unknown  input_msps   Beats    Poppy
+Seed  Restarts  Longest,  Longest,     Over the     Mismatches  Unknown  input_msps   Beats    Run
       seen      link      software     bound of 8               control  (lowest ch)  checked  time
 ====  ========  ========  ===========  ===========  ==========  =======  ===========  =======  ======
 1     12 of 12  7         8            0            0           0        800.000      3,327    3.5 s
@@ -142,7 +142,7 @@ Gate level, run ``bench-3-gates``
 netlist, with the partition's routed netlist as all four ``u_chanN``. It
 uses the kit's standard-cell models (``sg13g2_stdcell.v`` and
 ``sg13g2_udp.v``) and the kit's SRAM models from
-``$PDK_ROOT/ihp-sg13g2/libs.ref``, in poppy's four states and without
+``$PDK_ROOT/ihp-sg13g2/libs.ref``, in the simulator's four states and without
 specify blocks. No RTL file is in the run. The netlists were the snapshot
 of run ``signoff-2`` (``WORKLOAD_TOP_NETLIST`` and
 ``WORKLOAD_PARTITION_NETLIST`` pointed at it, because ``build/top`` and
