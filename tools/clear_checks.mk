@@ -133,3 +133,24 @@ handoff-clear: views-clear
 	@$(MAKE) --no-print-directory handoff-views $(CLEAR_HIER_SETTINGS) $(CLEAR_VIEW_SETTINGS) HANDOFF=$(CLEAR_HANDOFF) \
 	  HANDOFF_WORK=$(CLEAR)/handoff_work HANDOFF_TOP_FINAL=$(CLEAR_TOP_PATH) HANDOFF_TOP_VIEWS=$(CLEAR_VIEWS) \
 	  HANDOFF_WIRES=$(CLEAR)/hier/wires HANDOFF_RUN=$(CLEAR_HANDOFF_RUN) HANDOFF_LAYOUT_RUN=$(CLEAR_HANDOFF_LAYOUT_RUN)
+
+# The clear of a saturated counter, the one directed case of the release 1.1
+# bench that is in none of its twelve runs: DROPS saturates only after
+# 65,535 dropped beats, about 4 ms of simulated time, which would take the
+# sign-off bench over its time and repeat eight times at gate level
+CLEAR_SATURATE := $(CLEAR)/saturate
+.PHONY: bench-saturate
+bench-saturate: $(ECO_APPLIED)
+	@command -v poppy > /dev/null || { echo "saturate: the simulator poppy is not installed"; exit 1; }
+	@rm -rf $(CLEAR_SATURATE) && mkdir -p $(CLEAR_SATURATE)
+	@$(MAKE) --no-print-directory -s workload-file-list $(CLEAR_WORKLOAD_SETTINGS) \
+	  WORKLOAD_LIST_DESIGN="$(ECO_COPY)/rtl/acq_pkg.sv $(filter-out $(ECO_COPY)/rtl/acq_pkg.sv,$(sort $(wildcard $(ECO_COPY)/rtl/*.sv)))" \
+	  WORKLOAD_LIST_OUT=$(CLEAR_SATURATE)/files.f
+	@log=$(CLEAR_SATURATE)/sim.log; echo "saturate: +test=saturate at RTL on the patched copy, log in $$log"; \
+	start=$$(date +%s); status=0; \
+	$(WORKLOAD_SIM) -f $(CLEAR_SATURATE)/files.f --seed 13 +test=saturate +seed=13 +period_ns=$(WORKLOAD_PERIOD_NS) \
+	  > $$log 2>&1 || status=$$?; \
+	grep -m 5 "^ERROR" $$log || true; grep "DROPS" $$log | tail -4 || true; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	  echo "FAIL saturate: exit $$status, last line: $$(tail -n 1 $$log)"; exit 1; fi; \
+	echo "PASS saturate: DROPS saturated, cleared and counted again, in $$(( $$(date +%s) - start )) s"

@@ -139,3 +139,8 @@ workload-test:
 	done; \
 	if [ $$faults -ne 0 ]; then echo "FAIL workload bad cases"; exit 1; fi; \
 	echo "PASS workload bad cases: each failed with its finding"
+
+# The file list of a run of the bench alone, for other targets
+.PHONY: workload-file-list
+workload-file-list:
+	@$(call WORKLOAD_FILE_LIST,$(WORKLOAD_LIST_DESIGN),$(WORKLOAD_LIST_OUT))
