@@ -135,8 +135,8 @@ signoff-quick: $(ECO_APPLIED)
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out build/signoff/$(PARTITION)_quick
 	signoff run signoff/$(TOP)_$(ECO).toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_$(ECO)_quick
 
-ci: signoff-quick place-channel equivalence-channel early floorplan-check floorplan-check-test route-gate-test \
-    top-route-gate-test
+ci: signoff-quick bench-saturate place-channel equivalence-channel early floorplan-check floorplan-check-test \
+    route-gate-test top-route-gate-test
 	@echo "ci: all steps passed"
 
 # Full sign-off of the release 1.1 top, after its ECO on release 1.0's top
@@ -159,7 +159,7 @@ signoff:
 	$(MAKE) -k signoff-top || status=1; \
 	$(MAKE) -k checks scan-top hier-checks floorplan-check-routed || status=1; \
 	$(MAKE) -k signoff-clear || status=1; \
-	$(MAKE) -k clear-checks clear-layout-test || status=1; \
+	$(MAKE) -k clear-checks clear-layout-test bench-saturate || status=1; \
 	exit $$status
 
 # The ECO's own checks of its edit list, splice, held wires and frozen except
