@@ -26,3 +26,17 @@ quartz_acq,setup_slack_ns,0.256688
 quartz_acq,synth_cells,10657
 quartz_acq,timed_endpoints,27136
 quartz_acq,wire_length_um,3.5918e+06
+quartz_acq_clear,bench_input_msps,800
+quartz_acq_clear,cell_area_um2,391263
+quartz_acq_clear,core_area_um2,5.92438e+06
+quartz_acq_clear,die_area_um2,5.99613e+06
+quartz_acq_clear,excepted_endpoints,7486
+quartz_acq_clear,exceptions,16
+quartz_acq_clear,hold_slack_ns,0.136028
+quartz_acq_clear,max_delays_ns,7.5
+quartz_acq_clear,period_ns,7.5
+quartz_acq_clear,power_mw,155.035
+quartz_acq_clear,setup_slack_ns,0.256688
+quartz_acq_clear,synth_cells,10828
+quartz_acq_clear,timed_endpoints,27136
+quartz_acq_clear,wire_length_um,3.60725e+06
