@@ -1,21 +1,24 @@
 Quartz-ACQ plan review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in it and
-worked from the requirements and the plan alone. They took concrete cases
-through it step by step, recomputed its budgets and reported only faults they
-could show. A second review of the corrected plan found two more cases, S1 and
-S2. Rows C1 to C3 are the failing cases found for the change of release
-1.1, the counter clear, in a review of its specification and plan by a
-reviewer who had no part in them. Each fault below was fixed in the plan, except R11, which was kept for the
-reason given.
+The plan was reviewed before design work, from the requirements and the plan
+alone, apart from their writing: concrete cases were taken through it step by
+step, its budgets recomputed, and only faults that could be shown were
+reported. A second review of the corrected plan found two more cases, S1 and
+S2. Rows C1 to C7 are the failing cases found for the change of release 1.1,
+the counter clear, in a review of its specification and plan made in the
+same way. Each fault below was fixed in the plan, except R11, which was kept
+for the reason given. C7 is fixed in the specification, but no bench run
+reaches it.
 
 A serious fault breaks a requirement as the plan stood, and a minor one weakens
 a margin or a check. Bench runs are named by their ``+test`` argument, and
 layout runs by their record under ``runs/``. As of the release, every bench
 run named below passes in run ``release-1`` at both levels, on the RTL and
 on the synthesized and routed netlists, and so do the scan shift
-simulations.
+simulations. The runs named in rows C1 to C6 are those of the release 1.1
+bench, which pass in run ``release-1.1`` on the patched RTL and on its
+synthesized and routed netlists.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +155,7 @@ simulations.
        the answer. The bus ends the clear two ``hclk`` edges after it sees the
        answer, so a ``STATUS`` read that follows the OKAY, and the first one
        that shows ``pending`` as 0 after a late clear, read it cleared.
-     - @C1@
+     - ``test=backpressure`` (``STATUS`` read after the OKAY of a clear in mid-traffic) and ``test=timeout`` (``STATUS`` after a late clear)
    * - C2
      - An ERROR of a clear did not tell whether it took effect: ERROR at once
        while another access was pending changes nothing, and a time-out lands
@@ -162,14 +165,14 @@ simulations.
        clear is listed as an exception to "ERROR changes nothing", and software
        reads ``STATUS`` until ``pending`` is 0 before a clear, so its ERROR is
        always a time-out.
-     - @C2@
+     - ``test=timeout``: a clear while another access is pending gets ERROR at once and changes nothing; a clear with the clock stopped times out and lands late
    * - C3
      - "In the same cycle as the clear" was not tied to any edge, so a clear
        beside a drop or an abandoned drain had no defined outcome.
      - minor
      - The specification gives the edges at which each event is counted and
        the edge of the clear, and an event at the clear's edge counts after it.
-     - @C3@
+     - ``test=backpressure`` (clear swept across a drop) and ``test=link_drain`` (clear swept across an abandoned drain)
    * - C4
      - A late clear also erases drops counted after the clock returned and
        before the answer, against "every beat is delivered or counted".
@@ -177,7 +180,7 @@ simulations.
      - Stated: after a timed-out clear the count starts at the answer. The
        FIFO section counts since the last clear, and a clear during the
        channel's reset is served only while ``ch_clkN`` runs.
-     - @C4@
+     - ``test=timeout``: the counter reads 0 after the late answer
    * - C5
      - The plan did not record release 1.1, the address bit that carries the
        write, or that no flop is added.
@@ -190,7 +193,7 @@ simulations.
      - minor
      - The specification gives the probe: a ``DROPS`` write with ``pending``
        at 0 gets ERROR in 1.0 and OKAY in 1.1.
-     - @C6@
+     - ``test=backpressure`` and ``test=coef``: each clear ends OKAY; release 1.0's ``test=illegal`` expects ERROR for the same write
    * - C7
      - An answer in the last wait cycle of a clear had no defined outcome.
      - minor

@@ -70,7 +70,8 @@ released, and the partitions are the same.
 ==========================  ============================================================
 View                        In release 1.1
 ==========================  ============================================================
-``acq_channel`` views       unchanged, the same files as release 1.0
+``acq_channel`` views       unchanged: GDS, LEF, netlist and Liberty are the same files;
+                            SPEF and SDC differ only in their header lines
 ``quartz_acq`` LEF          unchanged, equal to release 1.0's
 ``quartz_acq`` GDS          replace: 452 cells added and 222 removed in the bus slave
                             and the four channel controls

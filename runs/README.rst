@@ -1,4 +1,6 @@
 Runs
+====
+
 ===============  ===========  =============================  ========  ========  =========  ========  ===  =============
 Run              Level        Stage reached                  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area um2
 ===============  ===========  =============================  ========  ========  =========  ========  ===  =============
@@ -22,6 +24,11 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 `signoff-3`_     both         full sign-off, with record     +0.257    0         +0.136     2         0    389,463
 `release-1`_     both         make signoff --release, clean  +0.257    0         +0.136     2         0    389,463
 `drc-extra-1`_   quartz_acq   DRC with the extra decks                                                0
+`eco-1`_         quartz_acq   functional ECO, routed top     +0.257    0         +0.136               0    391,263
+`bench-4`_       both         RTL bench 1.1, 5 seeds, gates
+`signoff-4`_     all three    full sign-off, with record     +0.257    0         +0.136               0    391,263
+`release-1.1`_   all three    make signoff --release, clean  +0.257    0         +0.136               0    391,263
+`drc-extra-2`_   quartz_acq   DRC of 1.1 with extra decks                                             0
 ===============  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -44,3 +51,8 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 .. _signoff-3: release-1.rst
 .. _release-1: release-1.rst
 .. _drc-extra-1: release-1.rst
+.. _eco-1: eco-1.rst
+.. _bench-4: bench-4.rst
+.. _signoff-4: release-1.1.rst
+.. _release-1.1: release-1.1.rst
+.. _drc-extra-2: release-1.1.rst

@@ -126,9 +126,10 @@ ECO'd netlist.
 What is open
 ------------
 
-- The checks of the splice, the comparison of held nets and the except list
-  were each seen to fail on a hand-made bad input, which is not kept as a
-  test case.
+- The checks of the edit list, the splice, the comparison of held nets and
+  the except list each fail on a bad case made from the ECO's own outputs
+  (``make clear-layout-test``, which ``make signoff`` runs). Each case is
+  made by the script from the ECO's outputs, not kept as a file.
 - Antenna repair and the splicing of new diodes were never exercised,
   because no changed net broke an antenna rule.
 - The ECO's database is read back from DEF, which drops settings that live
