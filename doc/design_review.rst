@@ -165,7 +165,7 @@ synthesized and routed netlists.
        clear is listed as an exception to "ERROR changes nothing", and software
        reads ``STATUS`` until ``pending`` is 0 before a clear, so its ERROR is
        always a time-out.
-     - ``test=timeout``: a clear while another access is pending gets ERROR at once and changes nothing; a clear with the clock stopped times out and lands late
+     - ``test=timeout``: a clear while another access is pending gets ERROR at once and changes nothing, and a clear with the clock stopped times out and lands late
    * - C3
      - "In the same cycle as the clear" was not tied to any edge, so a clear
        beside a drop or an abandoned drain had no defined outcome.
@@ -193,7 +193,7 @@ synthesized and routed netlists.
      - minor
      - The specification gives the probe: a ``DROPS`` write with ``pending``
        at 0 gets ERROR in 1.0 and OKAY in 1.1.
-     - ``test=backpressure`` and ``test=coef``: each clear ends OKAY; release 1.0's ``test=illegal`` expects ERROR for the same write
+     - ``test=backpressure`` and ``test=coef``: each clear ends OKAY, where release 1.0's ``test=illegal`` expects ERROR for the same write
    * - C7
      - An answer in the last wait cycle of a clear had no defined outcome.
      - minor

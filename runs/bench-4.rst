@@ -65,7 +65,7 @@ simulator with ``+test=workload +seed=N +period_ns=7.5`` for seeds 1 to 5.
 Each channel gets two link-loss restarts and one software restart, as in run
 ``bench-3``, while a clear agent clears a random counter of a random channel
 every 0.5 to 6 us. The workload drops no beat, so a ``DROPS`` clear there
-clears 0; ``DISCARDS`` holds the abandoned drains of the link-loss stops.
+clears 0. ``DISCARDS`` holds the abandoned drains of the link-loss stops.
 
 ====  ========  ========  ========  ==========  =======  ===========  =======  ================  ======
 Seed  Restarts  Longest,  Longest,  Mismatches  Unknown  input_msps   Beats    Clears,           Run
@@ -113,8 +113,8 @@ Saturated counter
 
 ``make bench-saturate`` runs ``+test=saturate +seed=13`` at RTL on the
 patched copy. Channel 0 drops every beat until ``DROPS`` reads 0xFFFF and
-``STATUS.dropped`` 1; one more drop leaves 0xFFFF; the clear ends OKAY, and
-``DROPS`` and ``STATUS.dropped`` then read 0; the next drop reads 1 and sets
+``STATUS.dropped`` 1. One more drop leaves 0xFFFF. The clear ends OKAY, and
+``DROPS`` and ``STATUS.dropped`` then read 0. The next drop reads 1 and sets
 ``dropped`` again. It passed in 25 s in the CI run of the working checkout's
 commit a18fc1d, and again in run ``release-1.1``.
 
@@ -152,7 +152,7 @@ Mutants caught, all            27 of 30, 90.0%      28 of 30, 93.3%      85%
 Mutants caught, control        18 of 20, 90.0%      19 of 20, 95.0%      70%
 =============================  ===================  ===================  ===============
 
-Both columns come from the same run ``signoff-4``; each draw is made on its
+Both columns come from the same run ``signoff-4``. Each draw is made on its
 own RTL, so the two sets of mutants are not the same.
 
 Three mutants survive, and each also survived release 1.0's bench, in which
@@ -178,7 +178,7 @@ No run failed. These weaknesses of the bench are known:
   the clear over a range of offsets and require one change from "read
   before the clear" to "counted after it", with no event lost and none
   counted twice. The edge of the clear is inferred, not driven.
-- The twelve-run random test (``+test=random``) makes no clears; only the
+- The twelve-run random test (``+test=random``) makes no clears. Only the
   workload clears at random.
 - The late-answer branch of the bench's generic access tasks is reached
   only through ``timeout``.

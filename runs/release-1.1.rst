@@ -7,11 +7,11 @@ specification's limits so that the sign-off command compares them, ran::
     make signoff SIGNOFF_FLAGS=--release
 
 with an empty home folder. The one make rebuilt the partition and release
-1.0's top from the frozen RTL to GDS, timing ECO included, and signed both
-off; ran the project's checks on release 1.0's top; applied the patch of
-release 1.1 to a copy of the RTL and bench, synthesized it, ran the
+1.0's top from the frozen RTL to GDS, timing ECO included, signed both off
+and ran the project's checks on release 1.0's top. It then applied the patch
+of release 1.1 to a copy of the RTL and bench, synthesized it, ran the
 functional ECO on release 1.0's routed top and signed the result off with
-its own configuration; and then ran the project's checks on the ECO'd top,
+its own configuration. Last, it ran the project's checks on the ECO'd top,
 the bad cases of the ECO's own checks and the saturated-counter case. It
 took 1,903 s (32 minutes) and ended with exit 0. The sign-off command's
 figures of the ECO'd top were recorded just before in the working checkout
@@ -48,7 +48,7 @@ item, against two at each of the other levels.
 The check lines of the ECO'd top's report are in
 ``runs/quartz_acq_clear-signoff.txt``. Those of the partition and release
 1.0's top in ``runs/acq_channel-signoff.txt`` and
-``runs/quartz_acq-signoff.txt`` are from run ``release-1``; in this run the
+``runs/quartz_acq-signoff.txt`` are from run ``release-1``. In this run the
 same checks passed with the same counts.
 
 The patch
@@ -94,7 +94,7 @@ writes the top only, and the merged GDS takes release 1.0's partition.
 
 What the reroute touched: 1,075 nets, of which 853 were routed anew and
 222 were removed with the cells that only the old cones read. No clock net, no net of the
-``scan_clk`` trunk and no power wire changed; the router left no violation
+``scan_clk`` trunk and no power wire changed. The router left no violation
 and no antenna fault. The new cells lie at the bus end on the west and
 beside each channel control in the north strip (picture in ``eco-1.png``).
 
@@ -137,7 +137,7 @@ The power figures come from each release's own workload run (the bench of
 release 1.1 runs 540 ns longer).
 
 Every clock's insertion and skew, from the project's clock check at the
-slow corner (``make clear-clock-compare``; ns):
+slow corner (``make clear-clock-compare``, in ns):
 
 ============  =====  =========  =========  ======  ======  ===============
 Clock         Sinks  Insertion  Insertion  Skew    Skew    Inside the
@@ -175,7 +175,7 @@ The same make ran the project's checks on the ECO'd top after release
     PASS saturate: DROPS saturated, cleared and counted again, in 19 s
 
 Flat timing reads both levels' netlists and wires in both modes at both
-corners, with no endpoint excepted; every group meets, the worst of each
+corners, with no endpoint excepted. Every group meets, and the worst of each
 kind is in the before-and-after table above. Scan shift traces and flushes
 all 22 chains of the ECO'd netlist, 7,661 flops, as many as release 1.0's.
 The four-state check runs the patched RTL, the patched RTL with the
@@ -226,16 +226,16 @@ top's LEF is the same as release 1.0's::
     lef compare: PASS
 
 and has the same sha256 (``4bf132a0c530cf1f``). Between the two sets, the
-partition's GDS, LEF, netlist and Liberty are the same files; its SPEF
+partition's GDS, LEF, netlist and Liberty are the same files. Its SPEF
 files differ only in the extraction date, and its SDC only in the comment
 lines that name the wire files read. The top's GDS, netlist, Liberty and
-SPEF are new. The top's SDC keeps every budget; the reference pins of five
+SPEF are new. The top's SDC keeps every budget, but the reference pins of five
 clocks (``ch_clk0`` to ``ch_clk3`` and ``hclk``) are other registers at the
 mean clock arrival, which moved by under a picosecond.
 
 Two blemishes of the gathering, which change no view: release 1.1's
 ``MANIFEST`` names its run ``clear-handoff``, the default label of its
-target, not the ``HANDOFF_RUN`` given; and the comment at the head of
+target, not the ``HANDOFF_RUN`` given, and the comment at the head of
 release 1.1's top SDC names its DEF by an absolute path of the build
 machine.
 
