@@ -125,13 +125,13 @@ clear-xcheck-test: $(ECO_APPLIED)
 # Release 1.1's hand-off beside release 1.0's, gathered by the same rule
 # from the ECO'd top, its views and wires, and the unchanged partition
 CLEAR_HANDOFF ?= build/handoff/release-1.1
-CLEAR_HANDOFF_RUN ?= clear-handoff
+CLEAR_HANDOFF_RUN ?= $(HANDOFF_RUN)
 CLEAR_HANDOFF_LAYOUT_RUN ?= $(CLEAR_HANDOFF_RUN)
 
 handoff-clear: views-clear
 	@$(call HIER_NEED,$(CLEAR_TOP_FILES),hand-off)
 	@$(MAKE) --no-print-directory handoff-views $(CLEAR_HIER_SETTINGS) $(CLEAR_VIEW_SETTINGS) HANDOFF=$(CLEAR_HANDOFF) \
-	  HANDOFF_WORK=$(CLEAR)/handoff_work HANDOFF_TOP_FINAL=$(CLEAR_TOP_PATH) HANDOFF_TOP_VIEWS=$(CLEAR_VIEWS) \
+	  HANDOFF_WORK=$(CLEAR)/handoff_work HANDOFF_TOP_FINAL=$(CLEAR_TOP) HANDOFF_TOP_VIEWS=$(CLEAR_VIEWS) \
 	  HANDOFF_WIRES=$(CLEAR)/hier/wires HANDOFF_RUN=$(CLEAR_HANDOFF_RUN) HANDOFF_LAYOUT_RUN=$(CLEAR_HANDOFF_LAYOUT_RUN)
 
 # The clear of a saturated counter, the one directed case of the release 1.1
