@@ -237,7 +237,9 @@ Two blemishes of the gathering, which change no view: release 1.1's
 ``MANIFEST`` names its run ``clear-handoff``, the default label of its
 target, not the ``HANDOFF_RUN`` given, and the comment at the head of
 release 1.1's top SDC names its DEF by an absolute path of the build
-machine.
+machine. Both were mended in the make include after this run: a
+later ``make handoff`` labels both sets with the run given and names the
+DEF by its path in the checkout, with the same views.
 
 Not checked
 -----------
