@@ -17,6 +17,9 @@ module scan_flush_tb;
   logic [CHAINS-1:0] chain_out;
 
   `include "scan_dut.svh"
+`ifdef SCAN_MAP
+  `include "scan_map.svh"
+`endif
 
   bit expected [CHAINS][];
   int longest;
@@ -25,6 +28,19 @@ module scan_flush_tb;
   int compared [CHAINS];
   int unknown [CHAINS];
   int total_errors;
+`ifdef SCAN_MAP
+  // Snapshots on 32 consecutive cycles give each position the next 32 bits
+  // of its chain's pattern. The pattern is the CRC-32 polynomial's maximal
+  // sequence, so these windows differ for every position of a chain shorter
+  // than 2**32 - 1 and any two flops of a chain read apart at some snapshot.
+  localparam int SNAPSHOTS = 32;
+  int first_snapshot;
+  int misread [FLOPS];
+  int first_misread [FLOPS];
+  int misread_flops;
+  bit [SNAPSHOTS-1:0] signature;
+  int position_of [longint];
+`endif
 
   initial begin
     longest = 0;
@@ -43,6 +59,24 @@ module scan_flush_tb;
       end
     end
     $display("scan flush: %0d chains, longest %0d, %0d shift cycles", CHAINS, longest, cycles);
+`ifdef SCAN_MAP
+
+    // Check that the snapshots tell every position of a chain apart
+    first_snapshot = longest - 1;
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      for (int snapshot = 0; snapshot < SNAPSHOTS; snapshot++) begin
+        signature[snapshot] = expected[FLOP_CHAIN[flop]][first_snapshot + snapshot + 1 - FLOP_POSITION[flop]]
+                              ^ FLOP_INVERTED[flop];
+      end
+      if (position_of.exists({FLOP_CHAIN[flop], signature})) begin
+        $error("scan flush: map: chain %0d positions %0d and %0d read alike at every snapshot",
+               FLOP_CHAIN[flop], position_of[{FLOP_CHAIN[flop], signature}], FLOP_POSITION[flop]);
+      end
+      position_of[{FLOP_CHAIN[flop], signature}] = FLOP_POSITION[flop];
+    end
+    $display("scan flush: map: %0d flops, read at %0d snapshots after edges %0d to %0d",
+             FLOPS, SNAPSHOTS, first_snapshot + 1, first_snapshot + SNAPSHOTS);
+`endif
 
     // Shift, with scan_in set on the falling edge and scan_out read on it
     #(PERIOD / 2);
@@ -69,6 +103,21 @@ module scan_flush_tb;
           end
         end
       end
+`ifdef SCAN_MAP
+
+      // Read every mapped flop at a snapshot
+      if (cycle >= first_snapshot && cycle < first_snapshot + SNAPSHOTS) begin
+        for (int flop = 0; flop < FLOPS; flop++) begin
+          automatic int source = cycle + 1 - FLOP_POSITION[flop];
+          if (mapped[flop] !== (expected[FLOP_CHAIN[flop]][source] ^ FLOP_INVERTED[flop])) begin
+            if (misread[flop] == 0) begin
+              first_misread[flop] = cycle + 1;
+            end
+            misread[flop]++;
+          end
+        end
+      end
+`endif
       if ((cycle + 1) % 100 == 0) begin
         $display("scan flush: %0d of %0d cycles", cycle + 1, cycles);
       end
@@ -84,6 +133,26 @@ module scan_flush_tb;
         $error("chain %0d: only %0d bits compared", chain, compared[chain]);
       end
     end
+`ifdef SCAN_MAP
+
+    // Report the mapped flops that read wrong
+    misread_flops = 0;
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      if (misread[flop] != 0) begin
+        if (misread_flops < 5) begin
+          $display("scan flush: map: chain %0d position %0d %s read wrong at %0d of %0d snapshots, first after %0d edges",
+                   FLOP_CHAIN[flop], FLOP_POSITION[flop], FLOP_PATH[flop], misread[flop], SNAPSHOTS,
+                   first_misread[flop]);
+        end
+        misread_flops++;
+      end
+    end
+    if (misread_flops != 0) begin
+      $error("scan flush: map: %0d of %0d mapped flops read wrong", misread_flops, FLOPS);
+    end else begin
+      $display("scan flush: map: every mapped flop held the bit of its position at %0d snapshots", SNAPSHOTS);
+    end
+`endif
     if (total_errors != 0) begin
       $error("scan flush: %0d bits wrong", total_errors);
     end else begin
