@@ -12,7 +12,7 @@ SCAN_CHANNEL_NETLIST ?= $(CHANNEL_PLACED_NETLIST)
 SCAN_TOP_NETLIST ?= $(firstword $(wildcard build/top/eco/$(TOP).v) build/top/place/$(TOP).v)
 SCAN_TOP_PARTITION ?= $(firstword $(wildcard $(CHANNEL)/final/$(PARTITION).v) $(CHANNEL_PLACED_NETLIST))
 
-.PHONY: checks xcheck xcheck-netlist xcheck-gates xcheck-test scan-channel scan-top scan-test
+.PHONY: checks xcheck xcheck-netlist xcheck-gates xcheck-test scan-channel scan-top scan-test scan-map-test
 
 checks: xcheck xcheck-netlist xcheck-test scan-channel scan-test
 
@@ -48,3 +48,7 @@ scan-top:
 
 scan-test: $(SCAN_CHANNEL_NETLIST)
 	tests/scan/scan_fails.sh $< $(CHECKS)/scan_broken
+
+# Chain map of the partition, as written and with two bad copies
+scan-map-test: $(SCAN_CHANNEL_NETLIST)
+	tests/scan/map_fails.sh --top $(PARTITION) --chains $(CHANNEL_CHAINS) --out $(CHECKS)/scan_map $<
