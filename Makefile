@@ -42,6 +42,7 @@ include tools/partition.mk
 -include tools/workload.mk
 -include tools/clear.mk
 -include tools/clear_checks.mk
+-include tools/scan.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the
@@ -61,15 +62,32 @@ eco-copy: $(ECO_APPLIED)
 $(ECO_COPY)/inputs.sha: FORCE
 	@scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES)
 
-$(ECO_APPLIED): $(ECO_COPY)/inputs.sha
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/$(ECO)"; exit 1; }
-	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb $@
-	cp -r rtl tb $(ECO_COPY)/
-	for patch in $(ECO_PATCHES); do \
+# Copy rtl/ and tb/ into $(1) and apply the patches $(2) in order
+define PATCHED_COPY
+	@test -n "$(2)" || { echo "eco: no patch for $(1)"; exit 1; }
+	rm -rf $(1)/rtl $(1)/tb $(1)/applied
+	cp -r rtl tb $(1)/
+	for patch in $(2); do \
 	  echo "eco: applying $$patch"; \
-	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_COPY) -i $(abspath .)/$$patch || exit 1; \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(1) -i $(abspath .)/$$patch || exit 1; \
 	done
-	touch $@
+	touch $(1)/applied
+endef
+
+$(ECO_APPLIED): $(ECO_COPY)/inputs.sha
+	$(call PATCHED_COPY,$(ECO_COPY),$(ECO_PATCHES))
+
+# Release 1.2 changes only the bench, by a patch in eco/scan on top of
+# release 1.1's, in a copy of its own in build/eco/scan
+SCAN_COPY := build/eco/scan
+SCAN_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/scan/*.patch))
+SCAN_APPLIED := $(SCAN_COPY)/applied
+
+$(SCAN_COPY)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv tb/*.sv)) $(SCAN_PATCHES)
+
+$(SCAN_APPLIED): $(SCAN_COPY)/inputs.sha
+	$(call PATCHED_COPY,$(SCAN_COPY),$(SCAN_PATCHES))
 
 place-channel: $(CHANNEL_PLACED) $(CHANNEL)/place/timing_func.rpt $(CHANNEL)/place/timing_shift.rpt \
                $(CHANNEL)/place/$(PARTITION).png
