@@ -43,6 +43,7 @@ include tools/partition.mk
 -include tools/clear.mk
 -include tools/clear_checks.mk
 -include tools/scan.mk
+-include tools/scan_checks.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the
@@ -152,9 +153,11 @@ signoff-quick: $(ECO_APPLIED)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_quick
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out build/signoff/$(PARTITION)_quick
 	signoff run signoff/$(TOP)_$(ECO).toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_$(ECO)_quick
+	$(MAKE) --no-print-directory $(SCAN_APPLIED)
+	signoff run signoff/$(TOP)_scan.toml --only lock,design --out build/signoff/$(TOP)_scan_quick
 
-ci: signoff-quick bench-saturate place-channel equivalence-channel early floorplan-check floorplan-check-test \
-    route-gate-test top-route-gate-test
+ci: signoff-quick bench-saturate place-channel equivalence-channel early early-scan floorplan-check \
+    floorplan-check-test scan-map-test route-gate-test top-route-gate-test
 	@echo "ci: all steps passed"
 
 # Full sign-off of the release 1.1 top, after its ECO on release 1.0's top
@@ -165,8 +168,9 @@ signoff-clear: eco-clear
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks across the hierarchy: the partition, release
-# 1.0's top and its checks, then the ECO of release 1.1 on that top and its
-# checks. Each step is a make of its own, because the top takes the
+# 1.0's top and its checks, the ECO of release 1.1 on that top and its
+# checks, then the ECO of release 1.2 on release 1.1's top and its checks.
+# Each step is a make of its own, because the top takes the
 # partition's views, and the checks the top's repaired netlist, only when
 # they exist as make starts. Every step runs even after a failing one, so
 # that every failure of the run is reported.
@@ -178,6 +182,8 @@ signoff:
 	$(MAKE) -k checks scan-top hier-checks floorplan-check-routed || status=1; \
 	$(MAKE) -k signoff-clear || status=1; \
 	$(MAKE) -k clear-checks clear-layout-test bench-saturate || status=1; \
+	$(MAKE) -k signoff-scan || status=1; \
+	$(MAKE) -k scan-checks || status=1; \
 	exit $$status
 
 # The ECO's own checks of its edit list, splice, held wires and frozen except
@@ -231,10 +237,14 @@ handoff:
 	$(MAKE) views-top
 	$(MAKE) handoff-views
 	$(MAKE) handoff-clear
+	$(MAKE) handoff-scan
 
 # Stand-alone constraints of each level and mode, with the reference pins
 # of the routed layout found at the slow and fast corners, where the plan
 # meets setup and hold
+# The project's constraints of each level and mode, by the file name's stem
+HANDOFF_SDC_STEM_$(PARTITION) := constraints/$(PARTITION)_
+HANDOFF_SDC_STEM_$(TOP) ?= constraints/$(TOP)_
 HANDOFF_SDCS := $(foreach level,$(PARTITION) $(TOP),$(foreach mode,func shift,$(HANDOFF_WORK)/sdc/$(level)_$(mode).sdc))
 HANDOFF_GENERATE = $(call HANDOFF_LEVEL_ENV,$(1)) HANDOFF_CORNERS="slow fast" HANDOFF_DEF=$< \
   HANDOFF_SDC=$(word 2,$^) HANDOFF_OUT=$@ $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
@@ -247,7 +257,7 @@ $(HANDOFF_WORK)/sdc/$(PARTITION)_%.sdc: $(HANDOFF_CHANNEL_FINAL)/$(PARTITION).de
 	mkdir -p $(@D)
 	$(call HANDOFF_GENERATE,$(PARTITION))
 
-$(HANDOFF_WORK)/sdc/$(TOP)_%.sdc: $(HANDOFF_TOP_FINAL)/$(TOP).def constraints/$(TOP)_%.sdc \
+$(HANDOFF_WORK)/sdc/$(TOP)_%.sdc: $(HANDOFF_TOP_FINAL)/$(TOP).def $(HANDOFF_SDC_STEM_$(TOP))%.sdc \
   $(call HANDOFF_SPEFS,$(TOP)) $(HANDOFF_CHANNEL_VIEWS)/$(PARTITION).lef $(HANDOFF_SCRIPTS)
 	mkdir -p $(@D)
 	$(call HANDOFF_GENERATE,$(TOP))
@@ -257,7 +267,7 @@ $(HANDOFF_WORK)/sdc/$(TOP)_%.sdc: $(HANDOFF_TOP_FINAL)/$(TOP).def constraints/$(
 HANDOFF_COMPARED := $(HANDOFF_WORK)/compare/passed
 HANDOFF_COMPARE = $(call HANDOFF_LEVEL_ENV,$(1)) HANDOFF_NETLIST=$(HANDOFF_FINAL_$(1))/$(1).v \
   HANDOFF_TIMER="$(HANDOFF_TIMER)" scripts/handoff_sdc_compare.sh $(HANDOFF_WORK)/compare $(1) \
-  $(foreach mode,func shift,$(mode):constraints/$(1)_$(mode).sdc:$(HANDOFF_WORK)/sdc/$(1)_$(mode).sdc)
+  $(foreach mode,func shift,$(mode):$(HANDOFF_SDC_STEM_$(1))$(mode).sdc:$(HANDOFF_WORK)/sdc/$(1)_$(mode).sdc)
 
 handoff-sdc-check: $(HANDOFF_COMPARED)
 

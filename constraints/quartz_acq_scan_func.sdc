@@ -7,8 +7,8 @@ source [file join [file dirname [file normalize [info script]]] quartz_acq_func.
 # Chains 18 to 21 each leave their channel control on ch_clkN for a part of
 # the channel's beat assembler on mem_clk and return, so each has two hops
 # between the roots, from the last flop of one part to the scan input of the
-# first flop of the next. The tester holds scan_en low in this mode, so
-# these scan inputs are never selected and the two clocks never meet there.
+# first flop of the next. The chip holds scan_en low in this mode, so these
+# scan inputs are never selected and the two clocks never meet there.
 # Bound each hop to one ch_clk period, as the test ports are, with no hold
 # check. The hops are timed on scan_clk at both corners in shift.
 set scan_hops [get_pins {

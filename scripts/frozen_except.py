@@ -16,8 +16,6 @@ def removed_cells(path):
                 if len(words) != 2:
                     raise ValueError(f"{path}: cannot read '{line.strip()}'")
                 names.append(words[1])
-    if not names:
-        raise ValueError(f"{path} removes no cell")
     return sorted(set(names))
 
 

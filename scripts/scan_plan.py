@@ -48,13 +48,24 @@ def read_places(path):
     places = {}
     sizes = {"sg13g2_sdfrbp_1": (24.96, 3.78), "sg13g2_sdfrbp_2": (26.88, 3.78)}
     inside = False
+    port = None
     with open(path) as source:
         for line in source:
-            if line.startswith("COMPONENTS"):
-                inside = True
+            if line.startswith(("COMPONENTS", "PINS")):
+                inside = line.split()[0]
                 continue
-            if line.startswith("END COMPONENTS"):
-                break
+            if line.startswith(("END COMPONENTS", "END PINS")):
+                inside = False
+                continue
+            if inside == "PINS":
+                match = re.match(r"\s*-\s+(scan_(in|out)\[\d+\])\s", line)
+                if match:
+                    port = match.group(1)
+                match = re.search(r"\+ (FIXED|PLACED) \(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match and port:
+                    places[port] = (int(match.group(2)) / 1000, int(match.group(3)) / 1000)
+                    port = None
+                continue
             if not inside:
                 continue
             match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
@@ -100,6 +111,21 @@ class Chains:
         if len(found) != 1:
             raise PlanError(f"a scan hop from {net} reaches {len(found)} scan inputs or outputs")
         return found[0]
+
+    def exclusive(self, buffers, sink):
+        """The last buffers of a hop, whose outputs feed nothing but the hop.
+        Repair may have shared a hop's buffer with functional loads, such as
+        an SRAM address pin, and such a buffer must keep its input."""
+        suffix = []
+        for position in range(len(buffers) - 1, -1, -1):
+            net = self.cell(buffers[position])[2]["X"]
+            wanted = (buffers[position + 1], "A") if position + 1 < len(buffers) else \
+                ((sink[1], "SCD") if sink[0] == "flop" else None)
+            for index, pin in self.design.loads.get(net, []):
+                if (self.design.cells[index][0], pin) not in (wanted, (buffers[position], "X")):
+                    return suffix
+            suffix.insert(0, buffers[position])
+        return suffix
 
     def trace(self, chain):
         flops = []
@@ -268,6 +294,7 @@ def main():
             # The pin that the new wire reaches
             if sink[0] == "port":
                 old_source, buffers = feeds[sink]
+                buffers = start.exclusive(buffers, sink)
                 if buffers:
                     target = (buffers[0], "A")
                     target_place = places[buffers[0]]
@@ -290,7 +317,7 @@ def main():
                         driver = (buffers[-1], "X")
                         origin = places[buffers[-1]]
                     else:
-                        removed += buffers
+                        removed += start.exclusive(buffers, old_sink)
 
             # Repeaters along the way. Behind a flop's output the first one
             # stands beside the flop, so that the functional net keeps its
@@ -333,6 +360,10 @@ def main():
         say(f"crossing on chain {chain}: {from_root} to {to_root}, {source} to {sink}")
     for chain, source, sink, length, repeaters in wires:
         say(f"new wire on chain {chain}: {source} to {sink}, {length:.0f} um, {repeaters} repeaters")
+    for chain in TOP_CHAINS:
+        ends = [(f"scan_in[{chain}]", plan[chain][0]), (plan[chain][-1], f"scan_out[{chain}]")]
+        say(f"port wires of chain {chain}: " + ", ".join(
+            f"{first} to {second} {distance(places[first], places[second]):.0f} um" for first, second in ends))
     say(f"longest chain {max(len(flops) for flops in plan.values())} flops")
     say(f"edits: {added} repeaters added, {len(removed)} buffers removed, {len(wires)} hops joined anew")
     say(f"estimate before layout: at most {added + len(crossings)} cells added ({added} repeaters and a delay cell "
