@@ -9,7 +9,11 @@ S2. Rows C1 to C7 are the failing cases found for the change of release 1.1,
 the counter clear, in a review of its specification and plan made in the
 same way. Each fault below was fixed in the plan, except R11, which was kept
 for the reason given. C7 is fixed in the specification, but no bench run
-reaches it.
+reaches it. Rows T1 to T5 come from the same kind of review of release 1.2's
+chain plan, given the requirements and the plan. It was made after the
+plan's two trial layouts of run ``eco-2`` and before the layout that the
+release takes, and it changed the plan's text and the integration notes, not
+the chains.
 
 A serious fault breaks a requirement as the plan stood, and a minor one weakens
 a margin or a check. Bench runs are named by their ``+test`` argument, and
@@ -200,3 +204,50 @@ synthesized and routed netlists.
      - The answer wins and ends the access with OKAY, and ``pending`` is 1
        from the time-out until the answer.
      - none: the bench cannot place an answer in a given wait cycle
+   * - T1
+     - The mode table said ``func`` holds ``scan_en`` at 0, while its
+       constraints leave it free. Held at 0 by case analysis, the bounds on
+       the eight hops between clock roots would match no timed path.
+     - minor
+     - The plan says ``func`` holds only ``scan_mode``, and ``scan_en`` is
+       bounded like an asynchronous input. The integration notes ask for
+       ``scan_en`` low in function.
+     - the exceptions and crossings checks of sign-off in run ``release-1.2``
+   * - T2
+     - The top is timed in ``shift`` on the partition's Liberty, which is
+       written in ``func`` and has no arc from the partitions' ``scan_en``,
+       so the top's sign-off does not time the enable into the partitions.
+     - minor
+     - None in the views. Flat timing in ``shift`` times the enable into
+       every partition on both levels' netlists and wires.
+     - ``scan-flat-timing``, ``shift`` at both corners, in run
+       ``release-1.2``
+   * - T3
+     - The partition's 15 ns ``shift`` port budget allowed 3 ns of wire to
+       the far partition, where the buffered scan wires carry about 7.5 ns.
+     - minor
+     - The plan's derivation is corrected. The partition's constraints stay
+       as released, and flat timing times both parts against 40 ns.
+     - ``scan-flat-timing``, ``shift`` at both corners, in run
+       ``release-1.2``
+   * - T4
+     - The integration notes still gave release 1.1's chains, 1,491 shift
+       cycles a pattern and a root for each chain, and did not ask for
+       ``scan_en`` low in function.
+     - minor
+     - The notes give release 1.2's chains, crossings and shift cycles, the
+       chain description of the hand-off, ``scan_en`` low in function and
+       the views to replace.
+     - ``make handoff`` in run ``release-1.2``, with the chain description
+       checked by ``scan-flush``
+   * - T5
+     - Shift hold at the crossing from ``ch_clk0`` into assembler 0, at the
+       fast corner with 5% OCV on both trees: about -0.14 ns with its
+       repeater.
+     - none
+     - The stage measures every crossing in both ``shift`` scenes and adds
+       delay cells to a 0.1 ns margin. One cell gives about +0.14 ns, and
+       even four cells at every crossing stay within the goal on added
+       cells.
+     - the stage's crossing report in run ``eco-2``, and hold in ``shift`` at
+       both corners in run ``release-1.2``

@@ -89,6 +89,38 @@ change. Re-run your flat timing and LVS with the new netlist, SPEF and GDS.
 Software that never writes the counters sees no difference, and a write to
 either counter now gets OKAY where it got ERROR.
 
+Release 1.2
+-----------
+
+Release 1.2 changes no function. It cuts and joins the top's scan chains 16
+to 21 again, so that a pattern takes 550 shift cycles in place of 1,491, and
+its top is signed off on the partition's hand-off Liberty views. It is an
+ECO on the routed top of release 1.1: the outline, ports, pins, pin order,
+clock trees, placement and power straps stay as released, and the
+partitions are the same.
+
+==========================  ============================================================
+View                        In release 1.2
+==========================  ============================================================
+``acq_channel`` views       unchanged
+``quartz_acq`` LEF          unchanged, equal to release 1.0's
+``quartz_acq`` GDS          replace: repeaters and delay cells on the new scan hops
+``quartz_acq`` netlist      replace
+``quartz_acq`` SPEF         replace, every corner
+``quartz_acq`` Liberty      replace, every corner
+``func`` SDC                replace: it bounds the eight scan hops between clock roots
+``shift`` SDC               replace, with the same constraints as release 1.1
+Chain description           new: ``quartz_acq_chains.txt``, described under Scan
+==========================  ============================================================
+
+``make handoff`` gathers release 1.2's views in ``build/handoff/release-1.2``
+beside the earlier ones, each set with its own ``MANIFEST``. Your
+floorplan, power grid, clock and scan hookup need no change. Re-run your
+flat timing and LVS with the new netlist, SPEF and GDS, and load the new
+chain description into your test program. The chain order and lengths of
+chains 16 to 21 differ from release 1.1, so patterns made for release 1.1
+do not apply.
+
 Placement
 ---------
 
@@ -224,7 +256,7 @@ Scan
 Port                Hookup
 ==================  =============================================================================
 ``scan_mode``       static, 0 in function and 1 for the whole test
-``scan_en``         1 to shift, 0 to capture, timed on ``scan_clk``
+``scan_en``         1 to shift, 0 to capture, timed on ``scan_clk``; held at 0 in function
 ``scan_rst_n``      resets every domain while ``scan_mode`` is 1, held high by the tester during
                     shift and capture, tied high in function
 ``scan_in[21:0]``   chain inputs
@@ -232,22 +264,37 @@ Port                Hookup
 ==================  =============================================================================
 
 Chains 0 to 15 are the partitions' chains (chain 4N + c is chain c of
-``u_chanN``), chain 16 is on the ``hclk`` root, chain 17 on the ``mem_clk``
-root and chains 18 to 21 on the ``ch_clk0`` to ``ch_clk3`` roots. Each chain
-stays within one clock root.
+``u_chanN``). In release 1.2 the top's chains are:
 
-==============  ===========  ====================
-Chains          Flops each   Root
-==============  ===========  ====================
+==============  ===========  ===========================================================
+Chains          Flops each   Roots
+==============  ===========  ===========================================================
 0 to 15         280 or 281   the partitions
 16              550          ``hclk``
-17              1,491        ``mem_clk``
-18 to 21        284          ``ch_clk0`` to 3
-==============  ===========  ====================
+17              531          ``mem_clk``
+18 + N          524          ``ch_clkN`` at positions 1 to 142 and 383 to 524,
+                             ``mem_clk`` at 143 to 382 (240 flops of beat assembler N)
+==============  ===========  ===========================================================
 
-A pattern therefore takes 1,491 shift cycles, set by chain 17. Because ``scan_en`` is free in the ``shift``
-constraints, both shift and capture at 25 MHz are timed. At-speed capture is
-not provided.
+A pattern therefore takes 550 shift cycles, set by chain 16. Each of
+chains 18 to 21 crosses twice between clock roots, after positions 142 and
+382. In ``shift`` every root carries ``scan_clk``, so the crossings shift as
+any other hop, and the block meets their hold itself. In function
+``scan_en`` must be low: the functional constraints take the eight hops'
+scan inputs as unselected. Position 1 is the flop next to ``scan_in``.
+
+The chain description, ``quartz_acq_chains.txt``, gives each chain's ports,
+length and polarity, its flops in shift order with their clock roots, and
+its crossings. It is written from the routed netlists and checked by the
+block's shift simulation, which reads every listed flop during the shift.
+
+In releases 1.0 and 1.1 each top chain stays within one clock root: chain 16
+on ``hclk`` (550 flops), chain 17 on ``mem_clk`` (1,491) and chains 18 to 21
+on ``ch_clk0`` to ``ch_clk3`` (284 each), so a pattern takes 1,491 shift
+cycles.
+
+Because ``scan_en`` is free in the ``shift`` constraints, both shift and
+capture at 25 MHz are timed. At-speed capture is not provided.
 
 Power
 -----

@@ -105,7 +105,10 @@ Clock           Port                 Period  Uncertainty      Insertion         
 The four ``ch_clkN``, ``mem_clk`` and ``hclk`` are asynchronous to each other.
 There are two modes:
 
-- ``func`` holds ``scan_mode`` and ``scan_en`` at 0.
+- ``func`` holds ``scan_mode`` at 0 by case analysis. ``scan_en`` and
+  ``scan_in`` stay free in its constraints and are bounded to 7.5 ns like the
+  asynchronous inputs, because the chip holds ``scan_en`` low in function and
+  the chains carry nothing there.
 - ``shift`` holds ``scan_mode`` at 1 by case analysis and nothing else.
   ``scan_en`` and ``scan_rst_n`` stay free and are timed as inputs on
   ``scan_clk`` with 10 ns each way. The scan-enable tree, the capture paths and
@@ -390,6 +393,125 @@ Chains       Clock root                      Contents
 Each partition has four chains, balanced by length. The chain lengths follow
 from the scan netlist and are given in the run records.
 
+Chains of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 and 1.1 each top chain stays on one clock root, so chain 17
+holds all 1,491 flops of the ``mem_clk`` root and sets 1,491 shift cycles a
+pattern. Release 1.2 cuts and joins the top's chains again on the routed top,
+so that no chain is longer than 570 flops. The partitions' chains 0 to 15, the
+scan ports, their pins and the LEF stay as released.
+
+The top holds 3,177 flops. Chain 16 keeps its 550 ``hclk`` flops, which all lie
+at the west end, so the other five chains share 2,627, or 525 each. Each beat
+assembler holds 338 ``mem_clk`` flops and each channel control 284 ``ch_clkN``
+flops, so 240 flops of each assembler join its channel's chain:
+
+==============  ===========================================  =======================  =====
+Chain           Contents                                     Roots                    Flops
+==============  ===========================================  =======================  =====
+16              bus slave and registers, as released         ``hclk``                 550
+17              rest of the four assemblers (98 each),       ``mem_clk``              531
+                merge and memory reset (139)
+18 + N          channel control N and FIFO N write side      ``ch_clkN`` 284,         524
+                (284), with 240 flops of assembler N         ``mem_clk`` 240
+==============  ===========================================  =======================  =====
+
+A pattern then takes 550 shift cycles, set by chain 16.
+
+Placement of the parts
+^^^^^^^^^^^^^^^^^^^^^^
+
+The stitch orders a chain by location, out along the lower half of its flops
+and back along the upper half, so both ends lie near the ports at the west
+end. Chain 17 therefore passes each assembler twice, outbound in the lower half
+of the strip and on its return in the upper half. Assembler 3 lies at the turn
+and is passed once. The part of assembler N that moves is the first stretch of
+its outbound run and the last stretch of its return run, 240 flops shared in
+proportion to the two runs. This is the assembler's west part. The two
+stretches meet at the same x, so one short hop joins them.
+
+Channel N's chain runs out east along channel control N and back west. Its turn
+lies at about x = 0.91 + 1.57 N mm, 250 um west of assembler N's west edge at
+1.17 + 1.57 N mm. The assembler's part goes in at the turn:
+
+``scan_in[18+N]``, 142 control flops out, assembler part (240), 142 control
+flops back, ``scan_out[18+N]``.
+
+Every chain's port wires then stay as released. They cannot grow: in ``func``
+the test ports are bounded to 7.5 ns, and the wires to the far channels carry
+up to 6.8 ns already through 5.2 mm of repeaters. A first plan that put the
+assembler's part ahead of or behind the control part, with one crossing per
+chain, needed 700 to 1,400 um more port wire and missed that bound by 0.95 ns
+at ``scan_in[20]`` (run ``eco-2``, trial A).
+
+Chain 17 loses the flops at its two ends in assembler 0, so its port wires
+reach about 400 um further, to the rest of the assembler. These wires are
+short enough for the bound. Between the assemblers it is joined again where
+each part left it. The port wires then span, from the port's pin to the
+chain's first or last flop:
+
+=====  ===========================  ==================================
+Chain  ``scan_in`` to first flop    last flop to ``scan_out``
+=====  ===========================  ==================================
+16     141 um                       314 um
+17     1,981 um                     2,032 um
+18     861 um                       861 um
+19     2,412 um                     2,437 um
+20     3,969 um                     4,000 um
+21     5,545 um                     5,572 um
+=====  ===========================  ==================================
+
+These are straight distances on the layout of release 1.1, as the plan
+script prints them. The wires of chains 16 and 18 to 21 are the released
+ones, with their repeaters.
+
+Crossings
+^^^^^^^^^
+
+Each of chains 18 to 21 crosses twice, at positions 142 and 382: from
+``ch_clkN`` to ``mem_clk`` into the assembler's part, and from ``mem_clk`` back
+to ``ch_clkN``. Every crossing is named in the chain description of the
+hand-off. In ``shift`` every root carries ``scan_clk`` through its own tree,
+so a hop between two roots is timed across two trees. At the fast corner the
+``mem_clk`` root's sinks near assembler 0 arrive about 0.22 ns after the
+``ch_clk0`` root's sinks, and the difference falls to the east, where
+``ch_clk3`` arrives about 0.04 ns after ``mem_clk``.
+
+A hop from the earlier root to the later one loses hold by that skew. The ECO
+stage measures each hop's hold slack in both ``shift`` scenes before the new
+wires are extracted, which leaves out their delay, and puts
+``sg13g2_dlygate4sd3_1`` cells (about 0.29 ns each at the fast corner) ahead of
+the hop's scan input until the slack is at least 0.1 ns. A lock-up latch
+would instead take half a period of ``scan_clk``. It is not needed for a skew
+of 0.22 ns, which one delay cell covers, and it would add a sink to a root's
+clock net, which the frozen clock tree of the ECO does not allow.
+
+In ``func`` the scan enable is free, so a hop would be timed as a path between
+two asynchronous clocks. The chip holds ``scan_en`` low in function, so the
+hop's scan input is never selected. The functional constraints of release 1.2
+name the eight hops' scan inputs and bound each to 7.5 ns with no hold check,
+as they bound the test ports. The released tops keep their own constraints.
+
+New wires
+^^^^^^^^^
+
+The ECO joins 20 hops anew: the 8 crossings (223 to 338 um), 4 joins inside
+the assemblers' parts (75 to 182 um), and 8 joins of chain 17 (358 to
+1,589 um, two of them at its ports). A new wire gets a ``sg13g2_buf_2``
+repeater every 450 um, 27 in all. Behind a flop the first repeater stands
+beside it, so that the flop's functional net gains no more than a short
+stub. A hop that already had repeaters towards its new end keeps them.
+
+Repair shared some of the old hops' buffers with functional loads. The
+first buffer behind the old last flop of chain 17 also drives, through a
+hold buffer, the address pin ``B_ADDR[7]`` of FIFO 0. The ECO moves only
+buffers whose outputs serve the hop alone, so that buffer keeps its input
+and the new wire joins the hop behind it. One buffer served a dropped hop
+alone and is removed. The plan script ``scripts/scan_plan.py`` writes the
+edit list and these figures from the routed netlist and layout of release
+1.1.
+
 Clock trees
 -----------
 
@@ -549,8 +671,12 @@ control gets 2.0 ns: 0.5 ns of clock to output, up to 900 um of buffered
 wire (1.0 ns) and 0.1 ns of derate, rounded up, which leaves 5.3 ns inside
 the partition. An output gets 3.0 ns: the same wire, about 1.0 ns of logic
 and 0.3 ns of setup at the top, rounded up, which leaves 4.3 ns inside. In
-``shift`` every port gets the top's 10 ns test budget plus about 3 ns of
-wire to the far partition, rounded to 15 ns.
+``shift`` every port gets 15 ns, the top's 10 ns test budget and an
+allowance for the wire to the partition. The buffered scan wires to the far
+partition carry up to about 7.5 ns (5.8 mm at 1.3 ns/mm), more than that
+allowance, so the partition's 15 ns does not bound the top's share. Flat
+timing in ``shift`` times both parts together against the 40 ns period,
+with more than 11 ns to spare in every release.
 
 .. list-table:: Partition port budgets, as set in the partition constraints
    :header-rows: 1
