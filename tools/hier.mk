@@ -31,6 +31,10 @@ else
   HIER_TOP_INPUTS := $(HIER_TOP_DEF) $(CHANNEL)/views/$(PARTITION).lef $(CHANNEL)/views/$(PARTITION)_slow.lib
 endif
 
+# Constraints of each mode: the file name's stem, to which the mode's name
+# is added, names another release's set
+HIER_SDC_STEM ?= constraints/$(TOP)_
+
 HIER_FLAT := FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_TOP_NETLIST=$(HIER_TOP_NETLIST) \
   FLAT_TOP_SPEF=$(HIER_TOP_SPEF) FLAT_PARTITION_NETLIST=$(HIER_PARTITION_NETLIST) \
   FLAT_PARTITION_SPEF=$(HIER_PARTITION_SPEF)
@@ -89,7 +93,7 @@ HIER_ESTIMATE = $(if $(HIER_TOP_DEF), \
 # line.
 HIER_SESSION = log=$(HIER)/$(1)/$(2)_$(3).log; \
   if $(HIER_FLAT) $(call HIER_CORNER_WIRES,$(3)) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
-    FLAT_SDC=constraints/$(TOP)_$(2).sdc $(4) \
+    FLAT_SDC=$(HIER_SDC_STEM)$(2).sdc $(4) \
     $(HIER_TIMER) scripts/$(1).tcl > $$log 2>&1; then code=0; else code=$$?; fi; \
   grep -E "^(flat|flat timing|clock check)( [a-z]+ at [a-z]+)?: " $$log || true; \
   if [ $$code -ne 0 ] || ! grep -qx "[a-z ]* $(2) at $(3): PASS" $$log; then \

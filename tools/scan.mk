@@ -8,11 +8,11 @@ SCAN_FINAL := $(addprefix $(SCAN)/final/$(TOP).,def gds v spef)
 SCAN_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/$(TOP)/scan
 SCAN_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/$(TOP)/scan
 SCAN_SDC := $(TOP_ROOT)/constraints/$(TOP)_scan_func.sdc
-SCAN_VIEWS := $(TOP_ROOT)/build/channel/handoff_views
+SCAN_PARTITION_VIEWS := $(TOP_ROOT)/build/channel/handoff_views
 
 # The stage times the top on the partition's hand-off views, as its
 # sign-off does, and with the functional constraints that bound the hops
-SCAN_FLOW = $(subst CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS),CHANNEL_VIEWS=$(SCAN_VIEWS),\
+SCAN_FLOW = $(subst CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS),CHANNEL_VIEWS=$(SCAN_PARTITION_VIEWS),\
   $(subst TOP_BUILD_DIR=$(TOP_BUILD),TOP_BUILD_DIR=$(TOP_ROOT)/$(SCAN),\
   $(subst FLOW_VARIANT=base,FLOW_VARIANT=scan,$(TOP_FLOW)))) TOP_STAGE=final \
   SDC_FILE=$(SCAN_SDC) TOP_SDC_FILE=$(SCAN_SDC)
@@ -54,8 +54,8 @@ $(SCAN_ECO)/inputs.sha: FORCE $(SCAN_PLAN)/edits.txt $(SCAN_PLAN)/kept_cells.txt
 	@STAMP_TEXT="$$(laypnr -version 2>&1 | head -1) threads=$(TOP_THREADS) $(CLEAR_ROUTE_ARGS) $(CLEAR_WIRING_CHECK)" \
 	  scripts/stamp.sh $@ \
 	  $(SCAN_PLAN)/edits.txt $(SCAN_PLAN)/kept_cells.txt $(SCAN_START) $(SCAN_START_SDC) \
-	  $(SCAN_START_LAYOUT).def $(SCAN_SETTINGS) $(SCAN_VIEWS)/acq_channel.lef \
-	  $(foreach corner,slow typ fast,$(SCAN_VIEWS)/acq_channel_$(corner).lib)
+	  $(SCAN_START_LAYOUT).def $(SCAN_SETTINGS) $(SCAN_PARTITION_VIEWS)/acq_channel.lef \
+	  $(foreach corner,slow typ fast,$(SCAN_PARTITION_VIEWS)/acq_channel_$(corner).lib)
 
 # Edits and placement on a copy of the start database, routing of the
 # changed nets alone in a scratch session, the new wiring spliced into the
