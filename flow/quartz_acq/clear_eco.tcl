@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/eco_steps.tcl
 set work $::env(CLEAR_WORK)
 set start_time [clock seconds]
 
@@ -18,16 +19,8 @@ set dbu [$block getDbUnitsPerMicron]
 time_layout $work/before.spef
 report_slacks before
 
-# Note every start cell's master, place, orientation and status
-set start_cells [open $work/start_cells.txt w]
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  puts $start_cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
-    [$inst getOrient] [$inst getPlacementStatus]]
-}
-close $start_cells
+# Note every start cell
+write_start_cells $block $work/start_cells.txt
 
 # Read the edit list
 #
@@ -135,18 +128,8 @@ foreach entry [dict get $edits remove] {
   odb::dbInst_destroy $inst
   incr removed
 }
-set emptied {}
-dict for {name net} $changed {
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    dict unset changed $name
-    lappend emptied $name
-  }
-}
-set output [open $work/removed_nets.txt w]
-puts $output [join [lsort $emptied] \n]
-close $output
-puts "clear: [llength $new_cells] cells added, $removed removed, [llength $emptied] nets left without pins removed"
+set emptied [drop_empty_nets changed $work/removed_nets.txt]
+puts "clear: [llength $new_cells] cells added, $removed removed, $emptied nets left without pins removed"
 
 # Every register of the list must now read a new net
 foreach entry [dict get $edits rewire] {
@@ -376,23 +359,4 @@ foreach entry [dict get $edits connect] {
 puts "clear: [llength $joined] start cell pins newly joined and shut in: $joined"
 
 # Take the wires off the changed nets and write the patched layout
-#
-# No clock net may be among them, since the clock wiring stays as released.
-foreach name [lsort [dict keys $changed]] {
-  set net [dict get $changed $name]
-  if {[$net getSigType] eq "CLOCK"} {
-    error "the clock net $name would be routed again"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set output [open $work/changed_nets.txt w]
-foreach name [lsort [dict keys $changed]] {
-  puts $output $name
-}
-close $output
-puts "clear: [dict size $changed] nets to route"
-write_def $work/patched.def
-puts "clear: wrote $work/patched.def in [expr {[clock seconds] - $start_time}] s"
+write_patched_layout $changed $work clear $start_time

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/eco_steps.tcl
 set work $::env(CLEAR_WORK)
 set start_time [clock seconds]
 
@@ -28,16 +29,8 @@ report_slacks before
 source $flow_dir/keep_cells.tcl
 puts "scan: [mark_kept_cells $block $::env(SCAN_KEEP)] cells marked dont_touch again"
 
-# Note every start cell's master, place, orientation and status
-set start_cells [open $work/start_cells.txt w]
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  puts $start_cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
-    [$inst getOrient] [$inst getPlacementStatus]]
-}
-close $start_cells
+# Note every start cell
+write_start_cells $block $work/start_cells.txt
 
 # Find objects by the netlist's names, with or without escaped brackets
 proc find_inst {name} {
@@ -151,19 +144,9 @@ while {[gets $input line] >= 0} {
 close $input
 
 # Drop the nets that the edits left without pins
-set emptied {}
-dict for {name net} $changed {
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    dict unset changed $name
-    lappend emptied $name
-  }
-}
-set output [open $work/removed_nets.txt w]
-puts $output [join [lsort $emptied] \n]
-close $output
+set emptied [drop_empty_nets changed $work/removed_nets.txt]
 puts "scan: [llength $new_cells] cells added, $removed removed, $driven pins joined anew,\
-  [llength $emptied] nets left without pins removed"
+  $emptied nets left without pins removed"
 
 # Meet hold at each crossing
 #
@@ -226,23 +209,4 @@ set eco_label scan
 source $flow_dir/eco_place.tcl
 
 # Take the wires off the changed nets and write the patched layout
-#
-# No clock net may be among them, since the clock wiring stays as released.
-foreach name [lsort [dict keys $changed]] {
-  set net [dict get $changed $name]
-  if {[$net getSigType] eq "CLOCK"} {
-    error "the clock net $name would be routed again"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set output [open $work/changed_nets.txt w]
-foreach name [lsort [dict keys $changed]] {
-  puts $output $name
-}
-close $output
-puts "scan: [dict size $changed] nets to route"
-write_def $work/patched.def
-puts "scan: wrote $work/patched.def in [expr {[clock seconds] - $start_time}] s"
+write_patched_layout $changed $work scan $start_time
