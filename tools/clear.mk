@@ -61,7 +61,7 @@ $(CLEAR_ECO)/edits.txt: $(CLEAR_ECO)/edits.sha
 
 # The stage reruns when the edit list, the released layout, the settings or
 # the partition's views change
-CLEAR_SETTINGS := $(call TOP_FLOW_FILES,clear_eco.tcl eco_place.tcl clear_route.tcl clear_finish.tcl clear_timing.tcl \
+CLEAR_SETTINGS := $(call TOP_FLOW_FILES,clear_eco.tcl eco_steps.tcl eco_place.tcl clear_route.tcl clear_finish.tcl clear_timing.tcl \
   clear_splice.py clear_compare.py extract.tcl modes.tcl fastroute.tcl config.mk clock.mk route.mk \
   final_report.tcl stage_report.tcl) $(TOP_SDC) $(TOP_ROOT)/constraints/$(TOP)_shift.sdc
 $(CLEAR_ECO)/inputs.sha: FORCE $(CLEAR_ECO)/edits.txt $(TOP_VIEW_STAMP)

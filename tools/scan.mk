@@ -47,7 +47,7 @@ $(SCAN_PLAN)/kept_cells.txt: $(SCAN_KEEP_SOURCE)
 
 # The stage reruns when the edit list, the start layout, the settings or the
 # partition's hand-off views change
-SCAN_SETTINGS := $(call TOP_FLOW_FILES,scan_eco.tcl eco_place.tcl keep_cells.tcl scan_keep.tcl clear_route.tcl \
+SCAN_SETTINGS := $(call TOP_FLOW_FILES,scan_eco.tcl eco_steps.tcl eco_place.tcl keep_cells.tcl scan_keep.tcl clear_route.tcl \
   clear_finish.tcl clear_timing.tcl clear_splice.py clear_compare.py extract.tcl modes.tcl fastroute.tcl config.mk \
   clock.mk route.mk final_report.tcl stage_report.tcl) $(SCAN_SDC) $(TOP_SDC) $(TOP_ROOT)/constraints/$(TOP)_shift.sdc
 $(SCAN_ECO)/inputs.sha: FORCE $(SCAN_PLAN)/edits.txt $(SCAN_PLAN)/kept_cells.txt
