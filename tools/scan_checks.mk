@@ -82,7 +82,7 @@ scan-xcheck-gates:
 # Insertion and skew of every clock before and after, at both corners
 scan-clock-compare:
 	@mkdir -p $(SCAN)
-	scripts/clock_compare.py $(SCAN_RELEASE_CLOCKS) $(SCAN)/hier/clock_check | tee $(SCAN)/clock_compare.txt
+	scripts/clock_compare.py --labels 1.1 1.2 $(SCAN_RELEASE_CLOCKS) $(SCAN)/hier/clock_check | tee $(SCAN)/clock_compare.txt
 
 # Views of the ECO'd top, whose LEF must stay release 1.0's
 views-scan:
