@@ -29,6 +29,7 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 `signoff-4`_     all three    full sign-off, with record     +0.257    0         +0.136               0    391,263
 `release-1.1`_   all three    make signoff --release, clean  +0.257    0         +0.136               0    391,263
 `drc-extra-2`_   quartz_acq   DRC of 1.1 with extra decks                                             0
+`eco-2`_         quartz_acq   scan ECO 1.2, full sign-off    +0.236    0         +0.136               0    391,533
 ===============  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -56,3 +57,4 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 .. _signoff-4: release-1.1.rst
 .. _release-1.1: release-1.1.rst
 .. _drc-extra-2: release-1.1.rst
+.. _eco-2: eco-2.rst

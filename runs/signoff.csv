@@ -40,3 +40,17 @@ quartz_acq_clear,setup_slack_ns,0.256688
 quartz_acq_clear,synth_cells,10828
 quartz_acq_clear,timed_endpoints,27136
 quartz_acq_clear,wire_length_um,3.60725e+06
+quartz_acq_scan,bench_input_msps,800
+quartz_acq_scan,cell_area_um2,391533
+quartz_acq_scan,core_area_um2,5.92438e+06
+quartz_acq_scan,die_area_um2,5.99613e+06
+quartz_acq_scan,excepted_endpoints,7502
+quartz_acq_scan,exceptions,18
+quartz_acq_scan,hold_slack_ns,0.135662
+quartz_acq_scan,max_delays_ns,7.5
+quartz_acq_scan,period_ns,7.5
+quartz_acq_scan,power_mw,155.053
+quartz_acq_scan,setup_slack_ns,0.236462
+quartz_acq_scan,synth_cells,10828
+quartz_acq_scan,timed_endpoints,27136
+quartz_acq_scan,wire_length_um,3.61435e+06
