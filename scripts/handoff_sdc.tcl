@@ -58,11 +58,26 @@ proc pin_pattern {name} {
   return "{[string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]}"
 }
 
+# Read the constraints' lines, with each file that they source beside
+# themselves written in at that place, less its title line
+proc constraint_lines {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set lines {}
+  foreach line [split [string trimright $text "\n"] "\n"] {
+    set pattern {^\s*source\s+\[file join \[file dirname \[file normalize \[info script\]\]\] (\S+)\]\s*$}
+    if {[regexp $pattern $line -> name]} {
+      lappend lines {*}[lrange [constraint_lines [file join [file dirname $path] $name]] 1 end]
+    } else {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
+
 # Write the header
-set stream [open $sdc_file]
-set text [read $stream]
-close $stream
-set lines [split [string trimright $text "\n"] "\n"]
+set lines [constraint_lines $sdc_file]
 set title [string trimleft [lindex $lines 0] "# "]
 set layout_sha [lindex [exec sha256sum $layout] 0]
 set header [list \
