@@ -208,17 +208,21 @@ Port               Rate       What the chip must provide
 
 The block's own trees take each clock from its port to every register. Balance
 your clock sources against these insertions, measured flat across both levels
-at the slow corner on the routed block (run ``release-1``):
+at the slow corner on the routed block of release 1.2 (run ``eco-2``):
 
 ============  ==============================  ========  ==================================
 Clock         Port to latest sink             Skew      Notes
 ============  ==============================  ========  ==================================
 ``ch_clkN``   2.24 to 2.41 ns                 0.20 to   1.08 to 1.09 ns of it inside the
                                               0.32 ns   partition
-``mem_clk``   2.01 ns                         0.33 ns
+``mem_clk``   2.02 ns                         0.33 ns
 ``hclk``      1.24 ns                         0.04 ns
-``scan_clk``  4.36 ns, in ``shift``           0.34 ns   every register of the block
+``scan_clk``  4.37 ns, in ``shift``           0.35 ns   every register of the block
 ============  ==============================  ========  ==================================
+
+Release 1.2's scan wires load some branches of the trees a little more, so
+``ch_clk0``, ``mem_clk`` and ``scan_clk`` arrive up to 18 ps later than in
+releases 1.0 and 1.1. The trees themselves are unchanged.
 
 ``ch_clkN`` may stop and return at any time, high or low, and each channel
 stops and restarts alone. The block gates the channel clocks without a
