@@ -476,7 +476,9 @@ hand-off. In ``shift`` every root carries ``scan_clk`` through its own tree,
 so a hop between two roots is timed across two trees. At the fast corner the
 ``mem_clk`` root's sinks near assembler 0 arrive about 0.22 ns after the
 ``ch_clk0`` root's sinks, and the difference falls to the east, where
-``ch_clk3`` arrives about 0.04 ns after ``mem_clk``.
+``ch_clk3`` arrives about 0.04 ns after ``mem_clk`` (run ``eco-2``, read on
+release 1.1's routed top). The hop from ``ch_clk0`` into assembler 0 then has
+-0.139 ns of hold slack before its delay cell, and +0.109 ns after it.
 
 A hop from the earlier root to the later one loses hold by that skew. The ECO
 stage measures each hop's hold slack in both ``shift`` scenes before the new
