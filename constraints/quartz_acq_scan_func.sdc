@@ -11,7 +11,7 @@ source [file join [file dirname [file normalize [info script]]] quartz_acq_func.
 # scan inputs are never selected and the two clocks never meet there.
 # Bound each hop to one ch_clk period, as the test ports are, with no hold
 # check. The hops are timed on scan_clk at both corners in shift.
-set scan_hops [get_pins {
+set scan_hops [get_pins -quiet {
   g_channel\[0\].u_assembler.u_write_pointer_sync.stage1\[6\]$_DFF_PP0_/SCD
   g_channel\[0\].u_fifo_write.sram_wdata\[27\]$_DFF_PP0_/SCD
   g_channel\[1\].u_assembler.u_write_pointer_sync.stage1\[4\]$_DFF_PP0_/SCD
@@ -21,8 +21,14 @@ set scan_hops [get_pins {
   g_channel\[3\].u_assembler.beat_data\[34\]$_DFFE_PP0P_/SCD
   g_channel\[3\].u_fifo_write.sram_wdata\[19\]$_DFF_PP0_/SCD
 }]
-if {[llength $scan_hops] != 8} {
+
+# A netlist from synthesis has no scan flops yet, and so no hops. Once the
+# flops are swapped, all eight hops must be found.
+set scan_flops [get_cells -quiet -filter "ref_name == sg13g2_sdfrbp_1" *]
+if {[llength $scan_flops] > 0 && [llength $scan_hops] != 8} {
   error "expected the scan inputs of 8 hops between clock roots, found [llength $scan_hops]"
 }
-set_max_delay 7.5 -ignore_clock_latency -to $scan_hops
-set_false_path -hold -to $scan_hops
+if {[llength $scan_hops] > 0} {
+  set_max_delay 7.5 -ignore_clock_latency -to $scan_hops
+  set_false_path -hold -to $scan_hops
+}
