@@ -50,7 +50,9 @@ $(SCAN_PLAN)/kept_cells.txt: $(SCAN_KEEP_SOURCE)
 SCAN_SETTINGS := $(call TOP_FLOW_FILES,scan_eco.tcl eco_steps.tcl eco_place.tcl keep_cells.tcl scan_keep.tcl clear_route.tcl \
   clear_finish.tcl clear_timing.tcl clear_splice.py clear_compare.py extract.tcl modes.tcl fastroute.tcl config.mk \
   clock.mk route.mk final_report.tcl stage_report.tcl) $(SCAN_SDC) $(TOP_SDC) $(TOP_ROOT)/constraints/$(TOP)_shift.sdc
-$(SCAN_ECO)/inputs.sha: FORCE $(SCAN_PLAN)/edits.txt $(SCAN_PLAN)/kept_cells.txt
+SCAN_PARTITION_VIEW_FILES := $(CHANNEL_HANDOFF_VIEWS)/$(PARTITION).lef \
+  $(foreach corner,slow typ fast,$(CHANNEL_HANDOFF_VIEWS)/$(PARTITION)_$(corner).lib)
+$(SCAN_ECO)/inputs.sha: FORCE $(SCAN_PLAN)/edits.txt $(SCAN_PLAN)/kept_cells.txt $(SCAN_PARTITION_VIEW_FILES)
 	@STAMP_TEXT="$$(laypnr -version 2>&1 | head -1) threads=$(TOP_THREADS) $(CLEAR_ROUTE_ARGS) $(CLEAR_WIRING_CHECK)" \
 	  scripts/stamp.sh $@ \
 	  $(SCAN_PLAN)/edits.txt $(SCAN_PLAN)/kept_cells.txt $(SCAN_START) $(SCAN_START_SDC) \
