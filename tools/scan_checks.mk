@@ -22,7 +22,7 @@ SCAN_VIEW_SETTINGS = TOP_VIEWS_DIR=$(SCAN_TOP_VIEWS) TOP_VIEWS_FINAL=$(SCAN_TOP_
         scan-clock-check scan-xcheck-gates scan-clock-compare views-scan scan-lef-check handoff-scan picture-scan
 
 # Full sign-off of the release 1.2 top
-signoff-scan: eco-scan
+signoff-scan: eco-scan $(SCAN_APPLIED)
 	flow/quartz_acq/wait_whole_signoff.sh
 	signoff run signoff/$(TOP)_scan.toml --out build/signoff/$(TOP)_scan $(SIGNOFF_FLAGS)
 
