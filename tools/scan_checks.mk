@@ -111,3 +111,18 @@ handoff-scan: scan-flush views-scan
 picture-scan: scan-map
 	python3 scripts/chain_picture.py --map $(SCAN_MAP) --def $(SCAN_TOP)/$(TOP).def --out $(SCAN_CHECKS)/chains.png
 	convert $(SCAN_CHECKS)/chains.png -resize 1400x runs/eco-2.png
+
+# DRC of release 1.2's top with the kit's extra rule decks as well, which
+# its configuration leaves out. Run it alone, in the background.
+SCAN_DRC_EXTRA := $(SCAN)/drc_extra
+.PHONY: drc-extra-scan
+drc-extra-scan:
+	@$(call HIER_NEED,$(SCAN_TOP)/$(TOP).gds,extra DRC)
+	rm -rf $(SCAN_DRC_EXTRA)
+	mkdir -p $(SCAN_DRC_EXTRA)
+	cp $(SCAN_TOP)/$(TOP).def $(SCAN_TOP)/$(TOP).gds $(SCAN_DRC_EXTRA)/
+	sed -e 's|^extra_rules = false|extra_rules = true|' \
+	  -e 's|build/scan/final/$(TOP)\.|$(SCAN_DRC_EXTRA)/$(TOP).|' \
+	  -e '1i patience = $(TOP_DRC_PATIENCE)' signoff/$(TOP)_scan.toml > $(SCAN_DRC_EXTRA)/$(TOP)_scan.toml
+	grep -qx "extra_rules = true" $(SCAN_DRC_EXTRA)/$(TOP)_scan.toml
+	signoff run $(SCAN_DRC_EXTRA)/$(TOP)_scan.toml --only drc --out build/signoff/$(TOP)_scan_drc_extra
