@@ -35,6 +35,12 @@ ECO_COPY := build/eco/$(ECO)
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_APPLIED := $(ECO_COPY)/applied
 
+# Release 1.2 changes only the bench, by a patch in eco/scan on top of
+# release 1.1's, in a copy of its own in build/eco/scan
+SCAN_COPY := build/eco/scan
+SCAN_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/scan/*.patch))
+SCAN_APPLIED := $(SCAN_COPY)/applied
+
 include tools/partition.mk
 -include tools/top.mk
 -include tools/checks.mk
@@ -77,12 +83,6 @@ endef
 
 $(ECO_APPLIED): $(ECO_COPY)/inputs.sha
 	$(call PATCHED_COPY,$(ECO_COPY),$(ECO_PATCHES))
-
-# Release 1.2 changes only the bench, by a patch in eco/scan on top of
-# release 1.1's, in a copy of its own in build/eco/scan
-SCAN_COPY := build/eco/scan
-SCAN_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/scan/*.patch))
-SCAN_APPLIED := $(SCAN_COPY)/applied
 
 $(SCAN_COPY)/inputs.sha: FORCE
 	@scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv tb/*.sv)) $(SCAN_PATCHES)
