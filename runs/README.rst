@@ -30,6 +30,8 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 `release-1.1`_   all three    make signoff --release, clean  +0.257    0         +0.136               0    391,263
 `drc-extra-2`_   quartz_acq   DRC of 1.1 with extra decks                                             0
 `eco-2`_         quartz_acq   scan ECO 1.2, full sign-off    +0.236    0         +0.136               0    391,533
+`release-1.2`_   all four     make signoff --release, clean  +0.236    0         +0.136               0    391,533
+`drc-extra-3`_   quartz_acq   DRC of 1.2 with extra decks                                             0
 ===============  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -58,3 +60,5 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 .. _release-1.1: release-1.1.rst
 .. _drc-extra-2: release-1.1.rst
 .. _eco-2: eco-2.rst
+.. _release-1.2: release-1.2.rst
+.. _drc-extra-3: release-1.2.rst
