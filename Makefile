@@ -41,6 +41,18 @@ SCAN_COPY := build/eco/scan
 SCAN_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/scan/*.patch))
 SCAN_APPLIED := $(SCAN_COPY)/applied
 
+# Release 1.3, the 900 MSa/s grade, lays release 1.2's RTL out again with
+# ch_clk at 150 MHz. Its bench is release 1.2's with the grade's patch in
+# eco/grade, in a copy of its own. Its layout runs in a copy of the project in
+# build/grade, with rtl/ as patched for release 1.2, in which the grade's
+# constraints and flow scripts stand in for the released files of the same
+# name. The released builds and their files stay as they are.
+GRADE := build/grade
+GRADE_BENCH_COPY := build/eco/grade
+GRADE_PATCHES := $(SCAN_PATCHES) $(sort $(wildcard eco/grade/*.patch))
+GRADE_BENCH_APPLIED := $(GRADE_BENCH_COPY)/applied
+GRADE_FILES := $(wildcard constraints/*_900_*.sdc flow/*_900/*)
+
 include tools/partition.mk
 -include tools/top.mk
 -include tools/checks.mk
@@ -89,6 +101,17 @@ $(SCAN_COPY)/inputs.sha: FORCE
 
 $(SCAN_APPLIED): $(SCAN_COPY)/inputs.sha
 	$(call PATCHED_COPY,$(SCAN_COPY),$(SCAN_PATCHES))
+
+$(GRADE_BENCH_COPY)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv tb/*.sv)) $(GRADE_PATCHES)
+
+$(GRADE_BENCH_APPLIED): $(GRADE_BENCH_COPY)/inputs.sha
+	$(call PATCHED_COPY,$(GRADE_BENCH_COPY),$(GRADE_PATCHES))
+
+# Layout copy of the grade, refreshed by content before each of its steps
+.PHONY: grade-copy
+grade-copy: $(GRADE_BENCH_APPLIED)
+	scripts/grade_copy.sh $(GRADE) $(GRADE_BENCH_COPY)/rtl
 
 place-channel: $(CHANNEL_PLACED) $(CHANNEL)/place/timing_func.rpt $(CHANNEL)/place/timing_shift.rpt \
                $(CHANNEL)/place/$(PARTITION).png
