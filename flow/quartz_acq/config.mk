@@ -102,3 +102,6 @@ export SETUP_SLACK_MARGIN = 0.3
 # Later stages
 include $(TOP_FLOW_DIR)/clock.mk
 include $(TOP_FLOW_DIR)/route.mk
+
+# Settings of a faster grade, which only the grade's layout copy holds
+-include $(TOP_FLOW_DIR)/grade.mk

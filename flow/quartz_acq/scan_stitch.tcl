@@ -74,6 +74,33 @@ if {[llength $orphans]} {
   error "[llength $orphans] flops reach no clock root mux, first [lindex $orphans 0]"
 }
 
+# Share each assembler's westmost flops with its channel's chain
+#
+# With SCAN_SHARED_FLOPS set, that many flops of beat assembler N, the
+# westmost, leave the mem_clk chain 17 for chain 18 + N, and go in at the
+# turn of that chain, so that no chain is as long as the whole mem_clk root.
+set shared_parts {}
+if {[info exists ::env(SCAN_SHARED_FLOPS)]} {
+  set count $::env(SCAN_SHARED_FLOPS)
+  foreach index {0 1 2 3} {
+    set own {}
+    set rest {}
+    foreach flop $members(17) {
+      if {[string match "g_channel\\\[$index\\\].u_assembler.*" [plain_name [lindex $flop 0]]]} {
+        lappend own $flop
+      } else {
+        lappend rest $flop
+      }
+    }
+    if {[llength $own] < $count} {
+      error "assembler $index has [llength $own] flops on the mem_clk root, fewer than $count"
+    }
+    set own [lsort -integer -index 1 $own]
+    dict set shared_parts [expr {18 + $index}] [lrange $own 0 $count-1]
+    set members(17) [concat $rest [lrange $own $count end]]
+  }
+}
+
 # Walk a band of flops column by column, down and up in turn
 proc walk_columns {flops axis reverse width} {
   if {[llength $flops] == 0} {
@@ -165,6 +192,12 @@ proc drop_constant {net} {
 # Thread each chain from scan_in to scan_out through SCD and Q
 foreach chain [lsort -integer [array names members]] {
   set order [lmap flop [chain_order $members($chain) $column_width] {lindex $flop 0}]
+  if {[dict exists $shared_parts $chain]} {
+    set part [lmap flop [chain_order [dict get $shared_parts $chain] $column_width] {lindex $flop 0}]
+    set turn [expr {[llength $order] / 2}]
+    set order [concat [lrange $order 0 $turn-1] $part [lrange $order $turn end]]
+    puts "scan_stitch: chain $chain takes [llength $part] flops of the mem_clk root after position $turn"
+  }
 
   # End no chain on the first stage of a synchronizer
   set last [expr {[llength $order] - 1}]

@@ -155,7 +155,13 @@ foreach iterm $sinks {
   $tap setPlacementStatus PLACED
   lappend taps [$tap findITerm A]
 }
-set positions [lmap x [list $::env(TOP_WEST_END) 1000 2000 3000 4000 5000] {um $x}]
+# A grade's settings may set the repeaters' distances from the west edge
+# in SCAN_CLK_REPEATERS, in um.
+set distances [list $::env(TOP_WEST_END) 1000 2000 3000 4000 5000]
+if {[info exists ::env(SCAN_CLK_REPEATERS)]} {
+  set distances $::env(SCAN_CLK_REPEATERS)
+}
+set positions [lmap x $distances {um $x}]
 repeater_chain scan_clk $port_net $taps $positions $trunk_y
 foreach iterm $taps {
   [$iterm getInst] setDoNotTouch 1
