@@ -92,13 +92,18 @@ The four ``ch_clkN``, ``mem_clk`` and ``hclk`` are asynchronous to each other.
 While it is stopped, channel control N and partition N hold their state.
 
 ``rst_n`` resets every domain asynchronously. The bus, memory and channel
-control domains leave reset on their own clocks at the second rising edge
-after ``rst_n`` rises. A channel domain then stays in reset until its channel
-is started. The root gate of each channel stays open while channel control
+control domains leave reset on their own clocks at the second or the third
+rising edge after ``rst_n`` rises at the port. It is the third when the rise
+reaches the domain's synchronizer too late for the first edge. The rise takes
+up to one ``ch_clk`` period to the synchronizers at the far end of the block,
+so the same release can come one edge later in one domain than in another, in
+both grades. A channel domain then stays in reset until its channel is
+started. The root gate of each channel stays open while channel control
 is in reset, so that the channel's synchronizer and partition are clocked
 during the block reset, and closes at the first edge after it. The bus domain
-accepts a transfer whose address phase is sampled at the third ``hclk`` edge
-after ``rst_n`` rises, and ignores any earlier one. ``ahb_hreadyout`` is high
+accepts a transfer whose address phase is sampled at the first ``hclk`` edge
+after its release, the third or the fourth after ``rst_n`` rises, and ignores
+any earlier one. ``ahb_hreadyout`` is high
 and ``ahb_hresp`` low while the bus domain is in reset. ``mem_wvalid`` is low
 while the memory domain is in reset. Samples are taken only in the run state,
 so the ADC ports take nothing while channel control or the channel is in reset.

@@ -804,3 +804,195 @@ Stage    Register
 The RTL may move a register between stages as long as the total stays 11. The
 figure is the same on all channels and meets the 12-cycle requirement with one
 cycle to spare.
+
+900 MSa/s grade
+---------------
+
+Release 1.3 is a faster grade of the same block. Every ``ch_clkN`` runs at
+150 MHz (6.666 ns), so six samples a cycle give 900 MSa/s per channel. The
+function, the registers, the scan ports and their pins are release 1.2's, and
+``mem_clk``, ``hclk`` and ``scan_clk``, the port budgets, the insertion and
+skew limits, the IR-drop split and both outlines stay as they are. The top's
+LEF stays equal to release 1.0's, so the grade drops into the same place on
+the chip. The crossing, ``rst_n`` and link-up bounds stay at one ``ch_clk``
+period, now 6.666 ns. The grade's sign-off configurations are
+``acq_channel_900`` and ``quartz_acq_900``.
+
+Both levels are laid out again from synthesis at the grade's period, in a copy
+of the project under ``build/grade``. The copy takes release 1.2's RTL, and
+the grade's constraints and layout settings (``constraints/*_900_*.sdc``,
+``flow/*_900/``) stand in it for the released files of the same name, so the
+released builds stay as they are.
+
+What the period moves
+~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ======================================  ==========  ==========
+Figure                                          Derivation                              800 MSa/s   900 MSa/s
+==============================================  ======================================  ==========  ==========
+results per channel                             16 bits x ``ch_clk``                    2.13 Gb/s   2.40 Gb/s
+results, four channels                          4 x results per channel                 8.53 Gb/s   9.60 Gb/s
+bus use at full rate                            results / 12.8 Gb/s                     67%         75%
+one beat per channel                            8 results x period, in ``mem_clk``      6.0         5.33
+grants needed, four channels                    4 / one beat per channel                2 in 3      3 in 4
+FIFO cover for a stalled memory                 64 beats x 8 x period                   3.84 us     3.41 us
+latency to the CIC output, R = 1                11 cycles                               82.5 ns     73.3 ns
+restart bound                                   8 cycles                                60 ns       53.3 ns
+SRAM read margin                                period - 5.32 - 0.2 - 5% of 5.32        1.71 ns     0.88 ns
+partition inputs from channel control           period - 2.0 - 0.2                      5.30 ns     4.47 ns
+partition outputs to the top                    period - 3.0 - 0.2                      4.30 ns     3.47 ns
+==============================================  ======================================  ==========  ==========
+
+The assembler still offers a beat every 4 ``mem_clk`` cycles against one
+needed every 5.33, so it keeps up with its channel. The memory must now
+accept three beats in four cycles on average. Its minimum acceptance rate
+for the grade is four beats in every five ``mem_clk`` cycles, with
+``mem_wready`` low in at most one cycle of any five. The 0.05 beat a cycle
+above the need then drains four FIFOs filled by a stall (256 beats) in about
+5,100 cycles, or 51 us. At exactly three in four a filled FIFO never drains,
+and at the released two in three every channel drops one beat in nine after
+its FIFO has filled. The bench runs a phase at four in five with all channels
+at full rate and requires that no beat is dropped.
+
+The SRAM read margin of 0.88 ns is what is left for the wire from the macro's
+pin to its register and the register's setup. The registers stand at the
+pins, as in the released partition, so that wire is short.
+
+Partition
+~~~~~~~~~
+
+The released partition met 7.5 ns with 0.952 ns to spare at sign-off (slow
+corner, run ``release-1.2``) on paths through the scheduler's lane mask and
+the coefficient word into the MACs' 16x8 products. The same paths leave about
+0.12 ns at 6.666 ns. Synthesis at 6.666 ns estimates 0.12 ns to spare with
+9,324 cells (9,214 at 7.5 ns), so the partition is laid out again with the
+released floorplan, pins and settings and closes with the layout's own
+repair. Its outline, macro placement and pins stay as released.
+
+Reset release must reach the whole partition within one cycle. The released
+partition's worst recovery slack was 1.808 ns at 7.5 ns, so the same tree
+leaves about 0.97 ns at 6.666 ns. Hold does not depend on the period.
+
+Crossings along the block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossings between the bus slave at the west end and channel control N
+(configuration, forwarded access and data, answer, status and the request
+synchronizers) run up to 5.5 mm for channel 3, about 100 wires a channel.
+Each is bounded by one ``ch_clk`` period with ``-ignore_clock_latency``. At
+7.5 ns the worst of them took 7.243 ns, from a bus register to a
+configuration register of channel 3, about 1.15 ns/mm of repeated wire.
+Under 6.666 ns that path misses by 0.577 ns.
+
+The wire budget of a crossing is the bound less the setup uncertainty
+(0.2 ns), a register's clock to output (0.45 ns), the load multiplexer and
+setup at the far register (0.45 ns), and the 5% derate on what is left:
+
+    (6.666 - 0.2 - 0.45 - 0.45) / 1.05 = 5.30 ns for up to 5.5 mm, or 0.96 ns/mm.
+
+The released layout spent 1.15 ns/mm because its long nets were repeated by
+the stock repair with whatever buffer it chose, often size 2, every 700 um.
+The grade repeats every net that spans more than 1 mm along the strip with
+``sg13g2_buf_8`` every 600 um on Metal4 and Metal5, found by a query on the
+placed design. With the trunk model of the scan clock below (first-route
+figures) a ``sg13g2_buf_8`` segment of 0.6 mm takes about 0.27 ns, or
+0.45 ns/mm, so the 5.5 mm crossing needs about 2.5 ns of its 5.3. The
+layout's placed timing reports every bounded crossing against the 6.666 ns
+bound after global placement, before the tree is built.
+
+Test ports and hops
+~~~~~~~~~~~~~~~~~~~
+
+In ``func`` the released top left ``scan_en`` free and bounded it, with the
+scan inputs and outputs, to one ``ch_clk`` period. Under 6.666 ns the enable
+reached the clock gates by about 7.2 ns, and ``scan_out[13]`` from chain 1 of
+``u_chan3`` arrived at 7.264 ns. The grade holds ``scan_en`` at 0 by case
+analysis in ``func``, as the partition's own constraints already do, because
+the tester keeps it low for the whole mode. It stays free in ``shift``, where
+its tree is timed on ``scan_clk`` at both corners. Sign-off accepts this,
+since an inserted enable must be free in some mode and it is free in
+``shift``.
+
+The scan inputs and outputs and the hops between clock roots keep their
+bound of one period, because they still reach the scan data pins and leave
+the last flops. A port to the far partition is split between the levels:
+
+==============================  ==================================  ==================================
+Part                            ``scan_in`` to a partition          partition to ``scan_out``
+==============================  ==================================  ==================================
+partition's share, as the       setup at the pin, at most 1.0 ns    clock to pin, at most 1.5 ns
+views give it
+top wire, up to 5.5 mm          at most 5.4 ns (0.98 ns/mm)         at most 4.9 ns (0.89 ns/mm)
+==============================  ==================================  ==================================
+
+Both top shares take the same repeaters as the crossings, about 2.5 ns for
+5.5 mm. A chain of the top starts and ends near the west end of its own
+flops, so its port wires are no longer than those to the partitions.
+
+Scan chains
+~~~~~~~~~~~
+
+The grade builds the top's chains 16 to 21 in the layout, as release 1.0
+does, with the contents of release 1.2's chains, so that no chain is longer
+than 570 flops:
+
+==============  ===========================================  =======================  =====
+Chain           Contents                                     Roots                    Flops
+==============  ===========================================  =======================  =====
+16              bus slave and registers                      ``hclk``                 550
+17              rest of the four assemblers, merge and       ``mem_clk``              531
+                memory reset
+18 + N          channel control N and FIFO N write side,     ``ch_clkN`` 284,         524
+                with the 240 westmost flops of assembler N   ``mem_clk`` 240
+==============  ===========================================  =======================  =====
+
+The stitch orders each chain by location, out along one half of its flops and
+back along the other. The assembler's part goes in at the turn of the control
+part, which lies about 250 um west of the assembler, so each of chains 18 to
+21 crosses twice, from ``ch_clkN`` into ``mem_clk`` and back. The chain
+description of the hand-off names all eight crossings.
+
+At the fast corner the ``mem_clk`` sinks near assembler 0 arrive about
+0.22 ns after those of ``ch_clk0`` in ``shift`` (run ``eco-2``), and the
+difference falls to the east. A hop from the earlier root to the later one
+loses hold by that skew. The flow's hold repair runs in ``shift`` at both
+corners and puts delay cells on such a hop. A lock-up latch is not used,
+because one delay cell covers a skew of 0.22 ns, and a latch would take half
+a ``scan_clk`` period and add a sink to a root's clock net. In ``func`` the
+hops are bounded to 6.666 ns with no hold check, since ``scan_en`` is low and
+the two clocks never meet there.
+
+Scan clock trunk
+~~~~~~~~~~~~~~~~
+
+Re-layouts of the released top read 4.63 to 4.69 ns of ``scan_clk``
+insertion against 4.6 ns, because the trunk's delay followed the router. Its
+1.0 mm segments were routed with 38 to 80 single-cut vias each, around the
+grid's via stacks, and the first-route figures above (2.2 ohm/um) give
+0.43 ns/mm at that pitch. The router cannot hold a wire as routed before
+signal routing (it stalls on fixed wires), so the grade takes the trunk's
+dependence on routing away by its pitch. With ``sg13g2_buf_16`` every
+0.6 mm, 10 repeaters from the port to 5.4 mm, the same model gives:
+
+================================  ==============  ==============  ==============
+Figure                            Rerouted        First route     Worse than any
+                                  (1.35 ohm/um)   (2.2 ohm/um)    seen (3.0 ohm/um)
+================================  ==============  ==============  ==============
+trunk, per mm                     0.29 ns         0.38 ns         0.44 ns
+port to the ``ch_clk3`` tap       1.77 ns         2.23 ns         2.54 ns
+latest sink (+0.21 + 1.85 ns)     3.83 ns         4.29 ns         4.60 ns
+================================  ==============  ==============  ==============
+
+The spread between routings falls from 0.74 ns to 0.46 ns, and even the
+first-route figures leave 0.31 ns of the 4.6 ns limit. The nearer roots get
+delay behind their taps, as released, so the skew stays near 0.35 ns. The
+project's clock check reads insertion and skew on the routed top at both
+corners.
+
+Power
+~~~~~
+
+Dynamic power in the channel domains grows with the clock. Release 1.2's
+workload drew 155 mW, of which about 125 mW in the four partitions, so the
+grade is expected near 170 mW (estimate). Sign-off measures it from the
+workload at 150 MHz.
