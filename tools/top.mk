@@ -64,11 +64,13 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/quartz_acq.v $(TOP_SDC)
 # Settings files of each stage
 TOP_FLOW_FILES = $(addprefix $(TOP_ROOT)/flow/quartz_acq/,$(1))
 TOP_FLOORPLAN_SETTINGS := $(call TOP_FLOW_FILES,config.mk macro_place.tcl pdn.tcl tracks.tcl fastroute.tcl \
-                          scan_swap.tcl) $(TOP_ROOT)/tools/top_floorplan.tcl
+                          scan_swap.tcl) $(TOP_ROOT)/tools/top_floorplan.tcl \
+                          $(wildcard $(call TOP_FLOW_FILES,grade.mk))
 TOP_PLACE_SETTINGS := $(call TOP_FLOW_FILES,long_wires.tcl edge_buffers.tcl scan_stitch.tcl global_placed.tcl repair_shift.tcl \
                       placed_timing.tcl picture.tcl)
 TOP_CTS_SETTINGS := $(call TOP_FLOW_FILES,clock.mk trunks.tcl modes.tcl clock_roots.tcl scan_clock_balance.tcl tree_repair.tcl \
-                    stage_report.tcl) $(TOP_ROOT)/constraints/quartz_acq_shift.sdc
+                    stage_report.tcl) $(TOP_ROOT)/constraints/quartz_acq_shift.sdc \
+                    $(wildcard $(call TOP_FLOW_FILES,trunk_lead.tcl))
 TOP_GLOBAL_SETTINGS := $(call TOP_FLOW_FILES,route.mk global_prepare.tcl partition_diodes.tcl global_report.tcl)
 TOP_FINAL_SETTINGS := $(call TOP_FLOW_FILES,final_report.tcl)
 
@@ -120,9 +122,10 @@ $(TOP_BUILD)/global/summary.rpt: $(TOP_BUILD)/cts/summary.rpt $(TOP_GLOBAL_SETTI
 	if [ $$status -ne 0 ]; then cat $(@D)/congestion.txt; grep -E "GRT-(9011|1285|0116)" $(@D)/flow.log; \
 	  echo "global route: failed, see $(@D)/flow.log"; exit 1; fi; \
 	$(TOP_STAGE_END)
-	awk '/^Total / { total = $$NF } END { if (total == "") exit 1; print "overflow " total }' \
+	awk '/^Total / { total = $$NF } /^(Metal|TopMetal)[0-9]/ { layers += $$NF; seen = 1 } \
+	  END { if (total != "") print "overflow " total; else if (seen) print "overflow " layers; else exit 1 }' \
 	  $(@D)/congestion.txt >> $@
-	last=$$(grep "GRT-9010" $(TOP_WORK)/logs/ihp-sg13g2/quartz_acq/base/5_1_grt.log | tail -1); \
+	last=$$(grep "GRT-9010" $(TOP_WORK)/logs/ihp-sg13g2/quartz_acq/base/5_1_grt.log | tail -1 || true); \
 	if [ -z "$$last" ]; then short=0; elif echo "$$last" | grep -q "all have free tracks"; then short=0; \
 	else short=$$(echo "$$last" | sed -n 's/.* \([0-9][0-9]*\) [a-z ]*short of tracks.*/\1/p'); fi; \
 	echo "overflow_short_of_tracks $${short:-unread}" >> $@
