@@ -113,6 +113,62 @@ $(GRADE_BENCH_APPLIED): $(GRADE_BENCH_COPY)/inputs.sha
 grade-copy: $(GRADE_BENCH_APPLIED)
 	scripts/grade_copy.sh $(GRADE) $(GRADE_BENCH_COPY)/rtl
 
+# The grade's steps, each a make in the layout copy. The top takes the
+# partition's views only when they exist as its make starts, so each level
+# is a make of its own.
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE) THREADS=$(THREADS)
+GRADE_CHANNEL_VIEWS := $(foreach corner,slow typ fast,build/channel/handoff_views/$(PARTITION)_$(corner).lib)
+
+.PHONY: grade-channel grade-top grade-views signoff-grade-channel signoff-grade-top grade-checks early-grade
+
+grade-channel: grade-copy
+	$(GRADE_MAKE) route-channel $(GRADE_CHANNEL_VIEWS)
+
+grade-top: grade-copy
+	$(GRADE_MAKE) eco-top
+
+# Views of the grade's top, written on the partition's hand-off views
+grade-views: grade-copy
+	$(GRADE_MAKE) views-top
+
+signoff-grade-channel: grade-channel
+	signoff run signoff/$(PARTITION)_900.toml --out build/signoff/$(PARTITION)_900 $(SIGNOFF_FLAGS)
+
+signoff-grade-top: grade-top
+	flow/quartz_acq/wait_whole_signoff.sh
+	signoff run signoff/$(TOP)_900.toml --out build/signoff/$(TOP)_900 $(SIGNOFF_FLAGS)
+
+# The project's checks on the grade, in its copy: the four-state checks and
+# the partition's scan shift, the chain map held to 570 flops and the shift
+# through every chain of the routed top, the map check on its bad cases,
+# flat timing in both modes at both corners, insertion and skew at both
+# corners, the partition's utilization, the four-state check of both routed
+# netlists and the partition's floorplan. Each runs even after a failing
+# one, so that every failure is reported.
+GRADE_CHECK_TARGETS := checks scan-flush scan-top-map-test hier-checks xcheck-gates floorplan-check-routed
+GRADE_CHECK_SETTINGS := SCAN_TOP=build/top/eco SCAN_CHECKS=build/checks/grade_scan \
+  SCAN_PARTITION_NETLIST=build/channel/final/$(PARTITION).v XCHECK_TOP_NETLIST=build/top/eco/$(TOP).v \
+  XCHECK_PARTITION=build/channel/final/$(PARTITION).v
+
+grade-checks: grade-copy
+	@failed=""; \
+	for check in $(GRADE_CHECK_TARGETS); do \
+	  echo "grade checks: $$check"; \
+	  start=$$(date +%s); \
+	  if $(GRADE_MAKE) $$check $(GRADE_CHECK_SETTINGS); then verdict=passed; else verdict=failed; failed="$$failed $$check"; fi; \
+	  echo "grade checks: $$check $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL grade checks:$$failed"; exit 1; fi; \
+	echo "PASS grade checks: $(GRADE_CHECK_TARGETS)"
+
+# Early sign-off of the grade: the placed partition, and the top's
+# synthesized netlist
+early-grade: grade-copy
+	$(GRADE_MAKE) place-channel
+	signoff run signoff/$(PARTITION)_900.toml --early $(abspath $(GRADE))/build/channel/place/$(PARTITION).def
+	$(GRADE_MAKE) synth-top
+	signoff run signoff/$(TOP)_900.toml --early $(abspath $(GRADE))/build/top/synth/$(TOP).v
+
 place-channel: $(CHANNEL_PLACED) $(CHANNEL)/place/timing_func.rpt $(CHANNEL)/place/timing_shift.rpt \
                $(CHANNEL)/place/$(PARTITION).png
 
@@ -178,8 +234,11 @@ signoff-quick: $(ECO_APPLIED)
 	signoff run signoff/$(TOP)_$(ECO).toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_$(ECO)_quick
 	$(MAKE) --no-print-directory $(SCAN_APPLIED)
 	signoff run signoff/$(TOP)_scan.toml --only lock,design --out build/signoff/$(TOP)_scan_quick
+	$(MAKE) --no-print-directory $(GRADE_BENCH_APPLIED)
+	signoff run signoff/$(PARTITION)_900.toml --only lock,design --out build/signoff/$(PARTITION)_900_quick
+	signoff run signoff/$(TOP)_900.toml --only lock,design --out build/signoff/$(TOP)_900_quick
 
-ci: signoff-quick bench-saturate place-channel equivalence-channel early early-scan floorplan-check \
+ci: signoff-quick bench-saturate place-channel equivalence-channel early early-scan early-grade floorplan-check \
     floorplan-check-test scan-map-test route-gate-test top-route-gate-test
 	@echo "ci: all steps passed"
 
@@ -192,7 +251,9 @@ signoff-clear: eco-clear
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks across the hierarchy: the partition, release
 # 1.0's top and its checks, the ECO of release 1.1 on that top and its
-# checks, then the ECO of release 1.2 on release 1.1's top and its checks.
+# checks, the ECO of release 1.2 on release 1.1's top and its checks, then
+# both levels of release 1.3, the 900 MSa/s grade, laid out again in the
+# grade's copy, and its checks.
 # Each step is a make of its own, because the top takes the
 # partition's views, and the checks the top's repaired netlist, only when
 # they exist as make starts. Every step runs even after a failing one, so
@@ -207,6 +268,9 @@ signoff:
 	$(MAKE) -k clear-checks clear-layout-test bench-saturate || status=1; \
 	$(MAKE) -k signoff-scan || status=1; \
 	$(MAKE) -k scan-checks || status=1; \
+	$(MAKE) -k signoff-grade-channel || status=1; \
+	$(MAKE) -k signoff-grade-top || status=1; \
+	$(MAKE) -k grade-checks || status=1; \
 	exit $$status
 
 # The ECO's own checks of its edit list, splice, held wires and frozen except
@@ -261,6 +325,7 @@ handoff:
 	$(MAKE) handoff-views
 	$(MAKE) handoff-clear
 	$(MAKE) handoff-scan
+	$(MAKE) handoff-grade
 
 # Stand-alone constraints of each level and mode, with the reference pins
 # of the routed layout found at the slow and fast corners, where the plan
@@ -379,6 +444,23 @@ handoff-views: $(foreach level,$(PARTITION) $(TOP),$(call HANDOFF_VIEW_FILES,$(l
 	  done; \
 	done
 	cat $(HANDOFF)/MANIFEST
+
+# Release 1.3's hand-off beside the earlier ones: both levels of the grade,
+# gathered in its copy, with the chain description that the shift
+# simulation checked. The top's LEF must stay release 1.0's.
+GRADE_HANDOFF := build/handoff/release-1.3
+.PHONY: handoff-grade
+handoff-grade: grade-copy
+	$(GRADE_MAKE) views-top
+	$(MAKE) --no-print-directory clear-lef-check CLEAR_VIEWS=$(GRADE)/build/top/views
+	$(GRADE_MAKE) scan-map $(GRADE_CHECK_SETTINGS)
+	$(GRADE_MAKE) handoff-views HANDOFF=$(abspath $(GRADE_HANDOFF)) HANDOFF_RUN=$(HANDOFF_RUN) \
+	  HANDOFF_COMMIT=$(HANDOFF_COMMIT)
+	cp $(GRADE)/build/checks/grade_scan/chains.map $(GRADE_HANDOFF)/$(TOP)/$(TOP)_chains.txt
+	printf "%-34s %-16s %-12s %s\n" $(TOP)/$(TOP)_chains.txt \
+	  $$(sha256sum $(GRADE_HANDOFF)/$(TOP)/$(TOP)_chains.txt | cut -c1-16) $(HANDOFF_RUN) $(HANDOFF_COMMIT) \
+	  >> $(GRADE_HANDOFF)/MANIFEST
+	tail -1 $(GRADE_HANDOFF)/MANIFEST
 
 # Committed layout pictures, drawn from the routed databases and scaled down
 .PHONY: pictures

@@ -81,7 +81,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/quartz_acq_900/config.mk",
+    "config": "flow/quartz_acq/config.mk",
     "sdc": [
       "constraints/quartz_acq_900_func.sdc"
     ]

@@ -105,10 +105,12 @@ Clock           Port                 Period  Uncertainty      Insertion         
 The four ``ch_clkN``, ``mem_clk`` and ``hclk`` are asynchronous to each other.
 There are two modes:
 
-- ``func`` holds ``scan_mode`` at 0 by case analysis. ``scan_en`` and
-  ``scan_in`` stay free in its constraints and are bounded to 7.5 ns like the
-  asynchronous inputs, because the chip holds ``scan_en`` low in function and
-  the chains carry nothing there.
+- ``func`` holds ``scan_mode`` at 0 by case analysis. At the top of
+  releases 1.0 to 1.2, ``scan_en`` and ``scan_in`` stay free in its
+  constraints and are bounded to 7.5 ns like the asynchronous inputs, because
+  the chip holds ``scan_en`` low in function and the chains carry nothing
+  there. The partition's constraints hold its ``scan_en`` pin at 0 in this
+  mode, and so does the top of the 900 MSa/s grade.
 - ``shift`` holds ``scan_mode`` at 1 by case analysis and nothing else.
   ``scan_en`` and ``scan_rst_n`` stay free and are timed as inputs on
   ``scan_clk`` with 10 ns each way. The scan-enable tree, the capture paths and
@@ -833,6 +835,7 @@ Figure                                          Derivation                      
 results per channel                             16 bits x ``ch_clk``                    2.13 Gb/s   2.40 Gb/s
 results, four channels                          4 x results per channel                 8.53 Gb/s   9.60 Gb/s
 bus use at full rate                            results / 12.8 Gb/s                     67%         75%
+input rate per channel                          6 samples / period                      800 MSa/s   900 MSa/s
 one beat per channel                            8 results x period, in ``mem_clk``      6.0         5.33
 grants needed, four channels                    4 / one beat per channel                2 in 3      3 in 4
 FIFO cover for a stalled memory                 64 beats x 8 x period                   3.84 us     3.41 us
@@ -845,14 +848,21 @@ partition outputs to the top                    period - 3.0 - 0.2              
 
 The assembler still offers a beat every 4 ``mem_clk`` cycles against one
 needed every 5.33, so it keeps up with its channel. The memory must now
-accept three beats in four cycles on average. Its minimum acceptance rate
-for the grade is four beats in every five ``mem_clk`` cycles, with
-``mem_wready`` low in at most one cycle of any five. The 0.05 beat a cycle
-above the need then drains four FIFOs filled by a stall (256 beats) in about
-5,100 cycles, or 51 us. At exactly three in four a filled FIFO never drains,
-and at the released two in three every channel drops one beat in nine after
-its FIFO has filled. The bench runs a phase at four in five with all channels
-at full rate and requires that no beat is dropped.
+accept three beats in four cycles on average. At the released two in three,
+every channel drops one beat in nine once its FIFO has filled, so a memory
+that served release 1.2 does not serve the grade. The grade's condition on
+the memory, with all four channels at full rate, is:
+
+* an average of at least four beats in every five ``mem_clk`` cycles,
+* no stall longer than the FIFO's cover of 3.41 us (341 cycles), and
+* at least 5,120 cycles at four in five between two such stalls.
+
+The 0.05 beat a cycle above the need drains four filled FIFOs (256 beats) in
+5,120 cycles, or 51 us. At exactly three in four a filled FIFO never drains.
+The integration notes give the condition. The bench runs ``+period_ns=6.666``
+on every run, so its throughput figure is 6 x 150 = 900 MSa/s, and it runs a
+phase at four in five with all channels at full rate in which no beat may be
+dropped.
 
 The SRAM read margin of 0.88 ns is what is left for the wire from the macro's
 pin to its register and the register's setup. The registers stand at the
@@ -873,6 +883,12 @@ Reset release must reach the whole partition within one cycle. The released
 partition's worst recovery slack was 1.808 ns at 7.5 ns, so the same tree
 leaves about 0.97 ns at 6.666 ns. Hold does not depend on the period.
 
+The 0.12 ns left on the worst paths is 1.8% of the period. If the layout
+cannot close them, the fix is first the layout's own repair and sizing. An
+RTL change, such as a register moved in the MAC, needs a placed-timing report
+that the layout cannot close, must keep the latency of 11 cycles, the
+one-cycle accumulate and the 8-cycle restart, and gets a review row.
+
 Crossings along the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -882,23 +898,31 @@ synchronizers) run up to 5.5 mm for channel 3, about 100 wires a channel.
 Each is bounded by one ``ch_clk`` period with ``-ignore_clock_latency``. At
 7.5 ns the worst of them took 7.243 ns, from a bus register to a
 configuration register of channel 3, about 1.15 ns/mm of repeated wire.
-Under 6.666 ns that path misses by 0.577 ns.
+Its slack of +0.257 ns becomes -0.577 ns under 6.666 ns.
 
-The wire budget of a crossing is the bound less the setup uncertainty
-(0.2 ns), a register's clock to output (0.45 ns), the load multiplexer and
-setup at the far register (0.45 ns), and the 5% derate on what is left:
+The wire budget of a crossing is the bound less the capture clock's setup
+uncertainty, a register's clock to output (0.45 ns), the load multiplexer and
+setup at the far register (0.45 ns), and the 5% derate on what is left. Into
+channel control the uncertainty is ``ch_clkN``'s 0.2 ns, and into the bus
+(status, answer and read data) it is ``hclk``'s 0.5 ns:
 
-    (6.666 - 0.2 - 0.45 - 0.45) / 1.05 = 5.30 ns for up to 5.5 mm, or 0.96 ns/mm.
+    (6.666 - 0.2 - 0.45 - 0.45) / 1.05 = 5.30 ns for up to 5.5 mm, or 0.96 ns/mm, into channel control
+
+    (6.666 - 0.5 - 0.45 - 0.45) / 1.05 = 5.02 ns, or 0.91 ns/mm, into the bus
 
 The released layout spent 1.15 ns/mm because its long nets were repeated by
 the stock repair with whatever buffer it chose, often size 2, every 700 um.
 The grade repeats every net that spans more than 1 mm along the strip with
-``sg13g2_buf_8`` every 600 um on Metal4 and Metal5, found by a query on the
-placed design. With the trunk model of the scan clock below (first-route
-figures) a ``sg13g2_buf_8`` segment of 0.6 mm takes about 0.27 ns, or
-0.45 ns/mm, so the 5.5 mm crossing needs about 2.5 ns of its 5.3. The
-layout's placed timing reports every bounded crossing against the 6.666 ns
-bound after global placement, before the tree is built.
+``sg13g2_buf_8`` every 600 um, found by a query on the placed design. These
+nets keep to Metal4 and Metal5, which puts their runs along the strip on
+Metal5 and their turns on Metal4, as the released flow does for its long
+nets. With the scan clock trunk's model below (first-route figures) a
+``sg13g2_buf_8`` segment of 0.6 mm takes about 0.27 ns, or 0.45 ns/mm, so the
+5.5 mm crossing needs about 2.5 ns of its 5.0 to 5.3. The trunk's wire
+figures serve for a plain signal wire too, since the extraction gave the
+double-width trunk no less resistance than a plain wire, and a plain wire has
+less capacitance. The layout's placed timing reports the bounded crossings
+against the 6.666 ns bound after global placement, before the tree is built.
 
 Test ports and hops
 ~~~~~~~~~~~~~~~~~~~
@@ -906,27 +930,32 @@ Test ports and hops
 In ``func`` the released top left ``scan_en`` free and bounded it, with the
 scan inputs and outputs, to one ``ch_clk`` period. Under 6.666 ns the enable
 reached the clock gates by about 7.2 ns, and ``scan_out[13]`` from chain 1 of
-``u_chan3`` arrived at 7.264 ns. The grade holds ``scan_en`` at 0 by case
-analysis in ``func``, as the partition's own constraints already do, because
-the tester keeps it low for the whole mode. It stays free in ``shift``, where
-its tree is timed on ``scan_clk`` at both corners. Sign-off accepts this,
-since an inserted enable must be free in some mode and it is free in
-``shift``.
+``u_chan3`` arrived at 7.264 ns. The partition's own constraints have always
+held its ``scan_en`` pin at 0 in ``func``. The grade's top does the same,
+because the chip holds ``scan_en`` low whenever it is not under test. The
+integration notes give this as a condition of the grade. It stays free in
+``shift``, where its tree is timed on ``scan_clk`` at both corners. Sign-off
+accepts this, since an inserted enable must be free in some mode and it is
+free in ``shift``.
 
-The scan inputs and outputs and the hops between clock roots keep their
-bound of one period, because they still reach the scan data pins and leave
-the last flops. A port to the far partition is split between the levels:
+With ``scan_en`` held at 0 the timer times no path into a scan data pin.
+The scan inputs then reach only the partitions' scan pins, and the last
+flops of the chains still drive the scan outputs. Both keep their bound of
+one period. A port to the far partition is split between the levels. The
+scan pins of ``u_chan3`` lie about 5.8 mm from the west end, and the top's
+share is derated by 5%:
 
 ==============================  ==================================  ==================================
 Part                            ``scan_in`` to a partition          partition to ``scan_out``
 ==============================  ==================================  ==================================
 partition's share, as the       setup at the pin, at most 1.0 ns    clock to pin, at most 1.5 ns
 views give it
-top wire, up to 5.5 mm          at most 5.4 ns (0.98 ns/mm)         at most 4.9 ns (0.89 ns/mm)
+top wire, up to 5.8 mm          (6.666 - 0.2 - 1.0) / 1.05          (6.666 - 0.2 - 1.5) / 1.05
+                                = 5.21 ns (0.90 ns/mm)              = 4.73 ns (0.82 ns/mm)
 ==============================  ==================================  ==================================
 
-Both top shares take the same repeaters as the crossings, about 2.5 ns for
-5.5 mm. A chain of the top starts and ends near the west end of its own
+Both top shares take the same repeaters as the crossings, about
+5.8 x 0.45 x 1.05 = 2.74 ns. A chain of the top starts and ends near the west end of its own
 flops, so its port wires are no longer than those to the partitions.
 
 Scan chains
@@ -952,15 +981,18 @@ part, which lies about 250 um west of the assembler, so each of chains 18 to
 21 crosses twice, from ``ch_clkN`` into ``mem_clk`` and back. The chain
 description of the hand-off names all eight crossings.
 
-At the fast corner the ``mem_clk`` sinks near assembler 0 arrive about
-0.22 ns after those of ``ch_clk0`` in ``shift`` (run ``eco-2``), and the
-difference falls to the east. A hop from the earlier root to the later one
-loses hold by that skew. The flow's hold repair runs in ``shift`` at both
-corners and puts delay cells on such a hop. A lock-up latch is not used,
-because one delay cell covers a skew of 0.22 ns, and a latch would take half
-a ``scan_clk`` period and add a sink to a root's clock net. In ``func`` the
-hops are bounded to 6.666 ns with no hold check, since ``scan_en`` is low and
-the two clocks never meet there.
+A hop from the earlier root to the later one loses hold by the skew between
+the two roots' trees in ``shift``. On release 1.1's top the ``mem_clk`` sinks
+near assembler 0 arrived about 0.22 ns after those of ``ch_clk0`` at the fast
+corner (run ``eco-2``), and the grade rebuilds both trees, so the grade's
+figure is read on its own routed top and recorded with the delay cells of
+each hop. The flow's hold repair runs in ``shift`` at both corners and puts
+delay cells on such a hop. The ``scan_clk`` skew limit of 0.8 ns bounds the
+miss, which three ``sg13g2_dlygate4sd3_1`` cells (about 0.29 ns each at the
+fast corner) cover. A lock-up latch is therefore not used. It would be a
+clock sink of its own in one root's tree, open for half a ``scan_clk``
+period, and would have to be named in the chain description. In ``func`` the hops need no bound. With ``scan_en`` held at 0 the timer
+times no path into a scan data pin, so the two clocks never meet there.
 
 Scan clock trunk
 ~~~~~~~~~~~~~~~~
@@ -972,7 +1004,8 @@ grid's via stacks, and the first-route figures above (2.2 ohm/um) give
 0.43 ns/mm at that pitch. The router cannot hold a wire as routed before
 signal routing (it stalls on fixed wires), so the grade takes the trunk's
 dependence on routing away by its pitch. With ``sg13g2_buf_16`` every
-0.6 mm, 10 repeaters from the port to 5.4 mm, the same model gives:
+0.6 mm, nine repeaters from the port to 4.8 mm, the last 0.34 mm before the
+``ch_clk3`` tap at 5.14 mm, the same model gives:
 
 ================================  ==============  ==============  ==============
 Figure                            Rerouted        First route     Worse than any
@@ -984,7 +1017,9 @@ latest sink (+0.21 + 1.85 ns)     3.83 ns         4.29 ns         4.60 ns
 ================================  ==============  ==============  ==============
 
 The spread between routings falls from 0.74 ns to 0.46 ns, and even the
-first-route figures leave 0.31 ns of the 4.6 ns limit. The nearer roots get
+first-route figures leave 0.31 ns of the 4.6 ns limit. Scaled to the
+re-layouts that read 4.63 to 4.69 ns (about 2.4 ohm/um), the grade's trunk
+gives about 4.37 ns, 0.23 ns inside the limit. The nearer roots get
 delay behind their taps, as released, so the skew stays near 0.35 ns. The
 project's clock check reads insertion and skew on the routed top at both
 corners.

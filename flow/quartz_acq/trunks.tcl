@@ -81,14 +81,18 @@ proc sink_x {iterm} {
   expr {([$box xMin] + [$box xMax]) / 2}
 }
 
+proc output_pin {master} {
+  expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}
+}
+
 # Place a trunk buffer, kept from the repairs, with a net of its own on its
 # output
-proc trunk_buffer {name x y input} {
+proc trunk_buffer {name x y input {master sg13g2_buf_16}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block "${name}_out"]
   [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $output
+  [$buffer findITerm [output_pin $master]] connect $output
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
@@ -98,11 +102,11 @@ proc trunk_buffer {name x y input} {
 
 # Drive sinks from a net through a chain of repeaters at the given x
 # positions along the strip, each sink from the segment that passes it
-proc repeater_chain {name net sinks positions y} {
+proc repeater_chain {name net sinks positions y {master sg13g2_buf_16}} {
   set segments {}
   set input $net
   foreach x $positions {
-    set input [trunk_buffer ${name}_repeater_[expr {[llength $segments] / 2}] $x $y $input]
+    set input [trunk_buffer ${name}_repeater_[expr {[llength $segments] / 2}] $x $y $input $master]
     lappend segments $x $input
   }
   foreach iterm $sinks {
@@ -143,26 +147,46 @@ set sinks [take_sinks $port_net]
 if {[llength $sinks] != 6} {
   error "scan_clk reaches [llength $sinks] pins, expected the six root muxes"
 }
-set taps {}
-foreach iterm $sinks {
-  set mux [$iterm getInst]
-  set tap_name scan_clk_tap_[llength $taps]
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $tap_name]
-  set tap_net [odb::dbNet_create $block ${tap_name}_out]
-  [$tap findITerm X] connect $tap_net
-  $iterm connect $tap_net
-  $tap setLocation {*}[$mux getLocation]
-  $tap setPlacementStatus PLACED
-  lappend taps [$tap findITerm A]
-}
+
 # A grade's settings may set the repeaters' distances from the west edge
-# in SCAN_CLK_REPEATERS, in um.
+# in SCAN_CLK_REPEATERS, in um, and their cell in SCAN_CLK_REPEATER_CELL.
+# With inverters, a tap behind an odd number of them inverts once more.
 set distances [list $::env(TOP_WEST_END) 1000 2000 3000 4000 5000]
 if {[info exists ::env(SCAN_CLK_REPEATERS)]} {
   set distances $::env(SCAN_CLK_REPEATERS)
 }
 set positions [lmap x $distances {um $x}]
-repeater_chain scan_clk $port_net $taps $positions $trunk_y
+set repeater_cell sg13g2_buf_16
+if {[info exists ::env(SCAN_CLK_REPEATER_CELL)]} {
+  set repeater_cell $::env(SCAN_CLK_REPEATER_CELL)
+}
+set inverting [string match sg13g2_inv_* $repeater_cell]
+
+set taps {}
+foreach iterm $sinks {
+  set mux [$iterm getInst]
+  set tap_cell sg13g2_buf_4
+  if {$inverting} {
+    set passed 0
+    foreach position $positions {
+      if {[sink_x $iterm] >= $position} {
+        incr passed
+      }
+    }
+    if {max($passed, 1) % 2} {
+      set tap_cell sg13g2_inv_4
+    }
+  }
+  set tap_name scan_clk_tap_[llength $taps]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] $tap_name]
+  set tap_net [odb::dbNet_create $block ${tap_name}_out]
+  [$tap findITerm [output_pin $tap_cell]] connect $tap_net
+  $iterm connect $tap_net
+  $tap setLocation {*}[$mux getLocation]
+  $tap setPlacementStatus PLACED
+  lappend taps [$tap findITerm A]
+}
+repeater_chain scan_clk $port_net $taps $positions $trunk_y $repeater_cell
 foreach iterm $taps {
   [$iterm getInst] setDoNotTouch 1
 }

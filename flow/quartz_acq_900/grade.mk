@@ -2,10 +2,12 @@
 
 # Long wires
 #
-# Every net that runs more than 1 mm along the block gets a sg13g2_buf_8
-# every 600 um on Metal4 and Metal5, ahead of the stock repair. The crossings
-# to channel 3 and the test ports' wires then fit one ch_clk period of
-# 6.666 ns, as the plan derives.
+# Every net that runs from the west end more than 1 mm along the block, a
+# crossing or a test port's wire, gets a sg13g2_buf_8 every 600 um on
+# Metal3 to Metal5, ahead of the stock repair. The crossings to channel 3
+# and the test ports' wires then fit one ch_clk period of 6.666 ns, as the
+# plan derives. The pitch stays under the 700 um from which the global
+# route's step sends a net to Metal4 and Metal5 alone.
 export REPEATER_SPAN = 1000
 export REPEATER_PITCH = 600
 
@@ -17,7 +19,14 @@ export SCAN_SHARED_FLOPS = 240
 
 # Scan clock trunk
 #
-# A repeater every 0.6 mm, ten from the port to 5.4 mm, so that the trunk's
+# A repeater every 0.6 mm, nine from the port to 4.8 mm, so that the trunk's
 # delay to the far root fits 4.6 ns of insertion however the router threads
 # it between the grid's via stacks.
-export SCAN_CLK_REPEATERS = 250 600 1200 1800 2400 3000 3600 4200 4800 5400
+export SCAN_CLK_REPEATERS = 250 600 1200 1800 2400 3000 3600 4200 4800
+
+# The trunk's segments are routed ahead of the signal wires
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/trunk_lead.tcl
+
+# Inverters of size 16 carry the trunk: one stage a repeater instead of a
+# buffer's two, which took 0.19 of the 0.27 ns of each 600 um segment
+export SCAN_CLK_REPEATER_CELL = sg13g2_inv_16

@@ -7,6 +7,23 @@ set dbu [$block getDbUnitsPerMicron]
 set repeater [get_lib_cells sg13g2_buf_8]
 set pitch [expr {round($::env(REPEATER_PITCH) * $dbu)}]
 set span_limit [expr {round($::env(REPEATER_SPAN) * $dbu)}]
+set west_end [expr {round(($::env(TOP_WEST_END) + 50) * $dbu)}]
+set stub_limit [expr {round(300 * $dbu)}]
+
+# Repeaters stand in the rows of the strip between the partitions and the
+# FIFOs, two rows clear of each
+set partition_top 0
+set fifo_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [string match acq_channel* [$master getName]]} {
+    set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
+  } elseif {[$master isBlock]} {
+    set fifo_bottom [expr {min($fifo_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set strip_bottom [expr {$partition_top + round(2 * 3.78 * $dbu)}]
+set strip_top [expr {$fifo_bottom - round(2 * 3.78 * $dbu)}]
 
 proc pin_x {object} {
   set box [$object getBBox]
@@ -18,32 +35,41 @@ proc pin_y {object} {
   expr {([$box yMin] + [$box yMax]) / 2}
 }
 
-# Find the nets that run more than the span along the strip
+# Find the nets that run from the west end more than the span along the
+# strip: the crossings between the bus and channel control, and the test
+# ports' wires, which one ch_clk period bounds. The memory domain's long
+# nets, on a 10 ns clock, keep the released repair.
 #
-# Clock nets, the block reset (repeated by the trunk script), and nets with
-# a kept cell on them (the scan enable tree, the trunks' cells) are left
-# alone. Each net left has one driver, a cell or an input port.
+# Clock nets (left to the trunk script and the tree builder), the block
+# reset (repeated by the trunk script), the static test inputs and nets with
+# a kept cell on them (the scan enable tree) are left alone. Each net left
+# has one driver, a cell or an input port. A pin is kept as a pair of its
+# kind, cell pin or port, and the object.
+set clock_ports {ch_clk0 ch_clk1 ch_clk2 ch_clk3 mem_clk hclk scan_clk}
 set long_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {$name in {rst_n scan_en scan_mode scan_rst_n}} {
+  if {$name in [concat $clock_ports {rst_n scan_en scan_mode scan_rst_n}]} {
     continue
   }
   set driver ""
   set loads {}
-  set kept 0
+  set skip 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$inst isDoNotTouch]} {
-      set kept 1
+      set skip 1
     }
     if {[$iterm isOutputSignal]} {
-      set driver $iterm
+      set driver [list pin $iterm]
+      if {[string match *clk_mux* [$inst getName]] || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        set skip 1
+      }
     } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
+      lappend loads [list pin $iterm]
     }
   }
   foreach bterm [$net getBTerms] {
@@ -52,16 +78,16 @@ foreach net [$block getNets] {
       continue
     }
     if {[$bterm getIoType] eq "INPUT"} {
-      set driver [lindex $pins 0]
+      set driver [list port [lindex $pins 0]]
     } else {
-      lappend loads [lindex $pins 0]
+      lappend loads [list port [lindex $pins 0]]
     }
   }
-  if {$kept || $driver eq "" || [llength $loads] == 0} {
+  if {$skip || $driver eq "" || [llength $loads] == 0} {
     continue
   }
-  set xs [lmap object [concat [list $driver] $loads] {pin_x $object}]
-  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span_limit} {
+  set xs [lmap object [concat [list $driver] $loads] {pin_x [lindex $object 1]}]
+  if {[tcl::mathfunc::min {*}$xs] < $west_end && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span_limit} {
     lappend long_nets [list $net $driver $loads]
   }
 }
@@ -69,46 +95,46 @@ foreach net [$block getNets] {
 # Repeat each long net from its far end back towards its driver
 #
 # A repeater stands every pitch along the way from the driver to the
-# farthest load, at the height that the line from the driver to that load
-# has there. Each load goes behind the last repeater that the signal has
-# passed on its way to it, so that loads between repeaters keep short stubs.
+# farthest load, in the strip's rows at the height of the end that lies in
+# the strip, so that the repeaters of different nets spread over the rows.
+# Each load goes behind the last repeater that the signal has passed on its
+# way to it, so that loads between repeaters keep short stubs.
 set added 0
 foreach entry $long_nets {
   lassign $entry net driver loads
   set name [$net getName]
-  keep_net_layers Metal4-Metal5 $name
-  set start_x [pin_x $driver]
-  set start_y [pin_y $driver]
+  keep_net_layers Metal3-Metal5 $name
+  set start_x [pin_x [lindex $driver 1]]
+  set start_y [pin_y [lindex $driver 1]]
   set far_x $start_x
   set far_y $start_y
   foreach load $loads {
-    if {abs([pin_x $load] - $start_x) >= abs($far_x - $start_x)} {
-      set far_x [pin_x $load]
-      set far_y [pin_y $load]
+    set x [pin_x [lindex $load 1]]
+    if {abs($x - $start_x) >= abs($far_x - $start_x)} {
+      set far_x $x
+      set far_y [pin_y [lindex $load 1]]
     }
   }
+  set y [expr {min($strip_top, max($strip_bottom, $start_y, $far_y))}]
   set direction [expr {$far_x >= $start_x ? 1 : -1}]
   set length [expr {abs($far_x - $start_x)}]
   set count [expr {int(($length - 1) / $pitch)}]
   set behind {}
   for {set step $count} {$step >= 1} {incr step -1} {
     set x [expr {$start_x + $direction * $step * $pitch}]
-    set y [expr {round($start_y + ($far_y - $start_y) * double($step * $pitch) / $length)}]
     set pins $behind
+    set nearer {}
     foreach load $loads {
-      if {$direction * ([pin_x $load] - $x) < 0} {
-        continue
-      }
-      if {[$load getObjectType] eq "dbBPin"} {
-        lappend pins [get_ports [[$load getBTerm] getName]]
+      lassign $load kind object
+      if {$direction * ([pin_x $object] - $x) < 0} {
+        lappend nearer $load
+      } elseif {$kind eq "port"} {
+        lappend pins [get_ports [[$object getBTerm] getName]]
       } else {
-        lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        lappend pins [get_pins [[$object getInst] getName]/[[$object getMTerm] getName]]
       }
     }
-    set loads [lmap load $loads {
-      if {$direction * ([pin_x $load] - $x) >= 0} continue
-      set load
-    }]
+    set loads $nearer
     if {[llength $pins] == 0} {
       continue
     }
@@ -119,7 +145,38 @@ foreach entry $long_nets {
     incr added
   }
 }
-puts "long_wires: [llength $long_nets] nets over $::env(REPEATER_SPAN) um, $added repeaters of sg13g2_buf_8 every $::env(REPEATER_PITCH) um on Metal4 and Metal5"
+puts "long_wires: [llength $long_nets] nets from the west end over $::env(REPEATER_SPAN) um, $added repeaters of sg13g2_buf_8 every $::env(REPEATER_PITCH) um"
+
+# Keep the segments between repeaters on Metal3 to Metal5, the two layers
+# that run along the strip and Metal4 for the turns, and leave the short
+# stubs to the loads between them free. On Metal4 and Metal5 alone, the
+# segments took more tracks than the rows beside FIFO 0 hold, and the
+# detailed route began with 23,800 violations there.
+set kept 0
+set freed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![string match long_wire* $name]} {
+    continue
+  }
+  set xs {}
+  foreach iterm [$net getITerms] {
+    lappend xs [pin_x $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend xs [pin_x $bpin]
+    }
+  }
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $stub_limit} {
+    keep_net_layers Metal3-Metal5 $name
+    incr kept
+  } else {
+    free_net_layers $name
+    incr freed
+  }
+}
+puts "long_wires: $kept segments kept on Metal3 to Metal5, $freed short ones left free"
 
 # Repair the rest as the released flow does, scan_mode freed for it
 unset_case_analysis [get_ports scan_mode]
