@@ -15,6 +15,14 @@ plan's two trial layouts of run ``eco-2`` and before the layout that the
 release takes, and it changed the plan's text and the integration notes, not
 the chains.
 
+Rows G1 to G5 are the failing cases found for the 900 MSa/s grade of
+release 1.3 in a reading of its targets against the released plan,
+constraints and bench, after a trial of the released bench at 6.666 ns.
+Rows V1 to V12 come from a review of the grade's plan by a reviewer who had
+no part in it and got only the requirements and the plan, made before the
+grade's first layout run. Each row was checked against the design before it
+was acted on, and the runs named in them are those of the grade's records.
+
 A serious fault breaks a requirement as the plan stood, and a minor one weakens
 a margin or a check. Bench runs are named by their ``+test`` argument, and
 layout runs by their record under ``runs/``. As of the release, every bench
@@ -251,3 +259,145 @@ synthesized and routed netlists.
        cells.
      - the stage's crossing report in run ``eco-2``, and hold in ``shift`` at
        both corners in run ``release-1.2``
+   * - G1
+     - The ``backpressure`` run fails at 6.8 and 6.666 ns and passes from
+       6.9 ns. The reading blamed the bench's skip of at most 399 dropped
+       beats, but that limit is only in release 1.0's bench. Release 1.2's
+       bench fails instead in its counter-clear sweeps, which look for
+       ``ch_clkN`` edges at one phase of ``hclk``: at 6.666 ns the phases
+       drift by 0.67 ps an edge, so no edge qualifies. The RTL is not at
+       fault.
+     - serious
+     - The grade's bench patch finds a phase that holds for a sweep, bounds
+       the skip by the beats the model holds, and checks that a dropped run
+       fits the stall that made it.
+     - ``test=backpressure`` and ``test=link_drain`` failing before and
+       passing after at seeds 6, 13 and 21, run ``bench-5``
+   * - G2
+     - The worst crossing at 7.5 ns took 7.243 ns over up to 5.5 mm, so its
+       +0.257 ns becomes -0.577 ns under the 6.666 ns bound, with about 100
+       wires a channel on the same run.
+     - serious
+     - The plan derives the crossing wire budget. Every net from the west
+       end longer than 1 mm gets ``sg13g2_buf_8`` every 600 um on Metal3 to
+       Metal5, found by query, and placed timing reports the bounded
+       crossings after global placement.
+     - bounded crossings in the grade's placed timing and its sign-off,
+       ``func`` slow, run ``grade-6``
+   * - G3
+     - ``scan_out[13]`` arrives at 7.264 ns, ``scan_en`` at the clock gates by
+       about 7.2 ns, and ``scan_in[20]`` and ``[21]`` carry 6.6 to 6.8 ns of
+       wire, all under the same 6.666 ns bound. The partition's own sign-off
+       does not see its share.
+     - serious
+     - ``scan_en`` is held at 0 by case analysis in ``func`` at the top, as
+       the partition already does, and stays free in ``shift``. The scan
+       ports and the hops keep the 6.666 ns bound, split between the levels
+       in the plan and met by the same repeaters as the crossings. No
+       blanket false path.
+     - flat timing in ``func`` at both corners and the grade's top sign-off,
+       run ``grade-6``
+   * - G4
+     - The released memory contract (a beat in two cycles of three) is below
+       the grade's need of three in four, so a compliant memory makes every
+       channel drop one beat in nine after its FIFO has filled.
+     - serious
+     - The integration notes state the grade's condition: four beats in five
+       cycles on average, no stall over 3.41 us and 5,120 cycles at four in
+       five between such stalls. A phase of ``backpressure`` runs 80 us at
+       four in five with all channels at full rate and no drop.
+     - ``test=backpressure``, run ``bench-5`` (a probe at two in three drops
+       105 beats a channel)
+   * - G5
+     - The specification said the domains leave reset at the second edge
+       after ``rst_n`` rises, but ``rst_n`` takes up to about 5.6 ns to the
+       far synchronizers, so it can be the third, at either grade.
+     - minor
+     - The interface specification says "second or third" and why.
+     - reading of the interface specification
+   * - V1
+     - The grade's rule of ``mem_wready`` low in at most one cycle of five
+       forbids the 3.41 us stall and the drain that the same paragraph relies
+       on.
+     - serious
+     - The condition is an average of four in five, a longest stall of
+       341 cycles and 5,120 cycles at four in five between stalls, in the
+       plan and the integration notes.
+     - ``test=backpressure`` at four in five, run ``bench-5``. No bench run
+       drains a full stall at four in five, which stays open.
+   * - V2
+     - The crossing budget used the 0.2 ns uncertainty of ``ch_clkN`` for
+       every crossing, where status, answer and read data are taken on
+       ``hclk`` with 0.5 ns.
+     - minor
+     - Each crossing is budgeted with its capture clock's uncertainty:
+       5.30 ns into channel control and 5.02 ns into the bus.
+     - the grade's sign-off, ``func`` slow, run ``grade-6``
+   * - V3
+     - Repeated crossings kept to Metal4 and Metal5 put about 230 nets at one
+       cut of the strip on Metal5 alone.
+     - minor
+     - The segments keep to Metal3 to Metal5. Metal4 and Metal5 alone did
+       fail at detailed routing in runs ``grade-1`` and ``grade-2``.
+     - detailed routing of runs ``grade-3`` to ``grade-6``
+   * - V4
+     - The scan-port split took 5.5 mm where the far partition's scan pins
+       lie 5.8 mm out, and left out the 5% derate.
+     - minor
+     - The split uses 5.8 mm and derated shares of 5.21 and 4.73 ns.
+     - flat timing in ``func``, run ``grade-6``
+   * - V5
+     - A repeater at 5.4 mm lies beyond the last tap at 5.14 mm and drives
+       no sink.
+     - minor
+     - Nine repeaters, from the port to 4.8 mm.
+     - the clock check, run ``grade-6``
+   * - V6
+     - The hop skew of 0.22 ns and the reason against a lock-up latch came
+       from release 1.1's tree, which the grade rebuilds.
+     - minor
+     - The hops' hold is read on the grade's routed top and repaired by the
+       flow with delay cells, bounded by the 0.8 ns skew limit. The latch's
+       reason is restated for a rebuilt tree.
+     - hold in ``shift`` at both corners, the grade's sign-off, run
+       ``grade-6``
+   * - V7
+     - "The tester keeps it low" cannot justify ``scan_en`` at 0 in
+       ``func``, and the plan's mode section said ``func`` leaves it free.
+     - minor
+     - The reason is that the chip holds ``scan_en`` low outside test, a
+       condition of the grade in the integration notes, and the mode section
+       states each level's treatment.
+     - reading of the plan and the integration notes
+   * - V8
+     - The grade's throughput row was missing, and nothing said that the
+       grade's bench runs at 6.666 ns.
+     - minor
+     - Every grade run adds ``+period_ns=6.666``, and the plan gives
+       6 x 150 = 900 MSa/s.
+     - ``FIGURE input_msps`` 900.090, run ``bench-5``
+   * - V9
+     - The partition at 6.666 ns keeps about 0.12 ns on its worst paths.
+     - none
+     - The plan states the fallback: the layout's repair, and an RTL change
+       only on a placed-timing report that the layout cannot close.
+     - the partition's sign-off, run ``grade-6``
+   * - V10
+     - The crossing wire budget of 5.30 ns and the 0.45 ns/mm estimate.
+     - none
+     - None.
+     - bounded crossings, run ``grade-6``
+   * - V11
+     - The trunk figures recompute, but calibrated to the re-layouts the
+       margin is 0.23 ns, not 0.31 ns.
+     - none
+     - The plan gives both. The first routed trunk then missed by 0.14 ns,
+       because the model left out the buffer's delay, and the trunk was
+       changed to inverters.
+     - the clock check, runs ``grade-3`` and ``grade-6``
+   * - V12
+     - Chains of 550, 531 and 524 flops, 3,177 in all, the rates, latency
+       and restart of the grade.
+     - none
+     - None.
+     - the chain map at 570 flops and the scan shift, run ``grade-6``

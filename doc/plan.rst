@@ -912,17 +912,33 @@ channel control the uncertainty is ``ch_clkN``'s 0.2 ns, and into the bus
 
 The released layout spent 1.15 ns/mm because its long nets were repeated by
 the stock repair with whatever buffer it chose, often size 2, every 700 um.
-The grade repeats every net that spans more than 1 mm along the strip with
-``sg13g2_buf_8`` every 600 um, found by a query on the placed design. These
-nets keep to Metal4 and Metal5, which puts their runs along the strip on
-Metal5 and their turns on Metal4, as the released flow does for its long
-nets. With the scan clock trunk's model below (first-route figures) a
+The grade repeats every net that runs from the west end more than 1 mm along
+the strip, which takes in every crossing and every test port's wire, with
+``sg13g2_buf_8`` every 600 um, found by a query on the placed design (360
+nets and 1,937 repeaters in run ``grade-3``). The repeaters stand in the
+strip's rows between the partitions and the FIFOs, at the height of the
+net's end in the strip, so that those of different nets spread over the
+rows. The segments between them keep to Metal3 to Metal5, the two layers
+that run along the strip and Metal4 for the turns, and the short stubs to
+loads between repeaters stay free. The memory domain's long nets, on a 10 ns
+clock, keep the released repair.
+
+With the scan clock trunk's model below (first-route figures) a
 ``sg13g2_buf_8`` segment of 0.6 mm takes about 0.27 ns, or 0.45 ns/mm, so the
 5.5 mm crossing needs about 2.5 ns of its 5.0 to 5.3. The trunk's wire
 figures serve for a plain signal wire too, since the extraction gave the
 double-width trunk no less resistance than a plain wire, and a plain wire has
 less capacitance. The layout's placed timing reports the bounded crossings
 against the 6.666 ns bound after global placement, before the tree is built.
+
+Two other choices failed at detailed routing. Repeating every net over 1 mm
+on Metal4 and Metal5 alone (run ``grade-1``, 2,989 repeaters) and the west
+end's nets every 800 um (run ``grade-2``, whose 800 um segments the global
+route's step sent to Metal4 and Metal5 again) left Metal5 in the rows beside
+the FIFOs short of tracks. The router began with 77,329 and 23,800
+violations, against 2,976 on the released top, and the runs were stopped.
+The pitch of 600 um stays under the 700 um from which that step moves a net
+to Metal4 and Metal5 alone.
 
 Test ports and hops
 ~~~~~~~~~~~~~~~~~~~
@@ -938,10 +954,10 @@ integration notes give this as a condition of the grade. It stays free in
 accepts this, since an inserted enable must be free in some mode and it is
 free in ``shift``.
 
-With ``scan_en`` held at 0 the timer times no path into a scan data pin.
-The scan inputs then reach only the partitions' scan pins, and the last
-flops of the chains still drive the scan outputs. Both keep their bound of
-one period. A port to the far partition is split between the levels. The
+The scan inputs and outputs keep their bound of one period, because the
+timer still times the paths into the scan data pins of the chains' first
+flops, with ``scan_en`` held at 0, and the last flops drive the scan
+outputs. A port to the far partition is split between the levels. The
 scan pins of ``u_chan3`` lie about 5.8 mm from the west end, and the top's
 share is derated by 5%:
 
@@ -991,8 +1007,9 @@ delay cells on such a hop. The ``scan_clk`` skew limit of 0.8 ns bounds the
 miss, which three ``sg13g2_dlygate4sd3_1`` cells (about 0.29 ns each at the
 fast corner) cover. A lock-up latch is therefore not used. It would be a
 clock sink of its own in one root's tree, open for half a ``scan_clk``
-period, and would have to be named in the chain description. In ``func`` the hops need no bound. With ``scan_en`` held at 0 the timer
-times no path into a scan data pin, so the two clocks never meet there.
+period, and would have to be named in the chain description. In ``func`` the
+hops are bounded to 6.666 ns with no hold check, since ``scan_en`` is low and
+the two clocks never meet there.
 
 Scan clock trunk
 ~~~~~~~~~~~~~~~~
@@ -1002,10 +1019,11 @@ insertion against 4.6 ns, because the trunk's delay followed the router. Its
 1.0 mm segments were routed with 38 to 80 single-cut vias each, around the
 grid's via stacks, and the first-route figures above (2.2 ohm/um) give
 0.43 ns/mm at that pitch. The router cannot hold a wire as routed before
-signal routing (it stalls on fixed wires), so the grade takes the trunk's
-dependence on routing away by its pitch. With ``sg13g2_buf_16`` every
-0.6 mm, nine repeaters from the port to 4.8 mm, the last 0.34 mm before the
-``ch_clk3`` tap at 5.14 mm, the same model gives:
+signal routing (it stalls on fixed wires). The grade therefore routes the
+trunk's segments ahead of the signal wires, each within 10% and 20 um of the
+box around its pins, and shortens the pitch to 0.6 mm, nine repeaters from
+the port to 4.8 mm, the last 0.34 mm before the ``ch_clk3`` tap at 5.14 mm.
+With ``sg13g2_buf_16`` the same model gives:
 
 ================================  ==============  ==============  ==============
 Figure                            Rerouted        First route     Worse than any
@@ -1023,6 +1041,20 @@ gives about 4.37 ns, 0.23 ns inside the limit. The nearer roots get
 delay behind their taps, as released, so the skew stays near 0.35 ns. The
 project's clock check reads insertion and skew on the routed top at both
 corners.
+
+The model missed the buffer's own share. On the grade's first routed top
+(run ``grade-3``) each 0.6 mm segment took 0.27 to 0.30 ns: 0.19 ns in the
+``sg13g2_buf_16`` with a 0.18 ns input edge and 0.14 pF of load, and 0.09 ns
+in the wire. The tap of ``ch_clk3`` was reached at 2.37 ns, and the latest
+sink at 4.737 ns, over the limit. Routing the segments first made them
+straight, with no Metal4 jog, but saved only 0.04 ns (run ``grade-4``),
+because the wire was not the larger part. The trunk's repeaters are now
+``sg13g2_inv_16``, one stage each instead of a buffer's two, and a tap that
+lies behind an odd number of them is an ``sg13g2_inv_4``, so that every root
+takes ``scan_clk`` in its own polarity. In run ``grade-6`` the segment takes
+0.19 ns (0.35 ns/mm), the ``ch_clk3`` tap is reached at 1.75 ns, and the
+clock check reads 4.107 ns of insertion and 0.532 ns of skew at the slow
+corner, 2.056 and 0.510 ns at the fast one.
 
 Power
 ~~~~~

@@ -12,6 +12,19 @@ acq_channel,setup_slack_ns,0.951859
 acq_channel,synth_cells,9211
 acq_channel,timed_endpoints,8268
 acq_channel,wire_length_um,555300
+acq_channel_900,bench_input_msps,900.09
+acq_channel_900,cell_area_um2,177733
+acq_channel_900,core_area_um2,873423
+acq_channel_900,die_area_um2,890504
+acq_channel_900,excepted_endpoints,0
+acq_channel_900,exceptions,3
+acq_channel_900,hold_slack_ns,0.057872
+acq_channel_900,period_ns,6.666
+acq_channel_900,power_mw,34.5784
+acq_channel_900,setup_slack_ns,0.57282
+acq_channel_900,synth_cells,9321
+acq_channel_900,timed_endpoints,8268
+acq_channel_900,wire_length_um,577360
 quartz_acq,bench_input_msps,800
 quartz_acq,cell_area_um2,389463
 quartz_acq,core_area_um2,5.92438e+06

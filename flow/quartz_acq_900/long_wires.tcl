@@ -41,18 +41,61 @@ proc pin_y {object} {
 # nets, on a 10 ns clock, keep the released repair.
 #
 # Clock nets (left to the trunk script and the tree builder), the block
-# reset (repeated by the trunk script), the static test inputs and nets with
+# reset and the clears that gates make from it (repeated by the trunk
+# script), the static test inputs and nets with
 # a kept cell on them (the scan enable tree) are left alone. Each net left
 # has one driver, a cell or an input port. A pin is kept as a pair of its
 # kind, cell pin or port, and the object.
 set clock_ports {ch_clk0 ch_clk1 ch_clk2 ch_clk3 mem_clk hclk scan_clk}
+set trunk_owned [dict create]
+foreach name [concat $clock_ports {rst_n scan_en scan_mode scan_rst_n}] {
+  dict set trunk_owned $name 1
+}
+
+# Gather the nets behind those ports through the port buffers and the
+# buffers that placement put on them, and from rst_n also through the gates
+# that read it, which the trunk script takes apart and repeats anew
+proc owned_nets {net gates} {
+  upvar trunk_owned trunk_owned
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set left $gates
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      if {$gates == 0} {
+        continue
+      }
+      set left [expr {$gates - 1}]
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" \
+          && ![dict exists $trunk_owned [[$output getNet] getName]]} {
+        dict set trunk_owned [[$output getNet] getName] 1
+        owned_nets [$output getNet] $left
+      }
+    }
+  }
+}
+foreach name [dict keys $trunk_owned] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    owned_nets $net [expr {$name eq "rst_n"}]
+  }
+}
+
 set long_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {$name in [concat $clock_ports {rst_n scan_en scan_mode scan_rst_n}]} {
+  if {[dict exists $trunk_owned $name]} {
     continue
   }
   set driver ""
@@ -68,6 +111,7 @@ foreach net [$block getNets] {
       if {[string match *clk_mux* [$inst getName]] || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
         set skip 1
       }
+
     } elseif {[$iterm isInputSignal]} {
       lappend loads [list pin $iterm]
     }
@@ -146,6 +190,12 @@ foreach entry $long_nets {
   }
 }
 puts "long_wires: [llength $long_nets] nets from the west end over $::env(REPEATER_SPAN) um, $added repeaters of sg13g2_buf_8 every $::env(REPEATER_PITCH) um"
+
+# Keep the repeaters at their size. The repairs, which time these nets on
+# the flow's estimated wires and the partitions' views, sized nearly all of
+# them down to sg13g2_buf_1 and _2 in run grade-6, whose extracted wires
+# then took up to 1.0 ns a segment.
+set_dont_touch [get_cells long_wire_repeater*]
 
 # Keep the segments between repeaters on Metal3 to Metal5, the two layers
 # that run along the strip and Metal4 for the turns, and leave the short
