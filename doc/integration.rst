@@ -121,6 +121,69 @@ chain description into your test program. The chain order and lengths of
 chains 16 to 21 differ from release 1.1, so patterns made for release 1.1
 do not apply.
 
+Release 1.3, the 900 MSa/s grade
+--------------------------------
+
+Release 1.3 is a faster grade of the same block. Every ``ch_clkN`` runs at
+150 MHz, so each channel takes 900 MSa/s. The function, the registers, the
+scan ports, the outline, the pins and the pin order are release 1.2's, and
+the top's LEF equals release 1.0's, so the grade takes the same place on the
+chip. Both levels are laid out again from synthesis. Use the grade's views
+only with ``ch_clkN`` at 150 MHz or slower, and release 1.2's views with the
+800 MSa/s grade.
+
+==========================  ============================================================
+View                        In release 1.3, against release 1.2
+==========================  ============================================================
+``acq_channel`` views       replace: GDS, LEF, Liberty, netlist and SPEF of the grade's
+                            partition (same pins and outline)
+``quartz_acq`` LEF          unchanged, equal to release 1.0's
+``quartz_acq`` GDS          replace
+``quartz_acq`` netlist      replace
+``quartz_acq`` SPEF         replace, every corner
+``quartz_acq`` Liberty      replace, every corner
+``func`` SDC                replace: ``ch_clkN`` at 6.666 ns, every bound at 6.666 ns,
+                            ``scan_en`` held at 0
+``shift`` SDC               replace, with the same constraints as release 1.2
+Chain description           replace: same chain lengths, new order and crossings
+==========================  ============================================================
+
+``make handoff`` gathers the grade's views in ``build/handoff/release-1.3``
+beside the earlier sets, with its own ``MANIFEST``.
+
+The grade asks more of the chip than release 1.2 in three places:
+
+* The memory must take, with all four channels at R = 1 and D = 1, at least
+  four beats in every five ``mem_clk`` cycles on average, must stall for no
+  more than 3.41 us (341 cycles), the cover of a FIFO at 150 MHz, and must
+  run at least 5,120 cycles at four in five between two such stalls. The
+  channels then need three beats in four. A memory that meets release 1.2's
+  two in three makes every channel drop one beat in nine once its FIFO has
+  filled.
+* ``scan_en`` must be low whenever the chip is not under test. The
+  functional constraints hold it at 0, and nothing times it in ``func``.
+* ``ch_clkN``, the crossings, ``rst_n`` and ``adcN_link_up`` are timed to
+  6.666 ns. The port budgets are unchanged.
+
+Clock insertion and skew of the grade, flat across both levels at the slow
+corner (run ``grade-8``):
+
+============  ==============================  ========  ==================================
+Clock         Port to latest sink             Skew      Notes
+============  ==============================  ========  ==================================
+``ch_clkN``   2.38 to 2.55 ns                 0.29 to   1.19 to 1.20 ns of it inside the
+                                              0.44 ns   partition
+``mem_clk``   2.26 ns                         0.32 ns
+``hclk``      1.18 ns                         0.04 ns
+``scan_clk``  4.16 ns, in ``shift``           0.58 ns   every register of the block
+============  ==============================  ========  ==================================
+
+The grade's ``scan_clk`` trunk is carried by inverters, and every root still
+takes the clock in its own polarity. Chains 16 to 21 have the lengths and
+contents of release 1.2's, so a pattern takes 550 shift cycles, but their
+order and crossings come from the grade's layout: load the grade's chain
+description into your test program.
+
 Placement
 ---------
 
@@ -236,11 +299,14 @@ clock. A glitch low on it stops the channel, which is why it must come from a
 register.
 
 ``rst_n`` resets every domain at once. The bus, memory and channel control
-domains leave reset at the second rising edge of their clock after
-``rst_n`` rises, so those clocks must run for that. ``ahb_hreadyout`` is high
-and ``ahb_hresp`` low during reset. Transfers are served from the one whose
-address phase is sampled at the third ``hclk`` edge after ``rst_n`` rises, and
-earlier ones are ignored. ``mem_wvalid`` is low while the memory domain is in reset. The
+domains leave reset at the second or the third rising edge of their clock
+after ``rst_n`` rises at the port, so those clocks must run for that. It is
+the third when the rise reaches the domain's synchronizer too late for the
+first edge, which can happen at the far end of the block, where it takes up
+to one ``ch_clk`` period. ``ahb_hreadyout`` is high and ``ahb_hresp`` low
+during reset. Transfers are served from the first whose address phase is
+sampled after the bus domain's release, at the third or the fourth ``hclk``
+edge after ``rst_n`` rises, and earlier ones are ignored. ``mem_wvalid`` is low while the memory domain is in reset. The
 partitions stay in reset until software starts their channel.
 
 Memory port

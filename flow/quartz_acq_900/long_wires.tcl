@@ -89,6 +89,48 @@ foreach name [dict keys $trunk_owned] {
   }
 }
 
+# Whether a signal reaches the west end, from this net back through the
+# buffers ahead of it or on through those behind it. The port buffers and
+# the stock repair's buffers can stand far along the strip, so a net of a
+# crossing need not itself reach the west end.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}
+}
+
+proc reaches_west {net direction depth} {
+  upvar west_end west_end
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      if {[pin_x $bpin] < $west_end} {
+        return 1
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[pin_x $iterm] < $west_end} {
+      return 1
+    }
+    if {$depth == 0 || ![is_buffer $inst]} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      set next [$other getNet]
+      if {$next eq "NULL" || $next eq $net} {
+        continue
+      }
+      if {($direction eq "back" && [$iterm isOutputSignal] && [$other isInputSignal]) \
+          || ($direction eq "on" && [$iterm isInputSignal] && [$other isOutputSignal])} {
+        if {[reaches_west $next $direction [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set long_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
@@ -131,7 +173,8 @@ foreach net [$block getNets] {
     continue
   }
   set xs [lmap object [concat [list $driver] $loads] {pin_x [lindex $object 1]}]
-  if {[tcl::mathfunc::min {*}$xs] < $west_end && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span_limit} {
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span_limit \
+      && ([reaches_west $net back 8] || [reaches_west $net on 8])} {
     lappend long_nets [list $net $driver $loads]
   }
 }

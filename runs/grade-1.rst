@@ -1,0 +1,137 @@
+grade-1 to grade-8: the 900 MSa/s grade laid out
+==================================================
+
+Release 1.3 lays release 1.2's RTL out again with ``ch_clkN`` at 6.666 ns,
+in the layout copy ``build/grade`` that ``make grade-copy`` refreshes. These
+are the layout runs of the working checkout that decided its settings, from
+the first synthesis to the layout that the grade's sign-off takes. The
+partition needed one run. The top needed eight, each started from the stage
+that its change touched.
+
+Synthesis
+---------
+
+Synthesis at the slow corner with the grade's constraints, same settings as
+released:
+
+===========  =======================  ======================  =================
+Level        Cells                    Area (um2)              Estimated slack
+===========  =======================  ======================  =================
+partition    9,324 (7.5 ns: 9,214)    423,867 (7.5: 422,412)  +0.12 ns (+0.08)
+top          see the sign-off figure  no partition inside
+===========  =======================  ======================  =================
+
+The partition's estimate is the path from ``u_scheduler.lane_mask[0]`` into
+``g_mac[0].u_mac.product_high[22]``, the same class of path as at 7.5 ns.
+No RTL change was needed.
+
+Partition
+---------
+
+The partition was laid out with the released floorplan, pins, macro places
+and settings. It routed with no violation in 31 s on 8 threads. The flow's
+final report read +0.557 ns of setup and +0.196 ns of hold at the slow
+corner and +0.069 ns of hold at the fast one. Its sign-off passed (below).
+
+Top, runs grade-1 to grade-8
+----------------------------
+
+=========  ===============================================  =========================  ==========================================
+Run        Change                                           Result                     Cause and next step
+=========  ===============================================  =========================  ==========================================
+grade-1    every net over 1 mm: ``sg13g2_buf_8`` every      router began with 77,329   Metal5 in the rows above the partitions
+           600 um on Metal4 and Metal5 (792 nets, 2,989     violations (released:      and beside FIFO 0 short of tracks; the
+           repeaters)                                       2,976), 19,494 after six   memory domain's nets need none of it;
+                                                            passes; stopped            repeaters placed over the partitions
+grade-2    only nets from the west end (360), every         router began with 23,800,  the global route's step sent the 800 um
+           800 um, short stubs free                         Metal5 shorts beside       segments back to Metal4 and Metal5
+                                                            FIFO 0; stopped
+grade-3    every 600 um, segments on Metal3 to Metal5,      routed clean (2,803 at     ``scan_clk`` 4.737 ns against 4.6: the
+           repeaters in the strip's rows                    first); sign-off timing    trunk took 0.27 to 0.30 ns a 0.6 mm
+                                                            met; hop bounds match      segment; with ``scan_en`` low no path
+                                                            nothing                    runs through a scan data pin
+grade-4    trunk segments routed first, within 10% of       segments straight, but     the buffer is 0.19 ns of each 0.27 ns
+           their pins' box                                  4.697 ns                   segment, not the wire
+grade-5    trunk of ``sg13g2_inv_16``; hop bounds           tree step: ``mem_clk``     the flow's timer times the hops into the
+           dropped                                          setup -1.88 ns on 4 hops;  scan data pins at 20 ns edges 2 ps
+                                                            route gate stopped         apart; a hop ends at that pin
+grade-6    hop bounds to the scan data pins of the other    clock check passed         flat timing -0.567 ns from ``scan_in[8]``:
+           root's flops                                     (4.107 ns); sign-off       the repairs had sized the repeaters
+                                                            timing met                 down to size 1 and 2
+grade-7    repeaters kept at size; the trunks' own nets     flat timing -0.328 ns      the port buffers and the stock repair's
+           left out of the query                            from ``scan_in[15]``       buffers stood 3 mm out, and the rest of
+                                                                                       the wire was a chain of size 1 buffers
+grade-8    the query follows a signal through buffers to    all met, below             taken by the grade's sign-off
+           the west end (368 nets, 1,936 repeaters)
+=========  ===============================================  =========================  ==========================================
+
+Run grade-1's violations lay in the rows just above the partitions from
+x = 0.5 to 4 mm, and beside FIFO 0. Its repeaters had been put on the line
+from driver to load, which for a bus register at the west end passes over
+the partitions, and legalization packed them into the first rows of the
+strip. In run grade-2 the 800 um segments spanned more than the 700 um from
+which the released global-route step sends a net to Metal4 and Metal5 alone,
+which undid their Metal3 to Metal5 range.
+
+The sign-off timing of run grade-3, on the partition's hand-off views, met
+every setup and hold check, but its ``exceptions`` check failed: the hop
+bounds named ``-through`` the scan data pins, where a path ends, and matched
+nothing. Sign-off's timer, like the flow's, does time a path into a scan
+data pin with ``scan_en`` held at 0. The hop bounds now name those pins as
+endpoints, with the launching root's clock as the start.
+
+Run grade-6 met every check on the views, yet flat timing missed the bound
+from ``scan_in[8]`` into ``u_chan2`` by 0.567 ns. The partition's Liberty
+view folds its inner clock latency (1.2 ns) into the setup at its scan pins,
+which a bound with ``-ignore_clock_latency`` does not allow at the flat
+level. Of the 1,937 repeaters, 286 had been sized down to ``sg13g2_buf_1``
+and 575 to ``_2`` at placement already, and those took up to 1.0 ns a
+segment once extracted.
+
+The ``scan_clk`` trunk in each run, at the slow corner on the extracted
+routed top:
+
+=========  =====================  ========================  ==========================  ==================
+Run        Repeater               One 0.6 mm segment        ``ch_clk3`` tap reached     Insertion, skew
+=========  =====================  ========================  ==========================  ==================
+grade-3    ``sg13g2_buf_16``      0.27 to 0.30 ns           2.37 ns                     4.737, 0.451 ns
+grade-4    same, routed first     0.27 ns, no Metal4 jog    2.29 ns                     4.697 ns (flow)
+grade-6    ``sg13g2_inv_16``      0.19 ns                   1.75 ns                     4.107, 0.532 ns
+grade-8    same                   0.19 ns                   1.75 ns                     4.161, 0.577 ns
+=========  =====================  ========================  ==========================  ==================
+
+Run grade-8
+-----------
+
+The timing ECO on the routed top added 107 port buffers and 15 ``scan_clk``
+delay cells, and changed 987 cells and 1,640 nets:
+
+===========  ========================  ========================
+Scene        Setup before / after      Hold before / after
+===========  ========================  ========================
+func slow    +0.671 / +0.726 ns        +0.157 / +0.369 ns
+func fast    +2.528 / +2.483 ns        +0.034 / +0.124 ns
+shift slow   +12.228 / +12.481 ns      -0.287 / +0.236 ns
+shift fast   +23.243 / +23.479 ns      -0.381 / +0.135 ns
+===========  ========================  ========================
+
+These are the flow's figures on its own extraction. The project's checks on
+sign-off's extraction, flat across both levels:
+
+==============================  =================================================
+Check                           Result
+==============================  =================================================
+flat timing, ``func`` slow      setup +0.560 ns, hold +0.231 ns, crossings and
+                                test ports +1.185 ns at worst (``ch_clk2``),
+                                recovery +0.805 ns
+flat timing, ``shift``          hold +0.128 ns slow, +0.074 ns fast
+``scan_clk``                    4.161 ns and 0.577 ns slow, 2.199 and 0.543 ns
+                                fast (limits 4.6 and 0.8 ns)
+``ch_clkN``                     2.38 to 2.55 ns, skew 0.29 to 0.44 ns, 1.19 to
+                                1.20 ns inside the partition
+``mem_clk``, ``hclk``           2.264 / 0.319 ns and 1.181 / 0.035 ns
+chains                          22, longest 550 (chain 16), 8 crossings
+==============================  =================================================
+
+Not run on these layouts: the workload on the routed netlists, and the
+extra DRC decks at the top.
