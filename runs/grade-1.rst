@@ -1,11 +1,11 @@
-grade-1 to grade-8: the 900 MSa/s grade laid out
+grade-1 to grade-9: the 900 MSa/s grade laid out
 ==================================================
 
 Release 1.3 lays release 1.2's RTL out again with ``ch_clkN`` at 6.666 ns,
 in the layout copy ``build/grade`` that ``make grade-copy`` refreshes. These
 are the layout runs of the working checkout that decided its settings, from
 the first synthesis to the layout that the grade's sign-off takes. The
-partition needed one run. The top needed eight, each started from the stage
+partition needed one run. The top needed nine, each started from the stage
 that its change touched.
 
 Synthesis
@@ -61,8 +61,13 @@ grade-6    hop bounds to the scan data pins of the other    clock check passed  
 grade-7    repeaters kept at size; the trunks' own nets     flat timing -0.328 ns      the port buffers and the stock repair's
            left out of the query                            from ``scan_in[15]``       buffers stood 3 mm out, and the rest of
                                                                                        the wire was a chain of size 1 buffers
-grade-8    the query follows a signal through buffers to    all met, below             taken by the grade's sign-off
-           the west end (368 nets, 1,936 repeaters)
+grade-8    the query follows a signal through buffers to    all of the project's       sign-off: 28 checks passed; capacitance
+           the west end (368 nets, 1,936 repeaters)         checks met                 73.4 fF at FIFO 0's ``B_DOUT[22]`` (64);
+                                                                                       16 scan inputs into the partitions with
+                                                                                       no crossing entry
+grade-9    capacitance repaired 35% inside its limits;      SIGNOFF PASS, every        taken by the release
+           the partitions' scan inputs listed as a static   project check met
+           crossing
 =========  ===============================================  =========================  ==========================================
 
 Run grade-1's violations lay in the rows just above the partitions from
@@ -98,21 +103,32 @@ grade-3    ``sg13g2_buf_16``      0.27 to 0.30 ns           2.37 ns             
 grade-4    same, routed first     0.27 ns, no Metal4 jog    2.29 ns                     4.697 ns (flow)
 grade-6    ``sg13g2_inv_16``      0.19 ns                   1.75 ns                     4.107, 0.532 ns
 grade-8    same                   0.19 ns                   1.75 ns                     4.161, 0.577 ns
+grade-9    same                   0.19 ns                                               4.135, 0.777 ns
 =========  =====================  ========================  ==========================  ==================
 
-Run grade-8
+In run grade-8 sign-off failed two checks and passed the other 28. The wire
+from FIFO 0's ``B_DOUT[22]`` to its register, 0.7 mm east of the pin, read
+63.2 fF in the flow's extraction and 73.4 fF in sign-off's, over the SRAM's
+64 fF. The flow repaired capacitance 20% inside the limit before routing
+only. Run grade-9 repairs it 35% inside, which also covers the 12% of
+sign-off's slow corner, and the net reads 31.2 fF. The crossings check found
+the 16 scan inputs of the partitions' chains asynchronous, since they are
+bounded by ``set_max_delay``, with no entry. With ``scan_en`` held by the
+constraints rather than by the configuration alone, the check no longer
+takes them as 0. They are listed as a static crossing, with the reason.
+Run grade-9
 -----------
 
-The timing ECO on the routed top added 107 port buffers and 15 ``scan_clk``
-delay cells, and changed 987 cells and 1,640 nets:
+The timing ECO on the routed top added 4 port buffers and 15 ``scan_clk``
+delay cells, and changed 1,065 cells and 1,866 nets:
 
 ===========  ========================  ========================
 Scene        Setup before / after      Hold before / after
 ===========  ========================  ========================
-func slow    +0.671 / +0.726 ns        +0.157 / +0.369 ns
-func fast    +2.528 / +2.483 ns        +0.034 / +0.124 ns
-shift slow   +12.228 / +12.481 ns      -0.287 / +0.236 ns
-shift fast   +23.243 / +23.479 ns      -0.381 / +0.135 ns
+func slow    +0.560 / +0.611 ns        +0.177 / +0.378 ns
+func fast    +2.414 / +2.414 ns        +0.045 / +0.123 ns
+shift slow   +12.168 / +13.276 ns      -0.211 / +0.194 ns
+shift fast   +23.269 / +23.689 ns      -0.339 / +0.134 ns
 ===========  ========================  ========================
 
 These are the flow's figures on its own extraction. The project's checks on
@@ -121,17 +137,42 @@ sign-off's extraction, flat across both levels:
 ==============================  =================================================
 Check                           Result
 ==============================  =================================================
-flat timing, ``func`` slow      setup +0.560 ns, hold +0.231 ns, crossings and
-                                test ports +1.185 ns at worst (``ch_clk2``),
-                                recovery +0.805 ns
-flat timing, ``shift``          hold +0.128 ns slow, +0.074 ns fast
-``scan_clk``                    4.161 ns and 0.577 ns slow, 2.199 and 0.543 ns
+flat timing, ``func`` slow      setup +0.560 ns, crossings and test ports
+                                +1.325 ns at worst (``ch_clk2``), recovery
+                                +0.703 ns
+flat timing, hold               +0.058 ns in ``func``, +0.074 ns in ``shift``
+``scan_clk``                    4.135 ns and 0.777 ns slow, 2.043 and 0.511 ns
                                 fast (limits 4.6 and 0.8 ns)
-``ch_clkN``                     2.38 to 2.55 ns, skew 0.29 to 0.44 ns, 1.19 to
+``ch_clkN``                     2.49 to 2.75 ns, skew 0.37 to 0.57 ns, 1.19 to
                                 1.20 ns inside the partition
-``mem_clk``, ``hclk``           2.264 / 0.319 ns and 1.181 / 0.035 ns
+``mem_clk``, ``hclk``           2.152 / 0.269 ns and 1.157 / 0.049 ns
 chains                          22, longest 550 (chain 16), 8 crossings
 ==============================  =================================================
+
+The skews of ``scan_clk`` (0.777 ns) and ``ch_clk2`` (0.566 ns) are within
+25 ps and 35 ps of their limits. In run grade-8, before the wider repair,
+they were 0.577 and 0.359 ns. The extra buffers of that repair moved the
+balance of the trees. This margin is thin and stays open.
+
+Each crossing of the chains, in ``shift`` at the fast corner after the
+flow's hold repair (the capture flop's clock against the launch flop's):
+
+=======  =====================  =========================  ============
+Chain    Crossing               Capture clock later by     Hold slack
+=======  =====================  =========================  ============
+18       ``ch_clk0`` to mem     +0.444 ns                  +0.371 ns
+18       mem to ``ch_clk0``     -0.107 ns                  +0.473 ns
+19       ``ch_clk1`` to mem     +0.357 ns                  +0.324 ns
+19       mem to ``ch_clk1``     +0.006 ns                  +0.346 ns
+20       ``ch_clk2`` to mem     +0.243 ns                  +0.283 ns
+20       mem to ``ch_clk2``     +0.121 ns                  +0.457 ns
+21       ``ch_clk3`` to mem     +0.110 ns                  +0.238 ns
+21       mem to ``ch_clk3``     +0.268 ns                  +0.413 ns
+=======  =====================  =========================  ============
+
+The largest skew, 0.444 ns, is covered by the flow's hold cells, so no
+lock-up latch is needed. These figures come from a timing session of the
+flat design that is not committed.
 
 Not run on these layouts: the workload on the routed netlists, and the
 extra DRC decks at the top.

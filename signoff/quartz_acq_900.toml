@@ -107,6 +107,12 @@ from = ["adc*_link_up"]
 modes = ["func"]
 reason = "link-up clears the link-up register without a clock and is released through two flops on ch_clkN"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_chan*.scan_in"]
+reason = "the scan inputs of the partitions' chains, which reach only the scan data pins of each chain's first flop; the chip holds scan_en low in func, so they are never selected, and the functional constraints hold scan_en at 0 and bound these inputs to one ch_clk period"
+
 # The bus slave ignores the burst type, the protection and the sequential
 # flag of a transfer, as an AHB-Lite slave without wrapping bursts may,
 # since every beat carries its own address.

@@ -30,3 +30,10 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/trunk_lead.tcl
 # Inverters of size 16 carry the trunk: one stage a repeater instead of a
 # buffer's two, which took 0.19 of the 0.27 ns of each 600 um segment
 export SCAN_CLK_REPEATER_CELL = sg13g2_inv_16
+
+# Capacitance is repaired 35% inside its limits. Sign-off's slow corner
+# extracts 12% more capacitance than the flow, and the flow's own final
+# extraction read 63.2 fF on the wire from FIFO 0's B_DOUT[22] to its
+# register, which sign-off read as 73.4 fF against the SRAM's 64 fF (run
+# grade-8).
+export CAP_MARGIN = 35
