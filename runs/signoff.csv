@@ -39,6 +39,20 @@ quartz_acq,setup_slack_ns,0.256688
 quartz_acq,synth_cells,10657
 quartz_acq,timed_endpoints,27136
 quartz_acq,wire_length_um,3.5918e+06
+quartz_acq_900,bench_input_msps,900.09
+quartz_acq_900,cell_area_um2,408186
+quartz_acq_900,core_area_um2,5.92438e+06
+quartz_acq_900,die_area_um2,5.99613e+06
+quartz_acq_900,excepted_endpoints,1134
+quartz_acq_900,exceptions,21
+quartz_acq_900,hold_slack_ns,0.122686
+quartz_acq_900,max_delays_ns,6.666
+quartz_acq_900,period_ns,6.666
+quartz_acq_900,power_mw,170.431
+quartz_acq_900,setup_slack_ns,0.50379
+quartz_acq_900,synth_cells,10850
+quartz_acq_900,timed_endpoints,23952
+quartz_acq_900,wire_length_um,3.6117e+06
 quartz_acq_clear,bench_input_msps,800
 quartz_acq_clear,cell_area_um2,391263
 quartz_acq_clear,core_area_um2,5.92438e+06
