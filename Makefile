@@ -470,6 +470,14 @@ pictures: build/top/eco/$(TOP).def $(CHANNEL)/final/$(PARTITION).png
 	convert build/top/eco/$(TOP).png -resize 1200x doc/images/$(TOP).png
 	convert $(CHANNEL)/final/$(PARTITION).png -resize 700x -colors 64 runs/$(PARTITION).png
 
+# Picture of the grade's routed top
+.PHONY: picture-grade
+picture-grade:
+	@$(call HIER_NEED,$(GRADE)/build/top/eco/$(TOP).def $(GRADE)/build/channel/views/$(PARTITION).lef,picture)
+	QT_QPA_PLATFORM=offscreen TOP_PLACE=$(GRADE)/build/top/eco TOP_CHANNEL_LEF=$(GRADE)/build/channel/views/$(PARTITION).lef \
+	  openroad -no_init -exit flow/quartz_acq/picture.tcl
+	convert $(GRADE)/build/top/eco/$(TOP).png -resize 1200x doc/images/$(TOP)_900.png
+
 # DRC of the release 1.1 top with the kit's extra rule decks as well, as
 # drc-extra-top runs it on release 1.0's top
 CLEAR_DRC_EXTRA := $(CLEAR)/drc_extra

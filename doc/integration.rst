@@ -178,6 +178,11 @@ Clock         Port to latest sink             Skew      Notes
 ``scan_clk``  4.16 ns, in ``shift``           0.58 ns   every register of the block
 ============  ==============================  ========  ==================================
 
+The grade draws 170.4 mW on the sustained workload at 150 MHz, against
+155.1 mW for release 1.2 at 133.3 MHz, of which 34.6 mW in each partition
+(sign-off's power check, with activity from a run without cell delays). Its
+static IR drop is 0.084% at the top and 0.054% in a partition.
+
 The grade's ``scan_clk`` trunk is carried by inverters, and every root still
 takes the clock in its own polarity. Chains 16 to 21 have the lengths and
 contents of release 1.2's, so a pattern takes 550 shift cycles, but their

@@ -1061,5 +1061,6 @@ Power
 
 Dynamic power in the channel domains grows with the clock. Release 1.2's
 workload drew 155 mW, of which about 125 mW in the four partitions, so the
-grade is expected near 170 mW (estimate). Sign-off measures it from the
-workload at 150 MHz.
+grade was expected near 170 mW (estimate). Sign-off measured 170.4 mW from
+the workload at 150 MHz, of which 34.6 mW in each partition (run
+``grade-9``).
