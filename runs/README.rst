@@ -32,6 +32,16 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 `eco-2`_         quartz_acq   scan ECO 1.2, full sign-off    +0.236    0         +0.136               0    391,533
 `release-1.2`_   all four     make signoff --release, clean  +0.236    0         +0.136               0    391,533
 `drc-extra-3`_   quartz_acq   DRC of 1.2 with extra decks                                             0
+`bench-5`_       both         RTL bench of the grade, 6.666
+`grade-1`_       grade top    detailed route stopped         +0.743    0                    2                   385,449
+`grade-2`_       grade top    detailed route stopped         +0.455    0                    0
+`grade-3`_       grade top    routed, sign-off timing        +0.217    0         +0.130     1         0
+`grade-4`_       grade top    routed, ECO, flow's timing     +0.217    0         +0.135     1         0
+`grade-5`_       grade top    global route, gate stopped     -1.900    -7.468    -0.063     2
+`grade-6`_       grade top    routed, flat timing failed     +0.203    0         +0.118     1         0
+`grade-7`_       grade top    routed, flat timing failed     +0.409    0         +0.126     1         0
+`grade-8`_       grade top    full sign-off, 2 checks fail   +0.618    0         +0.124     1         0    408,830
+`grade-9`_       grade, both  full sign-off, with record     +0.504    0         +0.123     1         0    408,186
 ===============  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -61,4 +71,14 @@ Run              Level        Stage reached                  WNS (ns)  TNS (ns) 
 .. _drc-extra-2: release-1.1.rst
 .. _eco-2: eco-2.rst
 .. _release-1.2: release-1.2.rst
+.. _bench-5: bench-5.rst
+.. _grade-1: grade-1.rst
+.. _grade-2: grade-1.rst
+.. _grade-3: grade-1.rst
+.. _grade-4: grade-1.rst
+.. _grade-5: grade-1.rst
+.. _grade-6: grade-1.rst
+.. _grade-7: grade-1.rst
+.. _grade-8: grade-1.rst
+.. _grade-9: grade-1.rst
 .. _drc-extra-3: release-1.2.rst
