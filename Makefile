@@ -470,6 +470,67 @@ pictures: build/top/eco/$(TOP).def $(CHANNEL)/final/$(PARTITION).png
 	convert build/top/eco/$(TOP).png -resize 1200x doc/images/$(TOP).png
 	convert $(CHANNEL)/final/$(PARTITION).png -resize 700x -colors 64 runs/$(PARTITION).png
 
+# Skew and hold across each crossing of the grade's chains between clock
+# roots, in shift at both corners, on the routed levels' extracted wires
+.PHONY: grade-crossings
+grade-crossings: grade-copy
+	$(GRADE_MAKE) scan-map $(GRADE_CHECK_SETTINGS)
+	$(GRADE_MAKE) build/hier/wires/$(TOP)_slow.spef build/hier/wires/$(TOP)_fast.spef \
+	  build/hier/wires/$(PARTITION)_slow.spef build/hier/wires/$(PARTITION)_fast.spef
+	cd $(GRADE) && for corner in slow fast; do \
+	  CHAIN_MAP=build/checks/grade_scan/chains.map FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) \
+	    FLAT_TOP_NETLIST=build/top/eco/$(TOP).v FLAT_PARTITION_NETLIST=build/channel/final/$(PARTITION).v \
+	    FLAT_TOP_SPEF=build/hier/wires/$(TOP)_$$corner.spef FLAT_PARTITION_SPEF=build/hier/wires/$(PARTITION)_$$corner.spef \
+	    FLAT_MODE=shift FLAT_CORNER=$$corner FLAT_SDC=constraints/$(TOP)_shift.sdc \
+	    $(HIER_TIMER) scripts/chain_crossings.tcl > build/checks/grade_scan/crossings_$$corner.log 2>&1 || status=1; \
+	  grep "^chain crossings" build/checks/grade_scan/crossings_$$corner.log; \
+	done; exit $${status:-0}
+
+# The crossing check on a bad map, whose first crossing names a flop that
+# the netlist does not hold: it must fail
+.PHONY: grade-crossings-test
+grade-crossings-test: grade-crossings
+	cd $(GRADE) && sed '0,/^crossing /s/^\(crossing .*\) \([^ ]*\)$$/\1 \2_missing/' \
+	  build/checks/grade_scan/chains.map > build/checks/grade_scan/bad_crossing.map
+	cd $(GRADE) && grep -q "_missing$$" build/checks/grade_scan/bad_crossing.map
+	cd $(GRADE) && if CHAIN_MAP=build/checks/grade_scan/bad_crossing.map FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) \
+	    FLAT_TOP_NETLIST=build/top/eco/$(TOP).v FLAT_PARTITION_NETLIST=build/channel/final/$(PARTITION).v \
+	    FLAT_TOP_SPEF=build/hier/wires/$(TOP)_fast.spef FLAT_PARTITION_SPEF=build/hier/wires/$(PARTITION)_fast.spef \
+	    FLAT_MODE=shift FLAT_CORNER=fast FLAT_SDC=constraints/$(TOP)_shift.sdc \
+	    $(HIER_TIMER) scripts/chain_crossings.tcl > build/checks/grade_scan/bad_crossing.log 2>&1; then \
+	  echo "chain crossings: the bad map passed, it must fail"; exit 1; fi
+	grep "FAIL" $(GRADE)/build/checks/grade_scan/bad_crossing.log
+	@echo "PASS chain crossings test: the bad map failed as it must"
+
+# The grade's sustained workload at RTL and on its routed netlists, with its
+# bench at 6.666 ns
+GRADE_WORKLOAD_SETTINGS = WORKLOAD=build/workload_grade WORKLOAD_PERIOD_NS=6.666 \
+  WORKLOAD_RTL_DIR=$(GRADE_BENCH_COPY)/rtl WORKLOAD_BENCH_DIR=$(GRADE_BENCH_COPY)/tb \
+  WORKLOAD_TOP_NETLIST=$(GRADE)/build/top/eco/$(TOP).v \
+  WORKLOAD_PARTITION_NETLIST=$(GRADE)/build/channel/final/$(PARTITION).v
+.PHONY: workload-grade-seeds workload-grade-gates
+workload-grade-seeds: $(GRADE_BENCH_APPLIED)
+	$(MAKE) --no-print-directory workload-seeds $(GRADE_WORKLOAD_SETTINGS)
+
+workload-grade-gates: $(GRADE_BENCH_APPLIED)
+	@$(call HIER_NEED,$(GRADE)/build/top/eco/$(TOP).v $(GRADE)/build/channel/final/$(PARTITION).v,workload)
+	$(MAKE) --no-print-directory workload-gates $(GRADE_WORKLOAD_SETTINGS)
+
+# DRC of the grade's top with the kit's extra rule decks as well, which its
+# configuration leaves out. Run it alone, in the background.
+GRADE_DRC_EXTRA := build/drc_extra_grade
+.PHONY: drc-extra-grade
+drc-extra-grade:
+	@$(call HIER_NEED,$(GRADE)/build/top/eco/$(TOP).gds,extra DRC)
+	rm -rf $(GRADE_DRC_EXTRA)
+	mkdir -p $(GRADE_DRC_EXTRA)
+	cp $(GRADE)/build/top/eco/$(TOP).def $(GRADE)/build/top/eco/$(TOP).gds $(GRADE_DRC_EXTRA)/
+	sed -e 's|^extra_rules = false|extra_rules = true|' \
+	  -e 's|build/grade/build/top/eco/$(TOP)\.|$(GRADE_DRC_EXTRA)/$(TOP).|' \
+	  -e '1i patience = $(TOP_DRC_PATIENCE)' signoff/$(TOP)_900.toml > $(GRADE_DRC_EXTRA)/$(TOP)_900.toml
+	grep -qx "extra_rules = true" $(GRADE_DRC_EXTRA)/$(TOP)_900.toml
+	signoff run $(GRADE_DRC_EXTRA)/$(TOP)_900.toml --only drc --out build/signoff/$(TOP)_900_drc_extra
+
 # Picture of the grade's routed top
 .PHONY: picture-grade
 picture-grade:

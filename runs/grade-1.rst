@@ -171,8 +171,13 @@ Chain    Crossing               Capture clock later by     Hold slack
 =======  =====================  =========================  ============
 
 The largest skew, 0.444 ns, is covered by the flow's hold cells, so no
-lock-up latch is needed. These figures come from a timing session of the
-flat design that is not committed.
+lock-up latch is needed. ``make grade-crossings`` prints these figures from
+the chain map at both corners (``scripts/chain_crossings.tcl``), and fails on
+a crossing that it cannot find or whose hold slack is negative;
+``make grade-crossings-test`` shows it failing on a map with a wrong flop
+name. At the slow corner the hold slacks are +0.592 to +1.880 ns. The
+trunk's arrivals above come from a timing session of the flat design that
+is not committed.
 
 Not run on these layouts: the workload on the routed netlists, and the
 extra DRC decks at the top.
