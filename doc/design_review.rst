@@ -283,7 +283,7 @@ synthesized and routed netlists.
        Metal5, found by query, and placed timing reports the bounded
        crossings after global placement.
      - bounded crossings in the grade's placed timing and its sign-off,
-       ``func`` slow, run ``grade-6``
+       ``func`` slow, run ``release-1.3``
    * - G3
      - ``scan_out[13]`` arrives at 7.264 ns, ``scan_en`` at the clock gates by
        about 7.2 ns, and ``scan_in[20]`` and ``[21]`` carry 6.6 to 6.8 ns of
@@ -296,7 +296,7 @@ synthesized and routed netlists.
        in the plan and met by the same repeaters as the crossings. No
        blanket false path.
      - flat timing in ``func`` at both corners and the grade's top sign-off,
-       run ``grade-6``
+       run ``release-1.3``
    * - G4
      - The released memory contract (a beat in two cycles of three) is below
        the grade's need of three in four, so a compliant memory makes every
@@ -332,26 +332,26 @@ synthesized and routed netlists.
      - minor
      - Each crossing is budgeted with its capture clock's uncertainty:
        5.30 ns into channel control and 5.02 ns into the bus.
-     - the grade's sign-off, ``func`` slow, run ``grade-6``
+     - the grade's sign-off, ``func`` slow, run ``release-1.3``
    * - V3
      - Repeated crossings kept to Metal4 and Metal5 put about 230 nets at one
        cut of the strip on Metal5 alone.
      - minor
      - The segments keep to Metal3 to Metal5. Metal4 and Metal5 alone did
        fail at detailed routing in runs ``grade-1`` and ``grade-2``.
-     - detailed routing of runs ``grade-3`` to ``grade-6``
+     - detailed routing of runs ``grade-3`` to ``grade-9``
    * - V4
      - The scan-port split took 5.5 mm where the far partition's scan pins
        lie 5.8 mm out, and left out the 5% derate.
      - minor
      - The split uses 5.8 mm and derated shares of 5.21 and 4.73 ns.
-     - flat timing in ``func``, run ``grade-6``
+     - flat timing in ``func``, run ``release-1.3``
    * - V5
      - A repeater at 5.4 mm lies beyond the last tap at 5.14 mm and drives
        no sink.
      - minor
      - Nine repeaters, from the port to 4.8 mm.
-     - the clock check, run ``grade-6``
+     - the clock check, run ``release-1.3``
    * - V6
      - The hop skew of 0.22 ns and the reason against a lock-up latch came
        from release 1.1's tree, which the grade rebuilds.
@@ -359,8 +359,8 @@ synthesized and routed netlists.
      - The hops' hold is read on the grade's routed top and repaired by the
        flow with delay cells, bounded by the 0.8 ns skew limit. The latch's
        reason is restated for a rebuilt tree.
-     - hold in ``shift`` at both corners, the grade's sign-off, run
-       ``grade-6``
+     - ``make grade-crossings`` at both corners, run ``grade-9``, and hold in
+       ``shift`` in the grade's sign-off, run ``release-1.3``
    * - V7
      - "The tester keeps it low" cannot justify ``scan_en`` at 0 in
        ``func``, and the plan's mode section said ``func`` leaves it free.
@@ -381,12 +381,12 @@ synthesized and routed netlists.
      - none
      - The plan states the fallback: the layout's repair, and an RTL change
        only on a placed-timing report that the layout cannot close.
-     - the partition's sign-off, run ``grade-6``
+     - the partition's sign-off, run ``release-1.3``
    * - V10
      - The crossing wire budget of 5.30 ns and the 0.45 ns/mm estimate.
      - none
      - None.
-     - bounded crossings, run ``grade-6``
+     - bounded crossings, run ``release-1.3``
    * - V11
      - The trunk figures recompute, but calibrated to the re-layouts the
        margin is 0.23 ns, not 0.31 ns.
@@ -394,10 +394,10 @@ synthesized and routed netlists.
      - The plan gives both. The first routed trunk then missed by 0.14 ns,
        because the model left out the buffer's delay, and the trunk was
        changed to inverters.
-     - the clock check, runs ``grade-3`` and ``grade-6``
+     - the clock check, runs ``grade-3``, ``grade-6`` and ``release-1.3``
    * - V12
      - Chains of 550, 531 and 524 flops, 3,177 in all, the rates, latency
        and restart of the grade.
      - none
      - None.
-     - the chain map at 570 flops and the scan shift, run ``grade-6``
+     - the chain map at 570 flops and the scan shift, run ``release-1.3``
