@@ -21,7 +21,8 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Settings files of each stage
 PLACE_SETTINGS := $(addprefix $(CHANNEL_FLOW)/,config.mk long_wires.tcl macro_place.tcl pdn.tcl pins.tcl placed.tcl \
-                  route_layers.tcl scan_stitch.tcl scan_swap.tcl tracks.tcl)
+                  route_layers.tcl scan_stitch.tcl scan_swap.tcl tracks.tcl) \
+                  $(wildcard $(addprefix $(CHANNEL_FLOW)/,grade.mk released_pins.tcl)) $(RELEASED_CHANNEL_DEF)
 CTS_SETTINGS := $(addprefix $(CHANNEL_FLOW)/,clock.mk tree_repair.tcl stage_report.tcl)
 ROUTE_SETTINGS := $(addprefix $(CHANNEL_FLOW)/,route.mk port_diodes.tcl global_report.tcl stage_report.tcl)
 FINAL_SETTINGS := $(addprefix $(CHANNEL_FLOW)/,final_report.tcl stage_report.tcl)
