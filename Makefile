@@ -110,13 +110,14 @@ $(GRADE_BENCH_APPLIED): $(GRADE_BENCH_COPY)/inputs.sha
 
 # Layout copy of the grade, refreshed by content before each of its steps
 .PHONY: grade-copy
-grade-copy: $(GRADE_BENCH_APPLIED)
+grade-copy: $(GRADE_BENCH_APPLIED) $(CHANNEL_PLACED)
 	scripts/grade_copy.sh $(GRADE) $(GRADE_BENCH_COPY)/rtl
 
 # The grade's steps, each a make in the layout copy. The top takes the
 # partition's views only when they exist as its make starts, so each level
 # is a make of its own.
-GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE) THREADS=$(THREADS)
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE) THREADS=$(THREADS) \
+  RELEASED_CHANNEL_DEF=$(abspath $(CHANNEL_PLACED))
 GRADE_CHANNEL_VIEWS := $(foreach corner,slow typ fast,build/channel/handoff_views/$(PARTITION)_$(corner).lib)
 
 .PHONY: grade-channel grade-top grade-views signoff-grade-channel signoff-grade-top grade-checks early-grade
@@ -270,7 +271,7 @@ signoff:
 	$(MAKE) -k scan-checks || status=1; \
 	$(MAKE) -k signoff-grade-channel || status=1; \
 	$(MAKE) -k signoff-grade-top || status=1; \
-	$(MAKE) -k grade-checks || status=1; \
+	$(MAKE) -k grade-checks grade-partition-lef-check || status=1; \
 	exit $$status
 
 # The ECO's own checks of its edit list, splice, held wires and frozen except
@@ -452,7 +453,7 @@ GRADE_HANDOFF := build/handoff/release-1.3
 .PHONY: handoff-grade
 handoff-grade: grade-copy
 	$(GRADE_MAKE) views-top
-	$(MAKE) --no-print-directory clear-lef-check CLEAR_VIEWS=$(GRADE)/build/top/views
+	$(MAKE) --no-print-directory grade-lef-check
 	$(GRADE_MAKE) scan-map $(GRADE_CHECK_SETTINGS)
 	$(GRADE_MAKE) handoff-views HANDOFF=$(abspath $(GRADE_HANDOFF)) HANDOFF_RUN=$(HANDOFF_RUN) \
 	  HANDOFF_COMMIT=$(HANDOFF_COMMIT)
@@ -530,6 +531,26 @@ drc-extra-grade:
 	  -e '1i patience = $(TOP_DRC_PATIENCE)' signoff/$(TOP)_900.toml > $(GRADE_DRC_EXTRA)/$(TOP)_900.toml
 	grep -qx "extra_rules = true" $(GRADE_DRC_EXTRA)/$(TOP)_900.toml
 	signoff run $(GRADE_DRC_EXTRA)/$(TOP)_900.toml --only drc --out build/signoff/$(TOP)_900_drc_extra
+
+# The grade's top LEF against release 1.0's: the same outline, pins, pin
+# shapes and order and obstructions. The antenna figures of each pin come
+# from the grade's own wiring behind it, so they are left out.
+.PHONY: grade-lef-check
+grade-lef-check:
+	@$(call HIER_NEED,$(CLEAR_RELEASE_LEF) $(GRADE)/build/top/views/$(TOP).lef,lef compare)
+	@sha=$$(sha256sum $(CLEAR_RELEASE_LEF) | cut -c1-16); [ "$$sha" = $(CLEAR_RELEASE_LEF_SHA) ] \
+	  || { echo "lef compare: $(CLEAR_RELEASE_LEF) is not release 1.0's LEF (sha256 $$sha, not $(CLEAR_RELEASE_LEF_SHA))"; \
+	       echo "lef compare: FAIL"; exit 1; }
+	scripts/lef_compare.py --own-antenna $(CLEAR_RELEASE_LEF) $(GRADE)/build/top/views/$(TOP).lef \
+	  | tee $(GRADE)/build/top/views/lef_compare.log
+
+# The grade's partition LEF against the released partition's, in the same
+# way: its pins stand where the released partition has them
+.PHONY: grade-partition-lef-check
+grade-partition-lef-check:
+	@$(call HIER_NEED,$(CHANNEL)/views/$(PARTITION).lef $(GRADE)/build/channel/views/$(PARTITION).lef,lef compare)
+	scripts/lef_compare.py --own-antenna $(CHANNEL)/views/$(PARTITION).lef $(GRADE)/build/channel/views/$(PARTITION).lef \
+	  | tee $(GRADE)/build/channel/views/lef_compare.log
 
 # Picture of the grade's routed top
 .PHONY: picture-grade

@@ -126,9 +126,11 @@ Release 1.3, the 900 MSa/s grade
 
 Release 1.3 is a faster grade of the same block. Every ``ch_clkN`` runs at
 150 MHz, so each channel takes 900 MSa/s. The function, the registers, the
-scan ports, the outline, the pins and the pin order are release 1.2's, and
-the top's LEF equals release 1.0's, so the grade takes the same place on the
-chip. Both levels are laid out again from synthesis. Use the grade's views
+scan ports, the outline, the pins and the pin order are release 1.2's. The
+top's LEF has release 1.0's outline, pins, pin shapes, pin order and
+obstructions, so the grade takes the same place on the chip. The antenna
+figures of its pins are the grade's own, since they describe the wiring
+behind each pin: run your antenna checks with the grade's LEF. Both levels are laid out again from synthesis. Use the grade's views
 only with ``ch_clkN`` at 150 MHz or slower, and release 1.2's views with the
 800 MSa/s grade.
 
@@ -137,7 +139,8 @@ View                        In release 1.3, against release 1.2
 ==========================  ============================================================
 ``acq_channel`` views       replace: GDS, LEF, Liberty, netlist and SPEF of the grade's
                             partition (same pins and outline)
-``quartz_acq`` LEF          unchanged, equal to release 1.0's
+``quartz_acq`` LEF          replace: release 1.0's outline, pins and obstructions, with
+                            the grade's own antenna figures
 ``quartz_acq`` GDS          replace
 ``quartz_acq`` netlist      replace
 ``quartz_acq`` SPEF         replace, every corner

@@ -815,8 +815,10 @@ Release 1.3 is a faster grade of the same block. Every ``ch_clkN`` runs at
 function, the registers, the scan ports and their pins are release 1.2's, and
 ``mem_clk``, ``hclk`` and ``scan_clk``, the port budgets, the insertion and
 skew limits, the IR-drop split and both outlines stay as they are. The top's
-LEF stays equal to release 1.0's, so the grade drops into the same place on
-the chip. The crossing, ``rst_n`` and link-up bounds stay at one ``ch_clk``
+LEF keeps release 1.0's outline, pins, pin shapes, pin order and
+obstructions, so the grade drops into the same place on the chip. Only the
+antenna figures of its pins, which describe the wiring behind each pin, are
+the grade's own. The crossing, ``rst_n`` and link-up bounds stay at one ``ch_clk``
 period, now 6.666 ns. The grade's sign-off configurations are
 ``acq_channel_900`` and ``quartz_acq_900``.
 
@@ -877,7 +879,15 @@ the coefficient word into the MACs' 16x8 products. The same paths leave about
 0.12 ns at 6.666 ns. Synthesis at 6.666 ns estimates 0.12 ns to spare with
 9,324 cells (9,214 at 7.5 ns), so the partition is laid out again with the
 released floorplan, pins and settings and closes with the layout's own
-repair. Its outline, macro placement and pins stay as released.
+repair. Its outline and macro placement stay as released. The released
+flow leaves the pins to the pin placer within regions, which put them
+elsewhere for the grade's netlist (the ADC pin ``adc_data[0]`` at
+725.15 um on Metal4 against 740.51 um on Metal2), and the top's ADC pins,
+which stand below them, moved with them. The grade therefore places every
+partition pin where the released partition has it, read from the released
+partition's placed DEF, and leaves the pin placer out. The partition's LEF
+and the top's are then checked against the released ones for outline, pins,
+shapes, order and obstructions.
 
 Reset release must reach the whole partition within one cycle. The released
 partition's worst recovery slack was 1.808 ns at 7.5 ns, so the same tree

@@ -72,10 +72,22 @@ def main():
     parser = argparse.ArgumentParser(description="Compare a LEF abstract with a reference")
     parser.add_argument("reference")
     parser.add_argument("candidate")
+    parser.add_argument("--own-antenna", action="store_true",
+                        help="leave out the antenna figures, which the candidate's own wiring sets")
     arguments = parser.parse_args()
 
     reference_macro, reference = read_lef(arguments.reference)
     candidate_macro, candidate = read_lef(arguments.candidate)
+    if arguments.own_antenna:
+        # Count the pins whose antenna figures differ, then compare the rest
+        antenna = lambda lines: [line for line in lines if line.split()[:1] and line.split()[0].startswith("ANTENNA")]
+        reference_pins = sections(reference)
+        candidate_pins = sections(candidate)
+        changed = sum(1 for name in reference_pins if name.startswith("pin ") and name in candidate_pins
+                      and antenna(reference_pins[name]) != antenna(candidate_pins[name]))
+        print(f"lef compare: {changed} pins differ in antenna figures, left out as the candidate's own")
+        reference = [line for line in reference if not antenna([line])]
+        candidate = [line for line in candidate if not antenna([line])]
     reference_parts = sections(reference)
     candidate_parts = sections(candidate)
     pins = sum(1 for name in reference_parts if name.startswith("pin "))

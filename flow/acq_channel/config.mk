@@ -71,3 +71,6 @@ export POST_RESIZE_TCL = $(CHANNEL_FLOW_DIR)/placed.tcl
 # Later stages
 include $(CHANNEL_FLOW_DIR)/clock.mk
 include $(CHANNEL_FLOW_DIR)/route.mk
+
+# Settings of a faster grade, which only the grade's layout copy holds
+-include $(CHANNEL_FLOW_DIR)/grade.mk
