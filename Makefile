@@ -271,7 +271,7 @@ signoff:
 	$(MAKE) -k scan-checks || status=1; \
 	$(MAKE) -k signoff-grade-channel || status=1; \
 	$(MAKE) -k signoff-grade-top || status=1; \
-	$(MAKE) -k grade-checks grade-partition-lef-check || status=1; \
+	$(MAKE) -k grade-checks grade-partition-lef-check grade-crossings || status=1; \
 	exit $$status
 
 # The ECO's own checks of its edit list, splice, held wires and frozen except

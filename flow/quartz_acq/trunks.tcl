@@ -165,28 +165,44 @@ set inverting [string match sg13g2_inv_* $repeater_cell]
 set taps {}
 foreach iterm $sinks {
   set mux [$iterm getInst]
-  set tap_cell sg13g2_buf_4
-  if {$inverting} {
-    set passed 0
-    foreach position $positions {
-      if {[sink_x $iterm] >= $position} {
-        incr passed
-      }
-    }
-    if {max($passed, 1) % 2} {
-      set tap_cell sg13g2_inv_4
-    }
-  }
   set tap_name scan_clk_tap_[llength $taps]
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] $tap_name]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $tap_name]
   set tap_net [odb::dbNet_create $block ${tap_name}_out]
-  [$tap findITerm [output_pin $tap_cell]] connect $tap_net
+  [$tap findITerm X] connect $tap_net
   $iterm connect $tap_net
   $tap setLocation {*}[$mux getLocation]
   $tap setPlacementStatus PLACED
   lappend taps [$tap findITerm A]
 }
 repeater_chain scan_clk $port_net $taps $positions $trunk_y $repeater_cell
+
+# A tap behind an odd number of inverters becomes an inverter itself, by the
+# segment that the chain gave it
+if {$inverting} {
+  set inverted {}
+  foreach iterm $taps {
+    set tap [$iterm getInst]
+    if {![regexp {^scan_clk_repeater_(\d+)_out$} [[$iterm getNet] getName] -> segment]} {
+      error "[plain_name $tap] hangs on [[$iterm getNet] getName], not on a trunk segment"
+    }
+    if {($segment + 1) % 2 == 0} {
+      lappend inverted $iterm
+      continue
+    }
+    set name [plain_name $tap]
+    set input [$iterm getNet]
+    set output [[$tap findITerm X] getNet]
+    set location [$tap getLocation]
+    odb::dbInst_destroy $tap
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] $name]
+    [$tap findITerm A] connect $input
+    [$tap findITerm Y] connect $output
+    $tap setLocation {*}$location
+    $tap setPlacementStatus PLACED
+    lappend inverted [$tap findITerm A]
+  }
+  set taps $inverted
+}
 foreach iterm $taps {
   [$iterm getInst] setDoNotTouch 1
 }
