@@ -1,12 +1,12 @@
-grade-1 to grade-9: the 900 MSa/s grade laid out
-==================================================
+grade-1 to grade-11: the 900 MSa/s grade laid out
+===================================================
 
 Release 1.3 lays release 1.2's RTL out again with ``ch_clkN`` at 6.666 ns,
 in the layout copy ``build/grade`` that ``make grade-copy`` refreshes. These
 are the layout runs of the working checkout that decided its settings, from
 the first synthesis to the layout that the grade's sign-off takes. The
-partition needed one run. The top needed nine, each started from the stage
-that its change touched.
+partition needed two runs. The top needed eleven, each started from the
+stage that its change touched.
 
 Synthesis
 ---------
@@ -28,10 +28,21 @@ No RTL change was needed.
 Partition
 ---------
 
-The partition was laid out with the released floorplan, pins, macro places
-and settings. It routed with no violation in 31 s on 8 threads. The flow's
-final report read +0.557 ns of setup and +0.196 ns of hold at the slow
-corner and +0.069 ns of hold at the fast one. Its sign-off passed (below).
+The partition was first laid out with the released floorplan, macro places
+and settings (run ``grade-1``). It routed with no violation in 31 s on 8
+threads, and its sign-off passed with +0.573 ns of setup and +0.058 ns of
+hold. But the pin placer, which the released flow runs within two regions,
+put its pins elsewhere than in the released partition (``adc_data[0]`` at
+725.15 um on Metal4 against 740.51 um on Metal2), and the top's ADC pins,
+which stand below them, moved with them. The hand-off's LEF check found the
+grade top's LEF different from release 1.0's in 540 pins. From run
+``grade-10`` on, the grade places every partition pin from the released
+partition's placed DEF (``flow/acq_channel_900/released_pins.tcl``) and
+leaves the pin placer out. The partition's LEF then equals the released one
+in outline, pins, shapes, order and obstructions, and 219 pins differ only
+in their antenna figures, which follow the new wiring behind them. Its flow
+reported +0.632 ns of setup and +0.198 ns of hold at the slow corner and
++0.075 ns of hold at the fast one.
 
 Top, runs grade-1 to grade-8
 ----------------------------
@@ -65,9 +76,15 @@ grade-8    the query follows a signal through buffers to    all of the project's
            the west end (368 nets, 1,936 repeaters)         checks met                 73.4 fF at FIFO 0's ``B_DOUT[22]`` (64);
                                                                                        16 scan inputs into the partitions with
                                                                                        no crossing entry
-grade-9    capacitance repaired 35% inside its limits;      SIGNOFF PASS, every        taken by the release
-           the partitions' scan inputs listed as a static   project check met
+grade-9    capacitance repaired 35% inside its limits;      SIGNOFF PASS, every        top LEF pins differ from release 1.0's,
+           the partitions' scan inputs listed as a static   project check met          after the partition's own pins moved
            crossing
+grade-10   partition pins placed as released                route gate: ``shift``      a tap counted one inverter more than the
+                                                            hold -16 ns                chain gave it, so ``ch_clk2``'s root took
+                                                                                       ``scan_clk`` inverted
+grade-11   taps chosen by the segment that the chain        SIGNOFF PASS, every        taken by the release
+           gave them                                        project check met, LEFs
+                                                            as released
 =========  ===============================================  =========================  ==========================================
 
 Run grade-1's violations lay in the rows just above the partitions from
@@ -104,6 +121,7 @@ grade-4    same, routed first     0.27 ns, no Metal4 jog    2.29 ns             
 grade-6    ``sg13g2_inv_16``      0.19 ns                   1.75 ns                     4.107, 0.532 ns
 grade-8    same                   0.19 ns                   1.75 ns                     4.161, 0.577 ns
 grade-9    same                   0.19 ns                                               4.135, 0.777 ns
+grade-11   same                   0.19 ns                                               4.174, 0.501 ns
 =========  =====================  ========================  ==========================  ==================
 
 In run grade-8 sign-off failed two checks and passed the other 28. The wire
@@ -116,19 +134,27 @@ the 16 scan inputs of the partitions' chains asynchronous, since they are
 bounded by ``set_max_delay``, with no entry. With ``scan_en`` held by the
 constraints rather than by the configuration alone, the check no longer
 takes them as 0. They are listed as a static crossing, with the reason.
-Run grade-9
------------
+Run grade-10 placed the ``ch_clk2`` root's mux 13 um west of the repeater
+at 3.6 mm, while its clock pin stood east of it. The trunk script had
+counted the inverters ahead of each tap by the pin's place, and the chain
+had joined the tap by the cell's place, so that root took ``scan_clk``
+inverted. ``shift`` then missed hold by 16 ns and setup by 4.8 ns at global
+route, and the route gate stopped the run. The script now chooses each
+tap's polarity from the segment that the chain gave it.
 
-The timing ECO on the routed top added 4 port buffers and 15 ``scan_clk``
-delay cells, and changed 1,065 cells and 1,866 nets:
+Run grade-11
+------------
+
+The timing ECO on the routed top added 142 port buffers and 16 ``scan_clk``
+delay cells, and changed 853 cells and 1,592 nets:
 
 ===========  ========================  ========================
 Scene        Setup before / after      Hold before / after
 ===========  ========================  ========================
-func slow    +0.560 / +0.611 ns        +0.177 / +0.378 ns
-func fast    +2.414 / +2.414 ns        +0.045 / +0.123 ns
-shift slow   +12.168 / +13.276 ns      -0.211 / +0.194 ns
-shift fast   +23.269 / +23.689 ns      -0.339 / +0.134 ns
+func slow    +0.470 / +0.475 ns        +0.181 / +0.340 ns
+func fast    +2.352 / +2.306 ns        +0.047 / +0.133 ns
+shift slow   +7.361 / +8.264 ns        -0.093 / +0.180 ns
+shift fast   +21.642 / +21.865 ns      -0.272 / +0.122 ns
 ===========  ========================  ========================
 
 These are the flow's figures on its own extraction. The project's checks on
@@ -137,22 +163,18 @@ sign-off's extraction, flat across both levels:
 ==============================  =================================================
 Check                           Result
 ==============================  =================================================
-flat timing, ``func`` slow      setup +0.560 ns, crossings and test ports
-                                +1.325 ns at worst (``ch_clk2``), recovery
-                                +0.703 ns
-flat timing, hold               +0.058 ns in ``func``, +0.074 ns in ``shift``
-``scan_clk``                    4.135 ns and 0.777 ns slow, 2.043 and 0.511 ns
+flat timing, ``func`` slow      setup +0.573 ns, crossings and test ports
+                                +1.520 ns at worst, recovery +0.743 ns
+flat timing, hold               +0.056 ns in ``func``, +0.094 ns in ``shift``
+``scan_clk``                    4.174 ns and 0.501 ns slow, 2.120 and 0.479 ns
                                 fast (limits 4.6 and 0.8 ns)
-``ch_clkN``                     2.49 to 2.75 ns, skew 0.37 to 0.57 ns, 1.19 to
-                                1.20 ns inside the partition
-``mem_clk``, ``hclk``           2.152 / 0.269 ns and 1.157 / 0.049 ns
+``ch_clkN``                     2.29 to 2.46 ns, skew 0.29 to 0.43 ns, 1.13 ns
+                                inside the partition
+``mem_clk``, ``hclk``           2.183 / 0.400 ns and 1.170 / 0.043 ns
 chains                          22, longest 550 (chain 16), 8 crossings
+LEFs                            the partition's and the top's equal the
+                                released ones but for antenna figures
 ==============================  =================================================
-
-The skews of ``scan_clk`` (0.777 ns) and ``ch_clk2`` (0.566 ns) are within
-25 ps and 35 ps of their limits. In run grade-8, before the wider repair,
-they were 0.577 and 0.359 ns. The extra buffers of that repair moved the
-balance of the trees. This margin is thin and stays open.
 
 Each crossing of the chains, in ``shift`` at the fast corner after the
 flow's hold repair (the capture flop's clock against the launch flop's):
@@ -160,24 +182,28 @@ flow's hold repair (the capture flop's clock against the launch flop's):
 =======  =====================  =========================  ============
 Chain    Crossing               Capture clock later by     Hold slack
 =======  =====================  =========================  ============
-18       ``ch_clk0`` to mem     +0.444 ns                  +0.371 ns
-18       mem to ``ch_clk0``     -0.107 ns                  +0.473 ns
-19       ``ch_clk1`` to mem     +0.357 ns                  +0.324 ns
-19       mem to ``ch_clk1``     +0.006 ns                  +0.346 ns
-20       ``ch_clk2`` to mem     +0.243 ns                  +0.283 ns
-20       mem to ``ch_clk2``     +0.121 ns                  +0.457 ns
-21       ``ch_clk3`` to mem     +0.110 ns                  +0.238 ns
-21       mem to ``ch_clk3``     +0.268 ns                  +0.413 ns
+18       ``ch_clk0`` to mem     +0.486 ns                  +0.351 ns
+18       mem to ``ch_clk0``     -0.124 ns                  +0.534 ns
+19       ``ch_clk1`` to mem     +0.311 ns                  +0.349 ns
+19       mem to ``ch_clk1``     +0.071 ns                  +0.321 ns
+20       ``ch_clk2`` to mem     +0.191 ns                  +0.294 ns
+20       mem to ``ch_clk2``     +0.191 ns                  +0.334 ns
+21       ``ch_clk3`` to mem     +0.073 ns                  +0.278 ns
+21       mem to ``ch_clk3``     +0.305 ns                  +0.368 ns
 =======  =====================  =========================  ============
 
-The largest skew, 0.444 ns, is covered by the flow's hold cells, so no
+The largest skew, 0.486 ns, is covered by the flow's hold cells, so no
 lock-up latch is needed. ``make grade-crossings`` prints these figures from
 the chain map at both corners (``scripts/chain_crossings.tcl``), and fails on
 a crossing that it cannot find or whose hold slack is negative;
 ``make grade-crossings-test`` shows it failing on a map with a wrong flop
-name. At the slow corner the hold slacks are +0.592 to +1.880 ns. The
+name. At the slow corner the hold slacks are +0.620 to +1.862 ns. The
 trunk's arrivals above come from a timing session of the flat design that
 is not committed.
 
-Not run on these layouts: the workload on the routed netlists, and the
-extra DRC decks at the top.
+The workload on the routed netlists of run grade-11 (``make
+workload-grade-gates``, seed 1) passed: 12 of 12 restarts, the longest 8
+cycles, no mismatch and no unknown control output, at 900.09 MSa/s.
+
+Not run on these layouts before the release: the extra DRC decks at the
+top.

@@ -13,18 +13,18 @@ acq_channel,synth_cells,9211
 acq_channel,timed_endpoints,8268
 acq_channel,wire_length_um,555300
 acq_channel_900,bench_input_msps,900.09
-acq_channel_900,cell_area_um2,177733
+acq_channel_900,cell_area_um2,178245
 acq_channel_900,core_area_um2,873423
 acq_channel_900,die_area_um2,890504
 acq_channel_900,excepted_endpoints,0
 acq_channel_900,exceptions,3
-acq_channel_900,hold_slack_ns,0.057872
+acq_channel_900,hold_slack_ns,0.055593
 acq_channel_900,period_ns,6.666
-acq_channel_900,power_mw,34.5784
-acq_channel_900,setup_slack_ns,0.57282
+acq_channel_900,power_mw,34.6076
+acq_channel_900,setup_slack_ns,0.596048
 acq_channel_900,synth_cells,9321
 acq_channel_900,timed_endpoints,8268
-acq_channel_900,wire_length_um,577360
+acq_channel_900,wire_length_um,601755
 quartz_acq,bench_input_msps,800
 quartz_acq,cell_area_um2,389463
 quartz_acq,core_area_um2,5.92438e+06
@@ -40,19 +40,19 @@ quartz_acq,synth_cells,10657
 quartz_acq,timed_endpoints,27136
 quartz_acq,wire_length_um,3.5918e+06
 quartz_acq_900,bench_input_msps,900.09
-quartz_acq_900,cell_area_um2,408186
+quartz_acq_900,cell_area_um2,413830
 quartz_acq_900,core_area_um2,5.92438e+06
 quartz_acq_900,die_area_um2,5.99613e+06
-quartz_acq_900,excepted_endpoints,1134
+quartz_acq_900,excepted_endpoints,1130
 quartz_acq_900,exceptions,21
-quartz_acq_900,hold_slack_ns,0.122686
+quartz_acq_900,hold_slack_ns,0.116328
 quartz_acq_900,max_delays_ns,6.666
 quartz_acq_900,period_ns,6.666
-quartz_acq_900,power_mw,170.431
-quartz_acq_900,setup_slack_ns,0.50379
-quartz_acq_900,synth_cells,10850
-quartz_acq_900,timed_endpoints,23952
-quartz_acq_900,wire_length_um,3.6117e+06
+quartz_acq_900,power_mw,170.678
+quartz_acq_900,setup_slack_ns,0.438157
+quartz_acq_900,synth_cells,10833
+quartz_acq_900,timed_endpoints,23950
+quartz_acq_900,wire_length_um,3.60656e+06
 quartz_acq_clear,bench_input_msps,800
 quartz_acq_clear,cell_area_um2,391263
 quartz_acq_clear,core_area_um2,5.92438e+06
