@@ -169,22 +169,23 @@ The grade asks more of the chip than release 1.2 in three places:
   6.666 ns. The port budgets are unchanged.
 
 Clock insertion and skew of the grade, flat across both levels at the slow
-corner (run ``grade-8``):
+corner (run ``grade-11``):
 
 ============  ==============================  ========  ==================================
 Clock         Port to latest sink             Skew      Notes
 ============  ==============================  ========  ==================================
-``ch_clkN``   2.38 to 2.55 ns                 0.29 to   1.19 to 1.20 ns of it inside the
-                                              0.44 ns   partition
-``mem_clk``   2.26 ns                         0.32 ns
-``hclk``      1.18 ns                         0.04 ns
-``scan_clk``  4.16 ns, in ``shift``           0.58 ns   every register of the block
+``ch_clkN``   2.29 to 2.46 ns                 0.29 to   1.13 ns of it inside the partition
+                                              0.43 ns
+``mem_clk``   2.18 ns                         0.40 ns
+``hclk``      1.17 ns                         0.04 ns
+``scan_clk``  4.17 ns, in ``shift``           0.50 ns   every register of the block
 ============  ==============================  ========  ==================================
 
-The grade draws 170.4 mW on the sustained workload at 150 MHz, against
+The grade draws 170.7 mW on the sustained workload at 150 MHz, against
 155.1 mW for release 1.2 at 133.3 MHz, of which 34.6 mW in each partition
-(sign-off's power check, with activity from a run without cell delays). Its
-static IR drop is 0.084% at the top and 0.054% in a partition.
+(sign-off's power check, with activity from a run without cell delays, run
+``grade-11``). Its static IR drop is 0.077% at the top and 0.059% in a
+partition.
 
 The grade's ``scan_clk`` trunk is carried by inverters, and every root still
 takes the clock in its own polarity. Chains 16 to 21 have the lengths and

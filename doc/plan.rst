@@ -1064,13 +1064,15 @@ lies behind an odd number of them is an ``sg13g2_inv_4``, so that every root
 takes ``scan_clk`` in its own polarity. In run ``grade-6`` the segment takes
 0.19 ns (0.35 ns/mm), the ``ch_clk3`` tap is reached at 1.75 ns, and the
 clock check reads 4.107 ns of insertion and 0.532 ns of skew at the slow
-corner, 2.056 and 0.510 ns at the fast one.
+corner, 2.056 and 0.510 ns at the fast one. On the layout that the release
+takes (run ``grade-11``) they are 4.174 and 0.501 ns, and 2.120 and
+0.479 ns.
 
 Power
 ~~~~~
 
 Dynamic power in the channel domains grows with the clock. Release 1.2's
 workload drew 155 mW, of which about 125 mW in the four partitions, so the
-grade was expected near 170 mW (estimate). Sign-off measured 170.4 mW from
+grade was expected near 170 mW (estimate). Sign-off measured 170.7 mW from
 the workload at 150 MHz, of which 34.6 mW in each partition (run
-``grade-9``).
+``grade-11``).
