@@ -339,7 +339,7 @@ synthesized and routed netlists.
      - minor
      - The segments keep to Metal3 to Metal5. Metal4 and Metal5 alone did
        fail at detailed routing in runs ``grade-1`` and ``grade-2``.
-     - detailed routing of runs ``grade-3`` to ``grade-9``
+     - detailed routing of runs ``grade-3`` to ``grade-11``
    * - V4
      - The scan-port split took 5.5 mm where the far partition's scan pins
        lie 5.8 mm out, and left out the 5% derate.
@@ -359,7 +359,7 @@ synthesized and routed netlists.
      - The hops' hold is read on the grade's routed top and repaired by the
        flow with delay cells, bounded by the 0.8 ns skew limit. The latch's
        reason is restated for a rebuilt tree.
-     - ``make grade-crossings`` at both corners, run ``grade-9``, and hold in
+     - ``make grade-crossings`` at both corners, run ``grade-11``, and hold in
        ``shift`` in the grade's sign-off, run ``release-1.3``
    * - V7
      - "The tester keeps it low" cannot justify ``scan_en`` at 0 in
