@@ -18,9 +18,9 @@ the chains.
 Rows G1 to G5 are the failing cases found for the 900 MSa/s grade of
 release 1.3 in a reading of its targets against the released plan,
 constraints and bench, after a trial of the released bench at 6.666 ns.
-Rows V1 to V12 come from a review of the grade's plan by a reviewer who had
-no part in it and got only the requirements and the plan, made before the
-grade's first layout run. Each row was checked against the design before it
+Rows V1 to V12 come from a review of the grade's plan made apart from its
+writing, from the requirements and the plan alone, before the grade's first
+layout run. Each row was checked against the design before it
 was acted on, and the runs named in them are those of the grade's records.
 
 A serious fault breaks a requirement as the plan stood, and a minor one weakens
