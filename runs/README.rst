@@ -46,6 +46,8 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 `grade-11`_         grade, both  full sign-off, with record     +0.438    0         +0.116     0         0    413,830
 `grade-workload`_   grade        workload, RTL and netlists
 `release-1.3`_      all six      make signoff --release, clean  +0.438    0         +0.116               0    413,830
+`drc-extra-4`_      grade top    DRC, partition not black box                                            4,096
+`drc-extra-5`_      grade top    DRC with the extra decks                                                0
 ==================  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -89,4 +91,6 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 .. _grade-11: grade-1.rst
 .. _grade-workload: grade-1.rst
 .. _release-1.3: release-1.3.rst
+.. _drc-extra-4: release-1.3.rst
+.. _drc-extra-5: release-1.3.rst
 .. _drc-extra-3: release-1.2.rst

@@ -130,6 +130,21 @@ LEF compare passed with the file equal to release 1.0's.
 What was not run
 ----------------
 
-The extra DRC decks were not part of this run. The workload on the routed
-netlists ran in the working checkout on the same layouts (run
-``grade-workload``), not in this run.
+The extra DRC decks and the workload on the routed netlists were not part
+of this run. Both ran in the working checkout on the layouts of run
+``grade-11``, whose DEFs this run rebuilt to the byte.
+
+The extra DRC decks (``make drc-extra-grade``) passed in 1,860 s on the
+second try (run ``drc-extra-5``), 862 rules, with 4 markers of rule M2.b,
+one inside each partition, which the sign-off command takes as black boxes
+since the partition passed its own run. The first try (run ``drc-extra-4``)
+started while the partition's passing run was still of the grade-9
+partition's GDS, so the partition was not taken as a black box, and it
+failed on 4,096 off-grid Metal1 pin shapes (rule 3.1, metal1_pin_Offgrid).
+They lie inside the kit's single-port SRAM cells (``RM_IHPSG13_1P_BLDRV``)
+in the partitions, and release 1.2's top GDS holds the same 15,164 such
+shapes.
+
+The workload (run ``grade-workload``, seed 1 on both routed netlists)
+passed: 12 of 12 restarts, the longest 8 cycles, no mismatch and no unknown
+control output, at 900.09 MSa/s.
