@@ -46,7 +46,7 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 `grade-11`_         grade, both  full sign-off, with record     +0.438    0         +0.116     0         0    413,830
 `grade-workload`_   grade        workload, RTL and netlists
 `release-1.3`_      all six      make signoff --release, clean  +0.438    0         +0.116               0    413,830
-`drc-extra-4`_      grade top    DRC, partition not black box                                            4,096
+`drc-extra-4`_      grade top    DRC failed, 4,096 off-grid
 `drc-extra-5`_      grade top    DRC with the extra decks                                                0
 ==================  ===========  =============================  ========  ========  =========  ========  ===  =============
 
