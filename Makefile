@@ -53,6 +53,12 @@ GRADE_PATCHES := $(SCAN_PATCHES) $(sort $(wildcard eco/grade/*.patch))
 GRADE_BENCH_APPLIED := $(GRADE_BENCH_COPY)/applied
 GRADE_FILES := $(wildcard constraints/*_900_*.sdc flow/*_900/*)
 
+# Release 1.4 keeps the grade's RTL and routed layouts and fills both levels.
+# Its bench is the grade's with the patch in eco/fill, in a copy of its own.
+FILL_BENCH_COPY := build/eco/fill
+FILL_PATCHES := $(GRADE_PATCHES) $(sort $(wildcard eco/fill/*.patch))
+FILL_BENCH_APPLIED := $(FILL_BENCH_COPY)/applied
+
 include tools/partition.mk
 -include tools/top.mk
 -include tools/checks.mk
@@ -62,6 +68,10 @@ include tools/partition.mk
 -include tools/clear_checks.mk
 -include tools/scan.mk
 -include tools/scan_checks.mk
+-include tools/fill_bench.mk
+-include mk/fill.mk
+-include mk/grid_current.mk
+-include mk/fill_checks.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the
@@ -107,6 +117,15 @@ $(GRADE_BENCH_COPY)/inputs.sha: FORCE
 
 $(GRADE_BENCH_APPLIED): $(GRADE_BENCH_COPY)/inputs.sha
 	$(call PATCHED_COPY,$(GRADE_BENCH_COPY),$(GRADE_PATCHES))
+
+$(FILL_BENCH_COPY)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv tb/*.sv)) $(FILL_PATCHES)
+
+$(FILL_BENCH_APPLIED): $(FILL_BENCH_COPY)/inputs.sha
+	$(call PATCHED_COPY,$(FILL_BENCH_COPY),$(FILL_PATCHES))
+
+.PHONY: fill-bench-copy
+fill-bench-copy: $(FILL_BENCH_APPLIED)
 
 # Layout copy of the grade, refreshed by content before each of its steps
 .PHONY: grade-copy

@@ -249,7 +249,11 @@ drains: every group taken so far finishes its way through the CIC, the FIR and
 the packing, and the resulting words are written to the FIFO. When the
 partition is idle, the partial beat is discarded, the channel reset is
 asserted, and at the next edge the root gate closes and the state becomes
-stop. From load, a stop request or a falling ``link`` goes the same way,
+stop. A drain is never shorter than four edges. With no group in flight as
+``run`` falls (no group taken at that edge or in the pipeline behind it) and
+nothing left for the FIFO to write, the channel reset is asserted at the
+fourth edge after the edge at which ``run`` falls, and the state becomes stop
+at the fifth. From load, a stop request or a falling ``link`` goes the same way,
 without the drain. From load to run no reset occurs. Every other way into run
 goes through stop and the start above, so a channel always starts from reset.
 
