@@ -1,0 +1,34 @@
+# Equivalence proofs of surviving mutants
+
+MUTANT_PROOFS := build/mutant_proofs
+MUTANT_RTL := $(GRADE_BENCH_COPY)/rtl
+MUTANT_CASES := mutant_12 mutant_102
+MUTANT_BAD_CASES := mutant_1 mutant_drain_wait mutant_complete_reset
+MUTANT_SETTINGS := MUTANT_THREADS=4 MUTANT_WALL_S=600
+
+.PHONY: mutant-proofs mutant-proofs-test
+
+# Prove one mutant's netlist against the grade's RTL
+$(MUTANT_PROOFS)/%/equivalent: tests/cases/%/mutant.patch tests/cases/%/unit.conf $(GRADE_BENCH_APPLIED) \
+    $(wildcard tools/mutant_proofs/*)
+	$(MUTANT_SETTINGS) tools/mutant_proofs/prove.sh tests/cases/$* $(MUTANT_RTL) $(@D)
+	touch $@
+
+# Run the proofs one after another, so that they keep to four threads
+.NOTPARALLEL: mutant-proofs
+mutant-proofs: $(MUTANT_CASES:%=$(MUTANT_PROOFS)/%/equivalent)
+	@echo "mutant proofs: $(MUTANT_CASES) proved equivalent to the design"
+
+# Each bad case changes an output of its unit, so its proof must fail with a
+# difference. A refused job or a run out of budget does not count.
+mutant-proofs-test: $(GRADE_BENCH_APPLIED)
+	@for case in $(MUTANT_BAD_CASES); do \
+	  echo "mutant proofs test: $$case must not be proved"; \
+	  rm -rf $(MUTANT_PROOFS)/$$case; \
+	  if $(MAKE) --no-print-directory $(MUTANT_PROOFS)/$$case/equivalent; then \
+	    echo "FAIL mutant proofs test: $$case was proved"; exit 1; \
+	  fi; \
+	  grep -qx "exit 1" $(MUTANT_PROOFS)/$$case/result.txt \
+	    || { echo "FAIL mutant proofs test: $$case ended without a difference"; exit 1; }; \
+	done
+	@echo "mutant proofs test: $(MUTANT_BAD_CASES) came out not equivalent, as they must"
