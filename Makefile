@@ -70,6 +70,7 @@ include tools/partition.mk
 -include tools/scan_checks.mk
 -include tools/fill_bench.mk
 -include tools/random_trace.mk
+-include tools/mutant_proofs.mk
 -include mk/fill.mk
 -include mk/grid_current.mk
 -include mk/fill_checks.mk
