@@ -44,15 +44,20 @@ done > $(2); \
 printf '%s\n' $(1) $(WORKLOAD_BENCH) >> $(2)
 endef
 
-# Judge the run logged in $$log: the simulator ended, the last line is
-# BENCH PASS, and the workload printed its total line and its figure. Sets
-# $$verdict to PASS or FAIL and prints the run's total line and figure.
+# Judge the run logged in $$log: the simulator ended with exit 0, the
+# bench's last BENCH line is BENCH PASS, it printed no BENCH FAIL and no
+# ERROR line, and the workload printed its total line and its figure. The
+# simulator may print lines of its own after the bench's. Sets $$verdict to
+# PASS or FAIL and prints the run's total line and figure.
 define WORKLOAD_JUDGE
 verdict=PASS; \
 if [ "$$status" -eq 124 ]; then echo "workload: $$what timed out after $(WORKLOAD_TIMEOUT) s"; verdict=FAIL; fi; \
 if [ "$$status" -ne 0 ]; then echo "workload: the simulator ended with exit $$status"; verdict=FAIL; fi; \
-if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then verdict=FAIL; fi; \
-grep -m 5 "^ERROR" $$log || true; \
+bench_line=$$(grep "^BENCH " $$log | tail -n 1); \
+if [ "$$bench_line" != "BENCH PASS" ]; then \
+  echo "workload: $$what ended its bench with '$${bench_line:-no BENCH line}', not BENCH PASS"; verdict=FAIL; fi; \
+if grep -q "^BENCH FAIL" $$log; then echo "workload: $$what printed BENCH FAIL"; verdict=FAIL; fi; \
+if grep -m 5 "^ERROR" $$log; then echo "workload: $$what printed ERROR lines"; verdict=FAIL; fi; \
 grep "^WORKLOAD total" $$log || { echo "workload: $$what printed no WORKLOAD total line"; verdict=FAIL; }; \
 grep "^FIGURE input_msps" $$log || { echo "workload: $$what printed no FIGURE input_msps"; verdict=FAIL; }; \
 grep -q "^WORKLOAD total .* PASS$$" $$log || verdict=FAIL
