@@ -165,8 +165,9 @@ signoff-grade-top: grade-top
 # through every chain of the routed top, the map check on its bad cases,
 # flat timing in both modes at both corners, insertion and skew at both
 # corners, the partition's utilization, the four-state check of both routed
-# netlists and the partition's floorplan. Each runs even after a failing
-# one, so that every failure is reported.
+# netlists and the partition's floorplan, then the scan_clk trunk's
+# arrivals at each repeater and tap and their bad cases. Each runs even
+# after a failing one, so that every failure is reported.
 GRADE_CHECK_TARGETS := checks scan-flush scan-top-map-test hier-checks xcheck-gates floorplan-check-routed
 GRADE_CHECK_SETTINGS := SCAN_TOP=build/top/eco SCAN_CHECKS=build/checks/grade_scan \
   SCAN_PARTITION_NETLIST=build/channel/final/$(PARTITION).v XCHECK_TOP_NETLIST=build/top/eco/$(TOP).v \
@@ -180,8 +181,13 @@ grade-checks: grade-copy
 	  if $(GRADE_MAKE) $$check $(GRADE_CHECK_SETTINGS); then verdict=passed; else verdict=failed; failed="$$failed $$check"; fi; \
 	  echo "grade checks: $$check $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \
+	for check in trunk-arrivals trunk-arrivals-test; do \
+	  echo "grade checks: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then verdict=passed; else verdict=failed; failed="$$failed $$check"; fi; \
+	  echo "grade checks: $$check $$verdict"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "FAIL grade checks:$$failed"; exit 1; fi; \
-	echo "PASS grade checks: $(GRADE_CHECK_TARGETS)"
+	echo "PASS grade checks: $(GRADE_CHECK_TARGETS) trunk-arrivals trunk-arrivals-test"
 
 # Early sign-off of the grade: the placed partition, and the top's
 # synthesized netlist
@@ -261,7 +267,8 @@ signoff-quick: $(ECO_APPLIED)
 	signoff run signoff/$(TOP)_900.toml --only lock,design --out build/signoff/$(TOP)_900_quick
 
 ci: signoff-quick bench-saturate place-channel equivalence-channel early early-scan early-grade floorplan-check \
-    floorplan-check-test scan-map-test route-gate-test top-route-gate-test
+    floorplan-check-test scan-map-test route-gate-test top-route-gate-test scan-eco-test grid-current-test \
+    mutant-proofs mutant-proofs-test
 	@echo "ci: all steps passed"
 
 # Full sign-off of the release 1.1 top, after its ECO on release 1.0's top
