@@ -373,6 +373,81 @@ add, each level gets 1.5% (18 mV at the nominal 1.2 V). The strap widths and
 pitches are set in the power grid scripts. The drop itself is given by the
 static IR run on each routed level, and no figure for it is claimed here.
 
+Current density
+~~~~~~~~~~~~~~~
+
+Every segment of ``VDD`` and ``VSS`` at both levels is held to the maximum
+current densities of the SG13G2 Process Specification, section 2.15,
+Maximum Current Densities. The currents are those of the sign-off's static
+IR run, which spreads the power of the bench's workload run (typical corner,
+1.2 V) over the cells and macros. A wire's limit scales with its width, and a
+via's limit with its number of cuts.
+
+=========================  ===============  ====================================
+Layer                      Limit            Narrow wires (fixed current)
+=========================  ===============  ====================================
+Metal1                     1 mA/um          0.36 mA from 0.16 to 0.36 um
+Metal2 to Metal5           2 mA/um          0.6 mA from 0.2 to 0.3 um
+TopMetal1                  15 mA/um
+TopMetal2                  16 mA/um
+Via1 to Via4               0.4 mA per cut
+TopVia1                    1.4 mA per cut
+TopVia2                    10 mA per cut
+=========================  ===============  ====================================
+
+The process specification sets these figures for less than 0.01% failures
+in 11 years at 105 C. It gives no figure at 125 C and no temperature derating, so the
+check holds the figures as they stand. The kit's technology LEF has the same
+numbers as ``DCCURRENTDENSITY AVERAGE``, that is, as DC average limits. The
+check does not read the LEF, because the LEF leaves out the narrow wires and
+the contact, and because LEF takes a via layer's figure per um\ :sup:`2` of cut
+where the specification gives it per cut.
+
+To run the check on release 1.4's sign-off folders, type::
+
+    make grid-current
+
+To run it on other folders, name them on the command line, for example
+``GRID_CURRENT_CHANNEL_SIGNOFF=build/signoff/acq_channel_900`` and
+``GRID_CURRENT_TOP_SIGNOFF=build/signoff/quartz_acq_900``. The logs are
+written to ``build/grid_current``. The check first confirms that each IR run
+took the power of the workload run from the sign-off report. It then finds
+each segment in the routed DEF, in a special wire, a via, a block pin or the
+supply pin of a cell or macro (from their LEFs). A wire is taken at the
+narrow side of the shape that holds it. The segments of one via are added and
+divided by its cuts. A segment that cannot be found, a layer without a
+figure, or a line that cannot be read fails the check. ``make
+grid-current-test`` runs two bad cases from ``tests/cases`` without any build
+output. One has a rail over its limit and the other a segment off the grid,
+and both must fail.
+
+Release 1.3's layouts, which release 1.4 keeps, give these worst segments
+(run ``grid-1``, on the sign-off folders of run ``grade-11``):
+
+===========  =====  =====  ==========  ========================================
+Level        Net    Ratio  Layer       Where (um)
+===========  =====  =====  ==========  ========================================
+Partition    VDD    0.126  Metal1      rail at (288.50, 393.12), 55 uA
+Partition    VSS    0.097  Metal1      rail at (77.81, 389.34)
+Top          VDD    0.103  Metal1      rail at (3710.16, 650.16)
+Top          VSS    0.142  Metal1      rail at (2646.29, 623.70), 62 uA
+===========  =====  =====  ==========  ========================================
+
+The vias stay at or below 0.026 of their limit (TopVia1 at the top), and the
+TopMetal1 pins of the partitions at the top at most 0.013. The worst ratio of
+0.142 leaves a factor of 7 for a derating to 125 C.
+
+Some currents are not covered:
+
+- The partition's TopMetal1 straps and the top's TopMetal2 straps are the
+  supplies of their IR runs, so they carry no current there. The partition's
+  straps carry current at the top, as its pins. The current in the top's
+  TopMetal2 straps depends on how the chip feeds the block.
+- The currents are averages of the workload at the typical corner, not peak or
+  RMS currents.
+- Electromigration on signal wires is not checked, nor inside the SRAMs and
+  cells beyond their supply pins.
+
 Scan
 ----
 
