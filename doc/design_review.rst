@@ -23,6 +23,10 @@ writing, from the requirements and the plan alone, before the grade's first
 layout run. Each row was checked against the design before it
 was acted on, and the runs named in them are those of the grade's records.
 
+Rows F1 to F3 are faults found in release 1.4 by the bench's new phases,
+after the grade's release. They changed the integration notes, the plan and
+the interface specification, not the design.
+
 A serious fault breaks a requirement as the plan stood, and a minor one weakens
 a margin or a check. Bench runs are named by their ``+test`` argument, and
 layout runs by their record under ``runs/``. As of the release, every bench
@@ -401,3 +405,32 @@ synthesized and routed netlists.
      - none
      - None.
      - the chain map at 570 flops and the scan shift, run ``release-1.3``
+   * - F1
+     - The grade's stall of 3.41 us is the cover of an empty FIFO. A memory
+       at four in five leaves up to 5 beats of a channel untaken as the
+       stall begins, and the channel holds 66 beats, so the full stall drops
+       2 to 3 beats of each channel.
+     - serious
+     - The condition allows a stall of 3.2 us (320 cycles), derived in the
+       plan from 66 beats held and 5 left untaken. The longest stall that
+       dropped nothing was 3.30 us.
+     - the contract phase of ``test=backpressure`` (5,120 cycles at four in
+       five, a 3.2 us stall, 5,120 more) and ``make contract-stall-test``
+       (3.41 us must drop), run ``bench-6``
+   * - F2
+     - Release 1.0's notes give a stall cover of about 3.8 us at two in
+       three. Measured from the backlog of four in five, 3.76 us drops a
+       beat, and at exactly two in three a FIFO that a stall has filled
+       never drains.
+     - minor
+     - The notes' memory port section gives both figures and the drain.
+     - the contract phase at 7.5 ns, run ``bench-6``
+   * - F3
+     - The interface specification gave no shortest drain, so no bench
+       could time it, and a drain two edges shorter survived as a mutant.
+     - minor
+     - The specification states it: with nothing in flight the channel
+       reset is asserted at the fourth edge after ``run`` falls, and the
+       state becomes stop at the fifth.
+     - the drain phase of ``test=link_drain``, and the case
+       ``bench_fill_drain_wait``, run ``bench-6``

@@ -158,8 +158,13 @@ The grade asks more of the chip than release 1.2 in three places:
 
 * The memory must take, with all four channels at R = 1 and D = 1, at least
   four beats in every five ``mem_clk`` cycles on average, must stall for no
-  more than 3.41 us (341 cycles), the cover of a FIFO at 150 MHz, and must
-  run at least 5,120 cycles at four in five between two such stalls. The
+  more than 3.2 us (320 cycles), and must run at least 5,120 cycles at four
+  in five between two such stalls. Release 1.3's notes allowed 3.41 us, the
+  cover of an empty FIFO at 150 MHz, which is too long: four in five leaves
+  up to 5 beats of a channel untaken as a stall begins, a channel holds 66
+  beats in its FIFO, assembler and output register, and a stall of 3.41 us
+  dropped 2 to 3 beats of each channel. The longest stall that dropped none
+  was 3.30 us (run ``bench-6``). The
   channels then need three beats in four. A memory that meets release 1.2's
   two in three makes every channel drop one beat in nine once its FIFO has
   filled.
@@ -325,8 +330,13 @@ Beats go out over ``mem_wvalid`` and ``mem_wready``. ``mem_wdata`` and
 ``mem_wtag`` are stable while ``mem_wvalid`` is high and ``mem_wready`` is low.
 With all four channels at R = 1 and D = 1 the block sends 8.53 Gb/s, so the
 memory must take a beat in at least two ``mem_clk`` cycles of three on average.
-At that rate each FIFO covers a stall of about 3.8 us (64 beats of 60 ns)
-before it drops beats.
+An empty FIFO covers a stall of 3.84 us (64 beats of 60 ns) before it drops
+beats, but a memory that stalls has been taking beats more slowly than they
+come, and the beats it left behind shorten the cover. With the memory taking
+four beats in five before the stall, a stall of 3.72 us dropped nothing and
+one of 3.76 us dropped a beat of each channel (run ``bench-6``). At exactly
+two in three a FIFO that a stall has filled never drains, so plan the memory
+to take more than two in three wherever it may stall.
 
 Scan
 ----

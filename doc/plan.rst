@@ -931,8 +931,15 @@ that served release 1.2 does not serve the grade. The grade's condition on
 the memory, with all four channels at full rate, is:
 
 * an average of at least four beats in every five ``mem_clk`` cycles,
-* no stall longer than the FIFO's cover of 3.41 us (341 cycles), and
+* no stall longer than 3.2 us (320 cycles), and
 * at least 5,120 cycles at four in five between two such stalls.
+
+The FIFO's cover of 3.41 us counts from an empty FIFO. A memory at four in
+five leaves up to 5 beats of each channel untaken as a stall begins, and a
+channel holds 66 beats in its FIFO, its assembler and the output register,
+so 61 beats of 53.3 ns (3.25 us) is the longest stall that drops nothing.
+The bench's contract phase measured 3.30 us, and 3.41 us dropped 2 to 3
+beats of each channel (run ``bench-6``). Release 1.3 gave 3.41 us.
 
 The 0.05 beat a cycle above the need drains four filled FIFOs (256 beats) in
 5,120 cycles, or 51 us. At exactly three in four a filled FIFO never drains.
