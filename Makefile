@@ -197,6 +197,13 @@ early-grade: grade-copy
 	$(GRADE_MAKE) synth-top
 	signoff run signoff/$(TOP)_900.toml --early $(abspath $(GRADE))/build/top/synth/$(TOP).v
 
+# Early sign-off of release 1.4's configurations on the same placed
+# partition and synthesized top
+.PHONY: early-fill
+early-fill: early-grade
+	signoff run signoff/$(PARTITION)_fill.toml --early $(abspath $(GRADE))/build/channel/place/$(PARTITION).def
+	signoff run signoff/$(TOP)_fill.toml --early $(abspath $(GRADE))/build/top/synth/$(TOP).v
+
 place-channel: $(CHANNEL_PLACED) $(CHANNEL)/place/timing_func.rpt $(CHANNEL)/place/timing_shift.rpt \
                $(CHANNEL)/place/$(PARTITION).png
 
@@ -265,10 +272,13 @@ signoff-quick: $(ECO_APPLIED)
 	$(MAKE) --no-print-directory $(GRADE_BENCH_APPLIED)
 	signoff run signoff/$(PARTITION)_900.toml --only lock,design --out build/signoff/$(PARTITION)_900_quick
 	signoff run signoff/$(TOP)_900.toml --only lock,design --out build/signoff/$(TOP)_900_quick
+	$(MAKE) --no-print-directory $(FILL_BENCH_APPLIED)
+	signoff run signoff/$(PARTITION)_fill.toml --only lock,design --out build/signoff/$(PARTITION)_fill_quick
+	signoff run signoff/$(TOP)_fill.toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_fill_quick
 
-ci: signoff-quick bench-saturate place-channel equivalence-channel early early-scan early-grade floorplan-check \
+ci: signoff-quick bench-saturate place-channel equivalence-channel early early-scan early-grade early-fill floorplan-check \
     floorplan-check-test scan-map-test route-gate-test top-route-gate-test scan-eco-test grid-current-test \
-    mutant-proofs mutant-proofs-test
+    mutant-proofs mutant-proofs-test fill-bench-test contract-stall-test
 	@echo "ci: all steps passed"
 
 # Full sign-off of the release 1.1 top, after its ECO on release 1.0's top
@@ -282,7 +292,8 @@ signoff-clear: eco-clear
 # 1.0's top and its checks, the ECO of release 1.1 on that top and its
 # checks, the ECO of release 1.2 on release 1.1's top and its checks, then
 # both levels of release 1.3, the 900 MSa/s grade, laid out again in the
-# grade's copy, and its checks.
+# grade's copy, and its checks, then both levels of release 1.4, the
+# grade's layouts filled, and its checks.
 # Each step is a make of its own, because the top takes the
 # partition's views, and the checks the top's repaired netlist, only when
 # they exist as make starts. Every step runs even after a failing one, so
@@ -300,7 +311,40 @@ signoff:
 	$(MAKE) -k signoff-grade-channel || status=1; \
 	$(MAKE) -k signoff-grade-top || status=1; \
 	$(MAKE) -k grade-checks grade-partition-lef-check grade-crossings || status=1; \
+	$(MAKE) -k signoff-fill-channel || status=1; \
+	$(MAKE) -k signoff-fill-top || status=1; \
+	$(MAKE) -k fill-checks || status=1; \
 	exit $$status
+
+# Release 1.4: the grade's routed levels with fill in their GDS, each
+# signed off with the kit's density rules, the top with release 1.4's bench
+.PHONY: signoff-fill-channel signoff-fill-top fill-checks
+signoff-fill-channel: grade-channel
+	$(MAKE) --no-print-directory fill-channel
+	signoff run signoff/$(PARTITION)_fill.toml --out build/signoff/$(PARTITION)_fill $(SIGNOFF_FLAGS)
+
+signoff-fill-top: grade-top $(FILL_BENCH_APPLIED)
+	$(MAKE) --no-print-directory fill-top
+	flow/quartz_acq/wait_whole_signoff.sh
+	signoff run signoff/$(TOP)_fill.toml --out build/signoff/$(TOP)_fill $(SIGNOFF_FLAGS)
+
+# The project's checks of release 1.4: the twelve bench runs in the
+# four-state simulator, the random test over seeds 1 to 20 at both periods,
+# the memory contract and its too-long stall, the bench's bad cases, the
+# mutant proofs and their bad cases, and the grid's current density at both
+# levels on the sign-off's IR runs. Each runs even after a failing one.
+FILL_CHECK_TARGETS := fill-bench-runs random-seeds-fill contract-phase contract-stall-test fill-bench-test \
+  mutant-proofs mutant-proofs-test grid-current grid-current-test
+fill-checks:
+	@failed=""; \
+	for check in $(FILL_CHECK_TARGETS); do \
+	  echo "fill checks: $$check"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check; then verdict=passed; else verdict=failed; failed="$$failed $$check"; fi; \
+	  echo "fill checks: $$check $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL fill checks:$$failed"; exit 1; fi; \
+	echo "PASS fill checks: $(FILL_CHECK_TARGETS)"
 
 # The ECO's own checks of its edit list, splice, held wires and frozen except
 # list, each on a bad case made from the ECO's outputs
