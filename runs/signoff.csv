@@ -25,6 +25,19 @@ acq_channel_900,setup_slack_ns,0.596048
 acq_channel_900,synth_cells,9321
 acq_channel_900,timed_endpoints,8268
 acq_channel_900,wire_length_um,601755
+acq_channel_fill,bench_input_msps,900.09
+acq_channel_fill,cell_area_um2,178245
+acq_channel_fill,core_area_um2,873423
+acq_channel_fill,die_area_um2,890504
+acq_channel_fill,excepted_endpoints,0
+acq_channel_fill,exceptions,3
+acq_channel_fill,hold_slack_ns,0.055593
+acq_channel_fill,period_ns,6.666
+acq_channel_fill,power_mw,34.6076
+acq_channel_fill,setup_slack_ns,0.596048
+acq_channel_fill,synth_cells,9321
+acq_channel_fill,timed_endpoints,8268
+acq_channel_fill,wire_length_um,601755
 quartz_acq,bench_input_msps,800
 quartz_acq,cell_area_um2,389463
 quartz_acq,core_area_um2,5.92438e+06
@@ -67,6 +80,20 @@ quartz_acq_clear,setup_slack_ns,0.256688
 quartz_acq_clear,synth_cells,10828
 quartz_acq_clear,timed_endpoints,27136
 quartz_acq_clear,wire_length_um,3.60725e+06
+quartz_acq_fill,bench_input_msps,900.09
+quartz_acq_fill,cell_area_um2,413830
+quartz_acq_fill,core_area_um2,5.92438e+06
+quartz_acq_fill,die_area_um2,5.99613e+06
+quartz_acq_fill,excepted_endpoints,1130
+quartz_acq_fill,exceptions,21
+quartz_acq_fill,hold_slack_ns,0.116328
+quartz_acq_fill,max_delays_ns,6.666
+quartz_acq_fill,period_ns,6.666
+quartz_acq_fill,power_mw,170.678
+quartz_acq_fill,setup_slack_ns,0.438157
+quartz_acq_fill,synth_cells,10833
+quartz_acq_fill,timed_endpoints,23950
+quartz_acq_fill,wire_length_um,3.60656e+06
 quartz_acq_scan,bench_input_msps,800
 quartz_acq_scan,cell_area_um2,391533
 quartz_acq_scan,core_area_um2,5.92438e+06
