@@ -74,6 +74,7 @@ include tools/partition.mk
 -include mk/fill.mk
 -include mk/grid_current.mk
 -include mk/fill_checks.mk
+-include mk/fill_timing.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the
@@ -399,6 +400,7 @@ handoff:
 	$(MAKE) handoff-clear
 	$(MAKE) handoff-scan
 	$(MAKE) handoff-grade
+	$(MAKE) handoff-fill
 
 # Stand-alone constraints of each level and mode, with the reference pins
 # of the routed layout found at the slow and fast corners, where the plan
@@ -534,6 +536,32 @@ handoff-grade: grade-copy
 	  $$(sha256sum $(GRADE_HANDOFF)/$(TOP)/$(TOP)_chains.txt | cut -c1-16) $(HANDOFF_RUN) $(HANDOFF_COMMIT) \
 	  >> $(GRADE_HANDOFF)/MANIFEST
 	tail -1 $(GRADE_HANDOFF)/MANIFEST
+
+# Release 1.4's hand-off: release 1.3's views of both levels, gathered in
+# the grade's copy, with each level's filled GDS in place of its routed one
+FILL_HANDOFF := build/handoff/release-1.4
+.PHONY: handoff-fill
+handoff-fill: grade-copy
+	$(MAKE) --no-print-directory fill-channel fill-top
+	$(GRADE_MAKE) views-top
+	$(MAKE) --no-print-directory grade-lef-check
+	$(GRADE_MAKE) scan-map $(GRADE_CHECK_SETTINGS)
+	$(GRADE_MAKE) handoff-views HANDOFF=$(abspath $(FILL_HANDOFF)) HANDOFF_RUN=$(HANDOFF_RUN) \
+	  HANDOFF_COMMIT=$(HANDOFF_COMMIT)
+	cp $(GRADE)/build/checks/grade_scan/chains.map $(FILL_HANDOFF)/$(TOP)/$(TOP)_chains.txt
+	printf "%-34s %-16s %-12s %s\n" $(TOP)/$(TOP)_chains.txt \
+	  $$(sha256sum $(FILL_HANDOFF)/$(TOP)/$(TOP)_chains.txt | cut -c1-16) $(HANDOFF_RUN) $(HANDOFF_COMMIT) \
+	  >> $(FILL_HANDOFF)/MANIFEST
+	for level in $(PARTITION) $(TOP); do \
+	  cp $(FILLED)/$$level.gds $(FILL_HANDOFF)/$$level/$$level.gds; \
+	  line=$$(printf "%-34s %-16s %-12s %s" $$level/$$level.gds \
+	    $$(sha256sum $(FILL_HANDOFF)/$$level/$$level.gds | cut -c1-16) $(HANDOFF_RUN) $(HANDOFF_COMMIT)); \
+	  awk -v name=$$level/$$level.gds -v line="$$line" '$$1 == name { print line; found = 1; next } { print } \
+	    END { exit !found }' $(FILL_HANDOFF)/MANIFEST > $(FILL_HANDOFF)/MANIFEST.new \
+	    || { echo "handoff: no line for $$level/$$level.gds in the manifest"; exit 1; }; \
+	  mv $(FILL_HANDOFF)/MANIFEST.new $(FILL_HANDOFF)/MANIFEST; \
+	done
+	cat $(FILL_HANDOFF)/MANIFEST
 
 # Committed layout pictures, drawn from the routed databases and scaled down
 .PHONY: pictures

@@ -5,11 +5,11 @@ GRID_CURRENT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GRID_CURRENT_CASES := tests/cases
 
 # Sign-off folders with the IR runs' currents, and the routed DEFs. Release
-# 1.4 keeps the grade's layouts.
+# 1.4 keeps the grade's layouts, with decap cells in the top's open rows.
 GRID_CURRENT_CHANNEL_SIGNOFF ?= build/signoff/$(PARTITION)_fill
 GRID_CURRENT_CHANNEL_DEF ?= $(GRADE)/build/channel/final/$(PARTITION).def
 GRID_CURRENT_TOP_SIGNOFF ?= build/signoff/$(TOP)_fill
-GRID_CURRENT_TOP_DEF ?= $(GRADE)/build/top/eco/$(TOP).def
+GRID_CURRENT_TOP_DEF ?= $(DECAP)/$(TOP).def
 GRID_CURRENT_PARTITION_LEF ?= $(GRADE)/build/channel/handoff_views/$(PARTITION).lef
 
 # LEFs of the cells and macros, whose supply pins the solver takes in
