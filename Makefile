@@ -294,7 +294,8 @@ signoff-clear: eco-clear
 # checks, the ECO of release 1.2 on release 1.1's top and its checks, then
 # both levels of release 1.3, the 900 MSa/s grade, laid out again in the
 # grade's copy, and its checks, then both levels of release 1.4, the
-# grade's layouts filled, and its checks.
+# grade's layouts filled, and its checks. The fill, which takes most of an
+# hour on one core, runs beside the grade's top sign-off and checks.
 # Each step is a make of its own, because the top takes the
 # partition's views, and the checks the top's repaired netlist, only when
 # they exist as make starts. Every step runs even after a failing one, so
@@ -310,8 +311,14 @@ signoff:
 	$(MAKE) -k signoff-scan || status=1; \
 	$(MAKE) -k scan-checks || status=1; \
 	$(MAKE) -k signoff-grade-channel || status=1; \
+	fill_job=""; \
+	if $(MAKE) -k grade-top; then \
+	  mkdir -p build/fill; \
+	  $(MAKE) -k fill-channel fill-top > build/fill/background.log 2>&1 & fill_job=$$!; \
+	fi; \
 	$(MAKE) -k signoff-grade-top || status=1; \
 	$(MAKE) -k grade-checks grade-partition-lef-check grade-crossings || status=1; \
+	if [ -n "$$fill_job" ]; then wait $$fill_job || { tail -20 build/fill/background.log; status=1; }; fi; \
 	$(MAKE) -k signoff-fill-channel || status=1; \
 	$(MAKE) -k signoff-fill-top || status=1; \
 	$(MAKE) -k fill-checks || status=1; \

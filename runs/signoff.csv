@@ -89,7 +89,7 @@ quartz_acq_fill,exceptions,21
 quartz_acq_fill,hold_slack_ns,0.116328
 quartz_acq_fill,max_delays_ns,6.666
 quartz_acq_fill,period_ns,6.666
-quartz_acq_fill,power_mw,170.678
+quartz_acq_fill,power_mw,170.746
 quartz_acq_fill,setup_slack_ns,0.438157
 quartz_acq_fill,synth_cells,10833
 quartz_acq_fill,timed_endpoints,23950
