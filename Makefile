@@ -339,10 +339,11 @@ signoff-fill-top: grade-top $(FILL_BENCH_APPLIED)
 # The project's checks of release 1.4: the twelve bench runs in the
 # four-state simulator, the random test over seeds 1 to 20 at both periods,
 # the memory contract and its too-long stall, the bench's bad cases, the
-# mutant proofs and their bad cases, and the grid's current density at both
-# levels on the sign-off's IR runs. Each runs even after a failing one.
+# mutant proofs and their bad cases, the grid's current density at both
+# levels on the sign-off's IR runs, and both levels timed flat with their
+# fill. Each runs even after a failing one.
 FILL_CHECK_TARGETS := fill-bench-runs random-seeds-fill contract-phase contract-stall-test fill-bench-test \
-  mutant-proofs mutant-proofs-test grid-current grid-current-test
+  mutant-proofs mutant-proofs-test grid-current grid-current-test fill-timing
 fill-checks:
 	@failed=""; \
 	for check in $(FILL_CHECK_TARGETS); do \
