@@ -1148,7 +1148,14 @@ takes ``scan_clk`` in its own polarity. In run ``grade-6`` the segment takes
 clock check reads 4.107 ns of insertion and 0.532 ns of skew at the slow
 corner, 2.056 and 0.510 ns at the fast one. On the layout that the release
 takes (run ``grade-11``) they are 4.174 and 0.501 ns, and 2.120 and
-0.479 ns.
+0.479 ns. The 1.75 ns at the ``ch_clk3`` tap came from a timing session of
+run ``grade-6``. ``make trunk-arrivals`` (``scripts/trunk_arrivals.tcl``,
+part of ``make grade-checks``) finds the trunk's 9 inverters and 6 taps by
+query on the routed top and prints ``scan_clk``'s arrival at each, in shift
+at both corners. On the layout of run ``grade-11`` the ``ch_clk3`` tap is
+reached at 1.902 ns at the slow corner (1.231 ns fast), the last inverter at
+1.795 ns, within the 2.54 ns that the 4.6 ns limit leaves after the root
+mux and the 1.85 ns behind it.
 
 Power
 ~~~~~
@@ -1158,3 +1165,260 @@ workload drew 155 mW, of which about 125 mW in the four partitions, so the
 grade was expected near 170 mW (estimate). Sign-off measured 170.7 mW from
 the workload at 150 MHz, of which 34.6 mW in each partition (run
 ``grade-11``).
+
+Fill
+----
+
+Release 1.4 fills both levels of the 900 MSa/s grade. The partition's
+routed database stays as signed off in release 1.3. The top's gets decap
+cells in place of the fill cells of its open rows (below), with every wire
+and logic cell as routed. Fill is added to each level's GDS alone, as shapes
+in its top cell. The top's partition cells hold the filled partition, and
+the top's own fill lies outside the partitions. The sign-off configurations
+are ``acq_channel_fill`` and ``quartz_acq_fill``, which run the kit's
+density rules with DRC.
+
+To fill both levels, type::
+
+    make fill-channel fill-top
+
+Each level is filled in a run-time copy under ``build/fill/<level>/work``
+in three steps:
+
+#. A copy of the level is drawn with a seal-ring stand-in around its outline,
+   since the kit's generators fill only inside a seal ring, and with the
+   keep-outs below on the kit's nofill layers.
+#. The kit's ``filler.py`` runs its three generators (Activ and GatPoly,
+   Metal1 to Metal5, TopMetal1 and TopMetal2) on that copy.
+#. Own fill in KLayout (``scripts/fill_own.lydrc``) stands in on the layers
+   that the kit's fill leaves short of the density rules.
+
+The fill shapes of the kit's and the own run are then copied, flat, into the
+level's top cell of the unchanged GDS. Neither the stand-in nor the keep-outs
+reach the result.
+
+Keep-outs
+~~~~~~~~~
+
+==================================  ===============================  =========================================
+Where                               Layers                           Why
+==================================  ===============================  =========================================
+1.0 um inside the outline           Activ, GatPoly, Metal1 to 5      fill of the level above meets this one's
+                                                                     at 0.42 um (AFil.b, MFil.b) or more
+3.1 um inside the outline           TopMetal1, TopMetal2             the same for TM1Fil.b and TM2Fil.b, 3.0 um
+every cell and macro                Activ, GatPoly                   no device layer is added over a cell
+each SRAM                           Activ, GatPoly, Metal1 to 4      the layers that the SRAM draws on
+each partition, at the top          every fill layer                 the partition is filled on all of them
+the top's wires over the            Metal2, Metal4, TopMetal1,       sized by 0.42 um (MFil.c) and 3.05 um
+partitions, in the partition        TopMetal2                        (TM1Fil.c, TM2Fil.c)
+==================================  ===============================  =========================================
+
+The generators keep their own distances to the drawn shapes of each layer:
+0.42 um for metal fill, 3.05 um for top-metal fill, and 1.1 um from
+GatPoly and contacts for Activ fill. Pins are drawn on the metal layers as
+well, so fill keeps the same distances from them.
+
+The top's wires over the partitions are its pin stubs on Metal2 and Metal4,
+the TopVia2 landings on TopMetal1 and the TopMetal2 stripes, 4 um wide at a
+25.2 um pitch. They lie at the same place in each of the four partitions, so
+one partition layout serves all four.
+
+Own fill
+~~~~~~~~
+
+The kit's generators use fixed squares on one raster for the whole die. The
+Metal1 to Metal5 generator places 1 um squares on a 2.5 um raster at Metal1
+and Metal2 (3 um at Metal3 to Metal5) and needs a whole raster cell free. In
+the rows of fill cells the free band between two rails is 2.5 um high
+(3.78 um row less two 0.44 um rails and two 0.42 um spaces), and the raster
+meets it only by chance. On the partition the kit's Metal1 fill covered 0.0%
+of the die, and Metal1 to Metal5 ended at 25.8% to 28.2% against a 35%
+minimum. The kit's TopMetal2 generator covered 4.2% of the partition, since
+its 10 um high squares rarely fit the 15.1 um gaps between the top's stripes
+on its 13.05 um raster.
+
+The own fill follows the same filler rules (SG13G2 Layout Rules, sections
+5.6, 5.18 and 5.26) and starts the raster at the corner of each free polygon:
+
+===========  =================================  =====================  ====================================
+Layer        Shapes                             Space                  Where
+===========  =================================  =====================  ====================================
+Metal1 to 5  2.08 um squares, then 1 um         0.42 um to fill and    in place of the kit's, both levels
+                                                wires
+TopMetal2    10 um squares, then 5 um           3.05 um to fill and    in place of the kit's, partition
+                                                wires
+Activ        3.4 um squares, then 1 um          0.42 um to fill and    added to the kit's, both levels
+                                                Activ, 1.1 um to
+                                                GatPoly and contacts
+===========  =================================  =====================  ====================================
+
+The 2.08 um square with its 0.42 um space fills one 2.5 um band exactly. Activ
+fill may go only between the cells, where the kit's squares and GatPoly bars
+reached 34.7% on the partition, so own squares are added in the room that
+they leave, 0.42 um from the kit's bars. The kit's generators took 3
+minutes on the partition and 24 minutes on the top, with up to 16 GB, most
+of it in the Activ and GatPoly step, and the own fill 2 and 20 minutes.
+
+Density
+~~~~~~~
+
+Each level's density over the whole die, before and after fill, and the
+lowest and highest 800 um window after it (``make fill-channel fill-top``,
+reports in ``build/fill``, run ``fill-1``):
+
+============  ==================  ===============  ===============  ==============  ==========
+Layer         ``acq_channel``     Partition        ``quartz_acq``   Top windows     Limit
+              before, after       windows          after            after
+============  ==================  ===============  ===============  ==============  ==========
+Activ         32.9%, 35.6%        35.1 to 36.2%    37.0%            35.8 to 38.2%   35 to 55%
+GatPoly       23.6%, 24.7%                         25.7%                            15% min
+Metal1        25.9%, 40.8%        39.8 to 43.6%    42.1%            39.8 to 44.0%   35 to 60%
+Metal2        16.3%, 39.3%        36.3 to 40.6%    42.3%            36.6 to 46.2%   35 to 60%
+Metal3        18.6%, 42.3%        39.2 to 43.4%    41.7%            36.7 to 44.4%   35 to 60%
+Metal4        17.6%, 46.4%        43.4 to 47.7%    47.0%            41.9 to 51.3%   35 to 60%
+Metal5        16.5%, 48.6%        44.6 to 50.6%    45.8%            39.4 to 49.2%   35 to 60%
+TopMetal1     9.9%, 29.1%                          29.8%                            25 to 70%
+TopMetal2     0.0%, 28.7%                          33.2%                            25 to 70%
+============  ==================  ===============  ===============  ==============  ==========
+
+The windows bound Activ from 25 to 65% and Metal1 to Metal5 from 25 to 75%.
+
+The top's figures include its filled partitions and its decap cells. Every
+figure is within its limits.
+
+Decap cells in the top's open rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With fill alone the top's Activ came to 34.5% over the whole die, against
+the 35% of rule AFil.g, while every window passed. Outside the partitions
+the top is covered by rows, and 1.53 mm\ :sup:`2` of them, a quarter of the
+die, held only fill cells:
+
+==================================  ==================  ==================
+Region                              Area                Fill cells
+==================================  ==================  ==================
+North strip                         1.93 mm\ :sup:`2`   1.16 mm\ :sup:`2`
+West end                            0.27 mm\ :sup:`2`   0.20 mm\ :sup:`2`
+Between and around the partitions   0.24 mm\ :sup:`2`   0.18 mm\ :sup:`2`
+==================================  ==================  ==================
+
+No fill may cover a cell, so Activ fill found room in only 2.4% of the die,
+and a ``sg13g2_fill_8`` carries 5.33 um\ :sup:`2` of Activ. The top's
+layout therefore takes decap cells where the rows are open. Each
+``sg13g2_fill_8`` whose neighbours on both sides are fill or decap cells
+becomes two ``sg13g2_decap_4`` of the same width, with 7.08 um\ :sup:`2` of
+Activ, in the DEF (``flow/quartz_acq_fill/decap_rows.py``) and at the same
+places in the GDS (``decap_gds.py``): 85,855 of the 95,771 fill cells, or
+171,710 decap cells. Since no decap cell abuts a logic cell, no pin or
+routed wire meets the decap cells' Metal1, and the wires, the logic cells
+and every net stay as routed. The kit's main DRC rules and LVS passed on the
+top with its decap cells before fill. The decap cells draw no leakage in the
+kit's views, and the workload's power moves from 170.68 to 170.75 mW.
+
+Fill and timing
+~~~~~~~~~~~~~~~
+
+The sign-off's timing extracts the wires from each level's routed DEF, which
+holds no fill. Release 1.4 is therefore timed a second time, on copies of both
+DEF files that hold the fill, with the project's flat timing and clock check.
+
+``scripts/fill_def.py`` copies a routed DEF and adds every metal fill shape
+of the level's filled GDS (Metal1 to TopMetal2, datatype 22) as one special
+net, ``FILL_GND``, of use ``GROUND``. At the top only the top cell's own fill
+is added. Each partition instance takes its wires from the partition's copy,
+which holds the partition's fill. Activ and GatPoly fill carry no wires and
+are left out. The copies are extracted with the kit's rules exactly as the
+checks across the levels extract the released DEF, scaled by 1.12 for the
+slow corner and 0.88 for the fast one, and timed in ``func`` and ``shift`` at
+both corners. The fill is grounded in this extraction, so the figures bound
+the effect of the floating fill from above.
+
+To time both levels with their fill, type::
+
+    make fill-timing
+
+It needs ``build/fill/acq_channel.gds`` and ``build/fill/quartz_acq.gds``
+and fails if either is missing. The DEF copies, wires and reports go to
+``build/fill_timing``, and the steps rerun only when the content of an input
+changes. To check the DEF copy and the extraction on a small case, type::
+
+    make fill-def-test
+
+Extraction of fill
+^^^^^^^^^^^^^^^^^^
+
+The extraction counts the coupling of a wire to the shapes of a special net
+as capacitance to ground. It ignores the ``FILLS`` section of a DEF, in which
+fill is normally written. On the small case, a 40 um Metal3 wire with
+2.08 um squares 0.42 um away, extracted bare and with one group of
+squares at a time, gives:
+
+==============================================  ===========
+Fill around the wire                            Total, fF
+==============================================  ===========
+none, or the same squares in ``FILLS``          3.14
+Metal3 on both sides                            6.13
+Metal4 above                                    4.55
+Metal2 below                                    3.90
+all of these                                    6.97
+==============================================  ===========
+
+The extraction puts more on the side fill than the derivation above, 95%
+against 76%, so the figures below err on the high side.
+
+On the routed levels, the fill raises the wire capacitance at nominal as
+follows (nets of 2 fF and more, measured before the top took its decap
+cells):
+
+================  ===============  ===============  ===============  ==============
+Level             Total, pF        Median net       Above 12%        Largest gain
+================  ===============  ===============  ===============  ==============
+``acq_channel``   84.4 to 95.6     +10.3%           3,177 of 7,370   +92%
+``quartz_acq``    661.8 to 707.3   +6.6%            4,167 of 15,024  +98%
+================  ===============  ===============  ===============  ==============
+
+Results
+^^^^^^^
+
+Every check passes with fill (run ``fill-1``, with the decap cells' plates).
+Worst slack in ns over all clocks of the mode, without fill (the grade's
+checks) and with it:
+
+=======  ======  ===============  ===============  ===============  ===============
+Mode     Corner  Setup            Hold             Recovery         Removal
+=======  ======  ===============  ===============  ===============  ===============
+func     slow    0.573, 0.313     0.220, 0.281     0.743, 0.548     0.839, 0.861
+func     fast    2.388, 2.293     0.056, 0.077     4.262, 4.207     0.276, 0.285
+shift    slow    8.329, 7.388     0.121, 0.172     14.699, 14.069   1.634, 1.780
+shift    fast    21.931, 21.625   0.094, 0.101     24.405, 24.251   0.764, 0.819
+=======  ======  ===============  ===============  ===============  ===============
+
+The worst setup with fill is on ``ch_clk3`` (0.313 ns), and the worst path
+between registers inside a partition keeps 0.438 ns.
+Hold slack grows, because fill slows the capture clocks' wires as much as
+the short data paths.
+
+The clock check's figures at the slow corner, in ns:
+
+============  =====================  =====================  ========
+Clock         Insertion              Skew                   Limits
+============  =====================  =====================  ========
+``ch_clk3``   2.452, 2.553           0.430, 0.428           4.6, 0.6
+``mem_clk``   2.183, 2.239           0.400, 0.400           2.7, 0.6
+``scan_clk``  4.174, 4.272           0.501, 0.482           4.6, 0.8
+============  =====================  =====================  ========
+
+``scan_clk`` keeps the least margin, 0.33 ns to its insertion limit.
+
+What the timing does not see
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The sign-off command's own timing still extracts the DEF without fill.
+  These figures come from the project's checks alone.
+- Floating fill couples less than the grounded fill extracted here, since
+  its charge is shared with the wires around it. The timer also takes every
+  coupling capacitance to a quiet net, so fill between two switching wires
+  is not seen as crosstalk.
+- The top's wires over the partitions (pin stubs on Metal2 and Metal4) are
+  extracted without the partition's fill under and over them, and the
+  partition's wires along its outline without the top's fill outside it.
