@@ -198,6 +198,105 @@ contents of release 1.2's, so a pattern takes 550 shift cycles, but their
 order and crossings come from the grade's layout: load the grade's chain
 description into your test program.
 
+Release 1.4, fill
+-----------------
+
+Release 1.4 is the 900 MSa/s grade with fill. Its netlists, LEF, Liberty
+views, SPEF and SDC are release 1.3's. The GDS of both levels changes: each
+carries metal and front-end fill in its own top cell, the top's partition
+cells are the filled partition, and the top's open rows hold 171,710
+``sg13g2_decap_4`` in place of 85,855 ``sg13g2_fill_8`` (plan, section
+Fill). The decap cells are physical cells on ``VDD`` and ``VSS``, which the
+netlist leaves out as it leaves out fill cells. ``make handoff`` gathers
+release 1.4's views in ``build/handoff/release-1.4``. Use its GDS in place of
+release 1.3's, and every other view as release 1.3's.
+
+The memory contract is release 1.3's with a shorter stall: at most 3.2 us
+(section Release 1.3, the 900 MSa/s grade).
+
+What is filled
+~~~~~~~~~~~~~~
+
+Every layer that the density rules bound is filled at both levels, by the
+kit's fill generators and, where they leave a layer short, by the project's
+own fill under the same filler rules (plan, section Fill).
+
+==============  ==========================================  ==========================================
+Layer           ``acq_channel``                             ``quartz_acq``, outside the partitions
+==============  ==========================================  ==========================================
+Activ           kit's squares, own squares added            kit's squares, own squares added
+GatPoly         kit's bars                                  kit's bars
+Metal1 to 5     own squares, 2.08 um and 1 um               own squares, 2.08 um and 1 um
+TopMetal1       kit's squares                               kit's squares
+TopMetal2       own squares, 10 um, between the top's       kit's squares
+                stripes
+==============  ==========================================  ==========================================
+
+Front-end fill lies only between cells and macros, never over them. Metal
+fill keeps off the SRAMs on Metal1 to Metal4, which their LEF obstructs, and
+lies over them on Metal5 and above. Every fill shape keeps at least 0.42 um
+from the wires and pins of its layer (3.05 um on TopMetal1 and TopMetal2),
+and the fill of each level stays 1.0 um inside its outline (3.1 um on
+TopMetal1 and TopMetal2).
+
+The partition's TopMetal2 fill is cut around the top's TopMetal2 stripes as
+they cross the four partitions. The partition's GDS is therefore right only
+under this top, and a top with other TopMetal2 wires over the partitions
+needs the partition filled again.
+
+Density
+~~~~~~~
+
+Density of each layer with its fill, over the whole level and over the
+density rules' 800 um windows (``make fill-channel fill-top``, reports in
+``build/fill``). The windows are clipped to the level, so the partition has
+three and the top 32.
+
+============  ===========  ==================  ===========  ==================  ==========
+Layer         Partition    Partition windows   Top          Top windows         Limits
+============  ===========  ==================  ===========  ==================  ==========
+Activ         35.6%        35.1 to 36.2%       37.0%        35.8 to 38.2%       35 to 55%
+GatPoly       24.7%                            25.7%                            15% min
+Metal1        40.8%        39.8 to 43.6%       42.1%        39.8 to 44.0%       35 to 60%
+Metal2        39.3%        36.3 to 40.6%       42.3%        36.6 to 46.2%       35 to 60%
+Metal3        42.3%        39.2 to 43.4%       41.7%        36.7 to 44.4%       35 to 60%
+Metal4        46.4%        43.4 to 47.7%       47.0%        41.9 to 51.3%       35 to 60%
+Metal5        48.6%        44.6 to 50.6%       45.8%        39.4 to 49.2%       35 to 60%
+TopMetal1     29.1%                            29.8%                            25 to 70%
+TopMetal2     28.7%                            33.2%                            25 to 70%
+============  ===========  ==================  ===========  ==================  ==========
+
+The windows bound Activ from 25 to 65% and Metal1 to Metal5 from 25 to 75%.
+Both levels pass the kit's density rules in their sign-off (run
+``release-1.4``).
+
+Your own fill
+~~~~~~~~~~~~~
+
+The top's LEF obstructs Metal1 to TopMetal2 over the whole block, and the
+block is filled on every layer, so your chip's fill adds nothing inside the
+outline. Outside it, your fill may use every layer and may reach the
+outline, because the block's own fill stays 1.0 um inside it (3.1 um on
+TopMetal1 and TopMetal2). Near the block's pins, keep the filler rules'
+distances to the pin metal: 0.42 um on Metal1 to Metal5 and 3.0 um on
+TopMetal1 and TopMetal2.
+
+Timing
+~~~~~~
+
+The sign-off's timing does not see the fill. It extracts the wires from the
+DEF, which holds no fill, and release 1.4's Liberty views and SPEF are
+release 1.3's, without fill. The block was timed again with its fill (``make
+fill-timing``, plan, section Fill): both levels' DEFs with their metal fill
+and the decap cells' Metal1 as grounded conductors, extracted with the kit's
+rules, scaled to the corners and timed flat. Every check passed. The setup
+slack at the slow corner in ``func`` falls from 0.573 to 0.313 ns, the
+bounded crossings keep 1.084 ns, hold at the fast corner reads 0.077 ns,
+and ``scan_clk``'s insertion rises from 4.174 to 4.272 ns (limit 4.6 ns).
+If you time the block in your chip with release 1.4's SPEF, keep 0.26 ns of
+setup margin at the slow corner for the fill, or extract the GDS with its
+fill.
+
 Placement
 ---------
 
