@@ -72,7 +72,7 @@ $(FILL_TIMING)/top/$(TOP).def: $(FILL_TIMING)/top/inputs.sha
 
 # Extract, scale and time both levels, then check insertion and skew. Both
 # checks run even after a failing one, and the summary is kept only when
-# both pass.
+# both pass and the extraction kept every shape of the DEF copies.
 FILL_TIMING_LINES := ^(flat timing|clock check) [a-z]+ at [a-z]+: (PASS|FAIL|FAIL .*|.*(insertion|skew|inside) .*)$$|^(session|extraction) |^(flat timing|clock check): .*
 
 $(FILL_TIMING)/summary.txt: $(FILL_TIMING)/checks.sha $(FILL_TIMING)/channel/$(PARTITION).def \
@@ -85,6 +85,10 @@ $(FILL_TIMING)/summary.txt: $(FILL_TIMING)/checks.sha $(FILL_TIMING)/channel/$(P
 	  if $(FILL_TIMING_MAKE) $$check > $$log 2>&1; then code=0; else code=$$?; status=1; fi; \
 	  grep -E "$(FILL_TIMING_LINES)" $$log >> $@.part || true; \
 	  if [ $$code -ne 0 ]; then echo "fill timing: $$check FAIL (exit $$code)" >> $@.part; fi; \
+	done; \
+	for log in $(FILL_TIMING)/hier/wires/*_nominal.log; do \
+	  if grep -q "Ignored RECT" $$log; then status=1; \
+	    echo "fill timing: the extraction dropped $$(grep -c 'Ignored RECT' $$log) or more shapes, see $$log" >> $@.part; fi; \
 	done; \
 	if [ $$status -ne 0 ]; then cat $@.part; echo "fill timing: FAIL"; exit 1; fi
 	mv $@.part $@

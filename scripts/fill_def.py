@@ -133,10 +133,19 @@ def fill_boxes(path, top, scale, plates=()):
 
 def special_net(name, boxes):
     lines = [f"    - {name} + USE GROUND"]
+    trimmed = 0
     for layer, shapes in boxes.items():
         for box in shapes:
-            lines.append(f"      + RECT {layer} ( {box.left} {box.bottom} ) ( {box.right} {box.top} )")
+            # Trim a box of odd width and odd height by one unit at its top,
+            # since the DEF reader drops such a RECT with a warning
+            top = box.top
+            if box.width() % 2 and box.height() % 2:
+                top -= 1
+                trimmed += 1
+            lines.append(f"      + RECT {layer} ( {box.left} {box.bottom} ) ( {box.right} {top} )")
     lines[-1] += " ;"
+    if trimmed:
+        print(f"fill def: {trimmed} boxes of odd width and height trimmed by one unit")
     return lines
 
 

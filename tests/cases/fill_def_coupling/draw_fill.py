@@ -27,6 +27,10 @@ for step in range(15):
     for number in (10, 50):
         cell.shapes(layout.layer(number, FILL)).insert(db.DBox(x, VICTIM_Y - 1.04, x + 2.08, VICTIM_Y + 1.04))
 
+# Draw one box of odd width and height, which the DEF reader would drop
+if variant != "empty":
+    cell.shapes(layout.layer(8, FILL)).insert(db.DBox(10.0, 40.0, 10.725, 40.535))
+
 # Put one square past the die's edge
 if variant == "outside":
     cell.shapes(layout.layer(50, FILL)).insert(db.DBox(49.0, 40.0, 51.08, 42.08))

@@ -3,9 +3,10 @@
 
 # Usage: run.sh OUT with TECH_LEF, SC_LEF and RCX_RULES set. The probe's
 # Metal3 wire is extracted bare and with fill beside, under and over it,
-# which must raise its capacitance by half at least. The fill must not
-# reach outside the die, the GDS must have the DEF's outline and some metal
-# fill, and a DEF that holds the fill net already is refused.
+# which must raise its capacitance by half at least, and the extraction must
+# keep every fill shape, among them a box of odd width and height. The fill
+# must not reach outside the die, the GDS must have the DEF's outline and
+# some metal fill, and a DEF that holds the fill net already is refused.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$here/../../..
@@ -51,12 +52,33 @@ gain() {
   fi
 }
 
+# Require the extraction to keep every shape: name, expected result
+kept() {
+  local verdict=PASS
+  if grep -q "Ignored RECT" "$out/$1.log"; then verdict=FAIL; fi
+  echo "fill def test: $1, every shape extracted, $verdict"
+  if [ "$verdict" != "$2" ]; then
+    echo "fill def test: the shape check gave $verdict on the $1 case"
+    faults=1
+  fi
+}
+
 fill_case normal PASS
 bare=$(extract bare "$here/probe.def") || { echo "fill def test: extraction of the bare probe failed"; faults=1; }
 filled=$(extract filled "$out/normal.def") || { echo "fill def test: extraction of the filled probe failed"; faults=1; }
 if [ -n "${bare:-}" ] && [ -n "${filled:-}" ]; then
   gain "grounded fill" "$bare" "$filled" PASS
   gain "bare probe as its own fill" "$bare" "$bare" FAIL
+  kept filled PASS
+fi
+
+# Undo the trim of the odd box, which the extraction must then drop
+sed 's/( 10000 40000 ) ( 10725 40534 )/( 10000 40000 ) ( 10725 40535 )/' "$out/normal.def" > "$out/untrimmed.def"
+if grep -q "( 10725 40535 )" "$out/untrimmed.def" && extract untrimmed "$out/untrimmed.def" > /dev/null; then
+  kept untrimmed FAIL
+else
+  echo "fill def test: no untrimmed case"
+  faults=1
 fi
 
 fill_case outside FAIL
