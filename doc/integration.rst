@@ -291,7 +291,7 @@ fill-timing``, plan, section Fill): both levels' DEFs with their metal fill
 and the decap cells' Metal1 as grounded conductors, extracted with the kit's
 rules, scaled to the corners and timed flat. Every check passed. The setup
 slack at the slow corner in ``func`` falls from 0.573 to 0.313 ns, the
-bounded crossings keep 1.084 ns, hold at the fast corner reads 0.077 ns,
+bounded crossings keep 1.083 ns, hold at the fast corner reads 0.077 ns,
 and ``scan_clk``'s insertion rises from 4.174 to 4.272 ns (limit 4.6 ns).
 If you time the block in your chip with release 1.4's SPEF, keep 0.26 ns of
 setup margin at the slow corner for the fill, or extract the GDS with its

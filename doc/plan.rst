@@ -1325,8 +1325,10 @@ DEF files that hold the fill, with the project's flat timing and clock check.
 ``scripts/fill_def.py`` copies a routed DEF and adds every metal fill shape
 of the level's filled GDS (Metal1 to TopMetal2, datatype 22) as one special
 net, ``FILL_GND``, of use ``GROUND``. At the top only the top cell's own fill
-is added. Each partition instance takes its wires from the partition's copy,
-which holds the partition's fill. Activ and GatPoly fill carry no wires and
+is added, with the Metal1 of each decap cell between its rails, which the
+extraction does not see inside a cell. Each partition instance takes its
+wires from the partition's copy, which holds the partition's fill. Activ and
+GatPoly fill carry no wires and
 are left out. The copies are extracted with the kit's rules exactly as the
 checks across the levels extract the released DEF, scaled by 1.12 for the
 slow corner and 0.88 for the fast one, and timed in ``func`` and ``shift`` at
@@ -1350,31 +1352,30 @@ Extraction of fill
 The extraction counts the coupling of a wire to the shapes of a special net
 as capacitance to ground. It ignores the ``FILLS`` section of a DEF, in which
 fill is normally written. On the small case, a 40 um Metal3 wire with
-2.08 um squares 0.42 um away, extracted bare and with one group of
-squares at a time, gives:
+2.08 um squares 0.42 um away gives:
 
 ==============================================  ===========
 Fill around the wire                            Total, fF
 ==============================================  ===========
 none, or the same squares in ``FILLS``          3.14
-Metal3 on both sides                            6.13
-Metal4 above                                    4.55
-Metal2 below                                    3.90
-all of these                                    6.97
+Metal3 on both sides                            5.94
+Metal4 above                                    4.46
+Metal2 below                                    3.86
+all of these                                    6.74
 ==============================================  ===========
 
-The extraction puts more on the side fill than the derivation above, 95%
-against 76%, so the figures below err on the high side.
+The DEF reader drops a special-net rectangle whose width and height are both
+odd in database units, with a warning. Of the top's decap plates, 171,710 of
+0.725 x 0.535 um are such rectangles, so each of them is written 1 nm lower.
 
 On the routed levels, the fill raises the wire capacitance at nominal as
-follows (nets of 2 fF and more, measured before the top took its decap
-cells):
+follows (nets of 2 fF and more):
 
 ================  ===============  ===============  ===============  ==============
 Level             Total, pF        Median net       Above 12%        Largest gain
 ================  ===============  ===============  ===============  ==============
 ``acq_channel``   84.4 to 95.6     +10.3%           3,177 of 7,370   +92%
-``quartz_acq``    661.8 to 707.3   +6.6%            4,167 of 15,024  +98%
+``quartz_acq``    661.8 to 707.0   +6.5%            4,028 of 15,024  +98%
 ================  ===============  ===============  ===============  ==============
 
 Results
@@ -1387,14 +1388,16 @@ checks) and with it:
 =======  ======  ===============  ===============  ===============  ===============
 Mode     Corner  Setup            Hold             Recovery         Removal
 =======  ======  ===============  ===============  ===============  ===============
-func     slow    0.573, 0.313     0.220, 0.281     0.743, 0.548     0.839, 0.861
+func     slow    0.573, 0.313     0.220, 0.281     0.743, 0.548     0.839, 0.863
 func     fast    2.388, 2.293     0.056, 0.077     4.262, 4.207     0.276, 0.285
-shift    slow    8.329, 7.388     0.121, 0.172     14.699, 14.069   1.634, 1.780
+shift    slow    8.329, 7.383     0.121, 0.172     14.699, 14.067   1.634, 1.782
 shift    fast    21.931, 21.625   0.094, 0.101     24.405, 24.251   0.764, 0.819
 =======  ======  ===============  ===============  ===============  ===============
 
-The worst setup with fill is on ``ch_clk3`` (0.313 ns), and the worst path
-between registers inside a partition keeps 0.438 ns.
+The worst setup path with fill runs from ``adc3_valid`` into
+``u_chan3/in_flight`` on ``ch_clk3`` (0.313 ns), and the worst path between
+registers inside a partition keeps 0.438 ns. The paths bounded by
+``set_max_delay`` keep 1.083 ns (without fill 1.520 ns).
 Hold slack grows, because fill slows the capture clocks' wires as much as
 the short data paths.
 

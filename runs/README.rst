@@ -48,6 +48,8 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 `release-1.3`_      all six      make signoff --release, clean  +0.438    0         +0.116               0    413,830
 `drc-extra-4`_      grade top    DRC failed, 4,096 off-grid
 `drc-extra-5`_      grade top    DRC with the extra decks                                                0
+`bench-6`_          both         RTL bench 1.4, seeds, mutants
+`fill-1`_           1.4, both    fill, decaps, fill timing      +0.313    0         +0.077               0    413,830
 ==================  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -94,3 +96,5 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 .. _drc-extra-4: release-1.3.rst
 .. _drc-extra-5: release-1.3.rst
 .. _drc-extra-3: release-1.2.rst
+.. _bench-6: bench-6.rst
+.. _fill-1: fill-1.rst
