@@ -93,6 +93,8 @@ shift    fast    21.931, 21.625   0.094, 0.101     24.405, 24.251   0.764, 0.819
 
 The bounded crossings keep 1.083 ns (without fill 1.520 ns), and
 ``scan_clk``'s insertion at the slow corner rises from 4.174 to 4.272 ns.
+On the same wires ``make trunk-arrivals TRUNK_WIRES=build/fill_timing/hier/wires``
+reaches the ``ch_clk3`` tap at 1.961 ns (1.902 ns without fill).
 On a small case the extraction counts a special net's shapes as ground and
 ignores a DEF's ``FILLS`` section (``make fill-def-test``).
 
