@@ -67,7 +67,11 @@ With the fill made again on that top, the density report reads Activ at
 42.1%, and every other layer as before. The sign-off's placement, routing,
 power, size, grid and IR checks were run again with ``--record``: the
 workload's power moved from 170.68 to 170.75 mW, and every other figure
-stayed. 
+stayed. The sign-off's DRC with the density rules then passed on the filled
+top::
+
+    PASS  drc          3 of 3 items passed, 1286 s
+
 
 Timing with fill
 ----------------
