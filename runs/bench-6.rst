@@ -206,6 +206,23 @@ pauses the three idle clocks while the saturated-counter case drops 65,535
 beats on channel 0, which took the ``backpressure`` run from 9 to 19 s to
 6.5 s in the bench's own Verilator build. No check was removed.
 
+Release 1.2's workload over seeds
+---------------------------------
+
+``make workload-seeds`` judged every seed of release 1.2's bench failed,
+because the simulator prints a warning line after ``BENCH PASS``. The
+script now takes the run's last ``BENCH`` line, which must be ``BENCH
+PASS``, with no ``BENCH FAIL`` or ``ERROR`` line and the simulator's exit 0.
+On release 1.2's bench (``WORKLOAD_RTL_DIR=build/eco/scan/rtl
+WORKLOAD_BENCH_DIR=build/eco/scan/tb``) seeds 1 to 5 then pass::
+
+    WORKLOAD total seed 5 restarts 12 of 12 ... mismatches 0 unknown_control_outputs 0 ... input_msps 800.000 PASS
+    PASS workload at RTL: seeds 1 2 3 4 5
+
+The same judge fails release 1.2's bench on the arbiter of the case
+``workload_unknown_valid``, and ``make workload-test`` still fails its three
+bad cases. The bench was not changed.
+
 Misses and weaknesses
 ---------------------
 
