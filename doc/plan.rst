@@ -421,21 +421,17 @@ grid-current-test`` runs two bad cases from ``tests/cases`` without any build
 output. One has a rail over its limit and the other a segment off the grid,
 and both must fail.
 
-Release 1.3's layouts, which release 1.4 keeps, give these worst segments
-(run ``grid-1``, on the sign-off folders of run ``grade-11``):
+Release 1.4's layouts give these worst segments (run ``release-1.4``):
 
-===========  =====  =====  ==========  ========================================
+===========  =====  =====  ==========  ==============================================
 Level        Net    Ratio  Layer       Where (um)
-===========  =====  =====  ==========  ========================================
+===========  =====  =====  ==========  ==============================================
 Partition    VDD    0.126  Metal1      rail at (288.50, 393.12), 55 uA
-Partition    VSS    0.097  Metal1      rail at (77.81, 389.34)
-Top          VDD    0.103  Metal1      rail at (3710.16, 650.16)
-Top          VSS    0.142  Metal1      rail at (2646.29, 623.70), 62 uA
-===========  =====  =====  ==========  ========================================
+Top          VSS    0.154  Metal1      between two decap cells at (2651.2, 624.1)
+===========  =====  =====  ==========  ==============================================
 
-The vias stay at or below 0.026 of their limit (TopVia1 at the top), and the
-TopMetal1 pins of the partitions at the top at most 0.013. The worst ratio of
-0.142 leaves a factor of 7 for a derating to 125 C.
+On release 1.3's top, before its decap cells, the worst was 0.142, on a
+Metal1 rail. The worst ratio leaves a factor of 6.5 for a derating to 125 C.
 
 Some currents are not covered:
 

@@ -50,6 +50,7 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 `drc-extra-5`_      grade top    DRC with the extra decks                                                0
 `bench-6`_          both         RTL bench 1.4, seeds, mutants
 `fill-1`_           1.4, both    fill, decaps, fill timing      +0.313    0         +0.077               0    413,830
+`release-1.4`_      all eight    make signoff --release, clean  +0.438    0         +0.116               0    413,830
 ==================  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -98,3 +99,4 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 .. _drc-extra-3: release-1.2.rst
 .. _bench-6: bench-6.rst
 .. _fill-1: fill-1.rst
+.. _release-1.4: release-1.4.rst
