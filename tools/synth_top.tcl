@@ -8,7 +8,7 @@ lassign $argv out sdc threads channel_lef channel_lib
 
 set corner slow_1p08V_125C
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set fifo RM_IHPSG13_2P_256x32_c2_bm_bist
+set fifo [expr {[info exists ::env(TOP_FIFO_MACRO)] ? $::env(TOP_FIFO_MACRO) : "RM_IHPSG13_2P_256x32_c2_bm_bist"}]
 
 # Read the slow libraries, cells first for the units
 puts "synth_top: reading libraries"

@@ -65,7 +65,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/quartz_acq.v $(TOP_SDC)
 TOP_FLOW_FILES = $(addprefix $(TOP_ROOT)/flow/quartz_acq/,$(1))
 TOP_FLOORPLAN_SETTINGS := $(call TOP_FLOW_FILES,config.mk macro_place.tcl pdn.tcl tracks.tcl fastroute.tcl \
                           scan_swap.tcl) $(TOP_ROOT)/tools/top_floorplan.tcl \
-                          $(wildcard $(call TOP_FLOW_FILES,grade.mk))
+                          $(wildcard $(call TOP_FLOW_FILES,grade.mk derivative.mk edge_pins.tcl))
 TOP_PLACE_SETTINGS := $(call TOP_FLOW_FILES,long_wires.tcl edge_buffers.tcl scan_stitch.tcl global_placed.tcl repair_shift.tcl \
                       placed_timing.tcl picture.tcl)
 TOP_CTS_SETTINGS := $(call TOP_FLOW_FILES,clock.mk trunks.tcl modes.tcl clock_roots.tcl scan_clock_balance.tcl tree_repair.tcl \

@@ -4,7 +4,7 @@ set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set fifo RM_IHPSG13_2P_256x32_c2_bm_bist
+set fifo [expr {[info exists ::env(TOP_FIFO_MACRO)] ? $::env(TOP_FIFO_MACRO) : "RM_IHPSG13_2P_256x32_c2_bm_bist"}]
 set partition_views $::env(VIEW_PARTITION_DIR)
 set corners {
   slow {slow_1p08V_125C slow_1p08V_125C}
