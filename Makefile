@@ -59,6 +59,18 @@ FILL_BENCH_COPY := build/eco/fill
 FILL_PATCHES := $(GRADE_PATCHES) $(sort $(wildcard eco/fill/*.patch))
 FILL_BENCH_APPLIED := $(FILL_BENCH_COPY)/applied
 
+# Release 1.5, the deep-FIFO derivative of the grade, has its own top with
+# 1024x32 FIFOs. Its RTL and bench are release 1.4's with the patches in
+# eco/deep, in a copy of their own, and its top is laid out in a copy of the
+# project in build/deep, where the grade's files and then the derivative's
+# stand in for the released files of the same name. Its partitions are the
+# grade's routed partition, used as released.
+DEEP := build/deep
+DEEP_BENCH_COPY := build/eco/deep
+DEEP_PATCHES := $(FILL_PATCHES) $(sort $(wildcard eco/deep/*.patch))
+DEEP_BENCH_APPLIED := $(DEEP_BENCH_COPY)/applied
+DEEP_FIFO := RM_IHPSG13_2P_1024x32_c2_bm_bist
+
 include tools/partition.mk
 -include tools/top.mk
 -include tools/checks.mk
@@ -130,6 +142,15 @@ $(FILL_BENCH_APPLIED): $(FILL_BENCH_COPY)/inputs.sha
 .PHONY: fill-bench-copy
 fill-bench-copy: $(FILL_BENCH_APPLIED)
 
+$(DEEP_BENCH_COPY)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv tb/*.sv)) $(DEEP_PATCHES)
+
+$(DEEP_BENCH_APPLIED): $(DEEP_BENCH_COPY)/inputs.sha
+	$(call PATCHED_COPY,$(DEEP_BENCH_COPY),$(DEEP_PATCHES))
+
+.PHONY: deep-bench-copy
+deep-bench-copy: $(DEEP_BENCH_APPLIED)
+
 # Layout copy of the grade, refreshed by content before each of its steps
 .PHONY: grade-copy
 grade-copy: $(GRADE_BENCH_APPLIED) $(CHANNEL_PLACED)
@@ -189,6 +210,29 @@ grade-checks: grade-copy
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL grade checks:$$failed"; exit 1; fi; \
 	echo "PASS grade checks: $(GRADE_CHECK_TARGETS) trunk-arrivals trunk-arrivals-test"
+
+# Layout copy of the derivative: the grade's files, then the derivative's,
+# in place of the released ones, with the patched RTL. Its partitions are
+# the grade's, so its build/channel is the grade copy's, which its make
+# treats as made: a top step never rebuilds the partition.
+.PHONY: deep-copy deep-top deep-views
+deep-copy: $(DEEP_BENCH_APPLIED)
+	@test -f $(GRADE)/build/channel/views/$(PARTITION).lef || { echo "deep: no routed grade partition in $(GRADE)"; exit 1; }
+	scripts/grade_copy.sh $(DEEP) $(DEEP_BENCH_COPY)/rtl 900 deep
+	mkdir -p $(DEEP)/build
+	ln -sfn $(abspath $(GRADE))/build/channel $(DEEP)/build/channel
+
+DEEP_CHANNEL_MADE := views/$(PARTITION).lef $(foreach corner,slow typ fast,views/$(PARTITION)_$(corner).lib) \
+  handoff_views/$(PARTITION).lef $(foreach corner,slow typ fast,handoff_views/$(PARTITION)_$(corner).lib) \
+  final/$(PARTITION).def final/$(PARTITION).v final/$(PARTITION).gds final/$(PARTITION).spef
+DEEP_MAKE = $(MAKE) --no-print-directory -C $(DEEP) THREADS=$(THREADS) TOP_FIFO_MACRO=$(DEEP_FIFO) \
+  $(foreach file,$(DEEP_CHANNEL_MADE),-o build/channel/$(file))
+
+deep-top: deep-copy
+	$(DEEP_MAKE) eco-top
+
+deep-views: deep-copy
+	$(DEEP_MAKE) views-top
 
 # Early sign-off of the grade: the placed partition, and the top's
 # synthesized netlist

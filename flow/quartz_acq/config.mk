@@ -103,5 +103,7 @@ export SETUP_SLACK_MARGIN = 0.3
 include $(TOP_FLOW_DIR)/clock.mk
 include $(TOP_FLOW_DIR)/route.mk
 
-# Settings of a faster grade, which only the grade's layout copy holds
+# Settings of a faster grade, which only the grade's layout copy holds,
+# and of a derivative, which only the derivative's copy holds
 -include $(TOP_FLOW_DIR)/grade.mk
+-include $(TOP_FLOW_DIR)/derivative.mk

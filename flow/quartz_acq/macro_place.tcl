@@ -24,6 +24,7 @@ proc snap_y {value} {
 }
 
 # Find the partitions and FIFO SRAMs by master, numbered by channel
+set fifo_master [expr {[info exists ::env(TOP_FIFO_MACRO)] ? $::env(TOP_FIFO_MACRO) : "RM_IHPSG13_2P_256x32_c2_bm_bist"}]
 proc channel_index {name} {
   if {![regexp {(\d+)} $name -> index]} {
     error "no channel number in instance $name"
@@ -36,7 +37,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "acq_channel"} {
     set partition([channel_index [$inst getName]]) $inst
-  } elseif {$master eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+  } elseif {$master eq $fifo_master} {
     set fifo([channel_index [$inst getName]]) $inst
   }
 }

@@ -40,7 +40,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 10.0 -pitch $strap_pitch \
   -offset $strap_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 50.4 -offset 10.0 \
+set strap_width [expr {[info exists ::env(TOP_STRAP_WIDTH)] ? $::env(TOP_STRAP_WIDTH) : 4.0}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch 50.4 -offset 10.0 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
@@ -54,7 +55,8 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 # stripes and join those to the TopMetal1 straps above. The stripes stand
 # 30 um apart, because the signals along the strip cross the FIFOs on
 # Metal5, the only free layer over them that runs east to west.
-define_pdn_grid -name fifo -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist \
+set fifo [expr {[info exists ::env(TOP_FIFO_MACRO)] ? $::env(TOP_FIFO_MACRO) : "RM_IHPSG13_2P_256x32_c2_bm_bist"}]
+define_pdn_grid -name fifo -macro -cells $fifo \
   -voltage_domains CORE -halo {2.0 2.0}
 add_pdn_stripe -grid fifo -layer Metal5 -width 2.0 -pitch 30.0 -offset 5.0
 add_pdn_connect -grid fifo -layers {Metal4 Metal5}

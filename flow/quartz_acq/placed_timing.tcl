@@ -2,7 +2,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set fifo RM_IHPSG13_2P_256x32_c2_bm_bist
+set fifo [expr {[info exists ::env(TOP_FIFO_MACRO)] ? $::env(TOP_FIFO_MACRO) : "RM_IHPSG13_2P_256x32_c2_bm_bist"}]
 set place $::env(TOP_PLACE)
 set mode $::env(TOP_MODE)
 
