@@ -57,7 +57,7 @@ $(HIER_WIRES)/$(PARTITION)_nominal.spef: $(HIER_PARTITION_DEF) flow/quartz_acq/e
 	$(call HIER_EXTRACT,$<,$(HIER_SRAM_LEFS))
 
 $(HIER_WIRES)/$(TOP)_nominal.spef: $(HIER_TOP_FINAL)/$(TOP).def flow/quartz_acq/extract.tcl
-	$(call HIER_EXTRACT,$<,$(HIER_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CHANNEL)/views/$(PARTITION).lef)
+	$(call HIER_EXTRACT,$<,$(HIER_KIT)/sg13g2_sram/lef/$(TOP_FIFO_MACRO).lef $(CHANNEL)/views/$(PARTITION).lef)
 
 $(HIER_WIRES)/%_slow.spef: $(HIER_WIRES)/%_nominal.spef
 	$(call HIER_SCALE,1.12)
@@ -80,9 +80,9 @@ HIER_ESTIMATE = $(if $(HIER_TOP_DEF), \
   echo "$(1): top from $(HIER_TOP_DEF) with wires estimated from the placement and not extracted"; \
   ESTIMATE_DEF=$(HIER_TOP_DEF) \
   ESTIMATE_LEFS="$(HIER_PLATFORM_LEF)/sg13g2_tech.lef $(HIER_PLATFORM_LEF)/sg13g2_stdcell.lef \
-    $(HIER_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CHANNEL)/views/$(PARTITION).lef" \
+    $(HIER_KIT)/sg13g2_sram/lef/$(TOP_FIFO_MACRO).lef $(CHANNEL)/views/$(PARTITION).lef" \
   ESTIMATE_LIBS="$(HIER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(HIER_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(HIER_KIT)/sg13g2_sram/lib/$(TOP_FIFO_MACRO)_slow_1p08V_125C.lib \
     $(CHANNEL)/views/$(PARTITION)_slow.lib" \
   ESTIMATE_NETLIST=$(HIER_TOP_NETLIST) ESTIMATE_SPEF=$(HIER_TOP_SPEF) \
   $(HIER_LAYOUT) scripts/top_estimate.tcl > $(HIER)/estimate/$(TOP)_$(HIER_TOP_STAGE).log 2>&1 \

@@ -22,7 +22,7 @@ WORKLOAD_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 WORKLOAD_MODELS := $(WORKLOAD_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(WORKLOAD_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(WORKLOAD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-  $(WORKLOAD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(sort $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist $(TOP_FIFO_MACRO),$(WORKLOAD_KIT)/sg13g2_sram/verilog/$(macro).v)) \
   $(WORKLOAD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(WORKLOAD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 WORKLOAD_RTL_DIR ?= rtl

@@ -44,6 +44,9 @@ models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
+# The top's FIFO, where it is another SRAM
+fifo=${TOP_FIFO_MACRO:-RM_IHPSG13_2P_256x32_c2_bm_bist}
+[ "$fifo" = RM_IHPSG13_2P_256x32_c2_bm_bist ] || models+=("$kit/sg13g2_sram/verilog/$fifo.v")
 for model in "${models[@]}"; do
   [ -f "$model" ] || fail "no cell model at $model (is PDK_ROOT set?)"
 done
