@@ -1,0 +1,5 @@
+# Die 70 um longer
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 70 * [$block getDbUnitsPerMicron]}] [$die yMax]]

@@ -1,0 +1,3 @@
+# Grade's outline after the derivative's
+
+export DIE_AREA = 0 0 6540 916.84
