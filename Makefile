@@ -12,6 +12,10 @@ CHANNEL_FLOW := flow/$(PARTITION)
 CHANNEL_SDC := constraints/$(PARTITION)_func.sdc constraints/$(PARTITION)_shift.sdc
 THREADS := 8
 
+# The top's FIFO SRAM, which the derivative's copy names on its command line
+TOP_FIFO_MACRO ?= RM_IHPSG13_2P_256x32_c2_bm_bist
+export TOP_FIFO_MACRO
+
 # Stage outputs
 CHANNEL_NETLIST := $(CHANNEL)/synth/$(PARTITION).v
 CHANNEL_PLACED := $(CHANNEL)/place/$(PARTITION).def
@@ -81,12 +85,15 @@ include tools/partition.mk
 -include tools/scan.mk
 -include tools/scan_checks.mk
 -include tools/fill_bench.mk
+-include tools/deep_bench.mk
 -include tools/random_trace.mk
 -include tools/mutant_proofs.mk
 -include mk/fill.mk
 -include mk/grid_current.mk
 -include mk/fill_checks.mk
 -include mk/fill_timing.mk
+-include mk/deep.mk
+-include mk/top_floorplan.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the
@@ -319,11 +326,14 @@ signoff-quick: $(ECO_APPLIED)
 	signoff run signoff/$(TOP)_900.toml --only lock,design --out build/signoff/$(TOP)_900_quick
 	$(MAKE) --no-print-directory $(FILL_BENCH_APPLIED)
 	signoff run signoff/$(PARTITION)_fill.toml --only lock,design --out build/signoff/$(PARTITION)_fill_quick
-	signoff run signoff/$(TOP)_fill.toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_fill_quick
+	signoff run signoff/$(TOP)_fill.toml --only lock,design --out build/signoff/$(TOP)_fill_quick
+	$(MAKE) --no-print-directory $(DEEP_BENCH_APPLIED)
+	signoff run signoff/$(TOP)_deep.toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_deep_quick
 
 ci: signoff-quick bench-saturate place-channel equivalence-channel early early-scan early-grade early-fill floorplan-check \
     floorplan-check-test scan-map-test route-gate-test top-route-gate-test scan-eco-test grid-current-test \
-    mutant-proofs mutant-proofs-test fill-bench-test contract-stall-test
+    mutant-proofs mutant-proofs-test fill-bench-test contract-stall-test early-deep deep-bench-test \
+    contract-stall-test-deep contract-grade-test
 	@echo "ci: all steps passed"
 
 # Full sign-off of the release 1.1 top, after its ECO on release 1.0's top
@@ -338,8 +348,10 @@ signoff-clear: eco-clear
 # checks, the ECO of release 1.2 on release 1.1's top and its checks, then
 # both levels of release 1.3, the 900 MSa/s grade, laid out again in the
 # grade's copy, and its checks, then both levels of release 1.4, the
-# grade's layouts filled, and its checks. The fill, which takes most of an
-# hour on one core, runs beside the grade's top sign-off and checks.
+# grade's layouts filled, and its checks, then release 1.5, the deep-FIFO
+# derivative's top laid out, filled and signed off, and its checks. The
+# fills, which take most of an hour on one core, and the derivative's
+# layout run beside the grade's top sign-off and checks.
 # Each step is a make of its own, because the top takes the
 # partition's views, and the checks the top's repaired netlist, only when
 # they exist as make starts. Every step runs even after a failing one, so
@@ -355,10 +367,11 @@ signoff:
 	$(MAKE) -k signoff-scan || status=1; \
 	$(MAKE) -k scan-checks || status=1; \
 	$(MAKE) -k signoff-grade-channel || status=1; \
-	fill_job=""; \
+	fill_job=""; deep_job=""; \
 	if $(MAKE) -k grade-top; then \
-	  mkdir -p build/fill; \
+	  mkdir -p build/fill build/fill_deep; \
 	  $(MAKE) -k fill-channel fill-top > build/fill/background.log 2>&1 & fill_job=$$!; \
+	  $(MAKE) -k fill-deep > build/fill_deep/background.log 2>&1 & deep_job=$$!; \
 	fi; \
 	$(MAKE) -k signoff-grade-top || status=1; \
 	$(MAKE) -k grade-checks grade-partition-lef-check grade-crossings || status=1; \
@@ -366,6 +379,9 @@ signoff:
 	$(MAKE) -k signoff-fill-channel || status=1; \
 	$(MAKE) -k signoff-fill-top || status=1; \
 	$(MAKE) -k fill-checks || status=1; \
+	if [ -n "$$deep_job" ]; then wait $$deep_job || { tail -20 build/fill_deep/background.log; status=1; }; fi; \
+	$(MAKE) -k signoff-deep || status=1; \
+	$(MAKE) -k deep-checks deep-crossings || status=1; \
 	exit $$status
 
 # Release 1.4: the grade's routed levels with fill in their GDS, each
@@ -453,6 +469,7 @@ handoff:
 	$(MAKE) handoff-scan
 	$(MAKE) handoff-grade
 	$(MAKE) handoff-fill
+	$(MAKE) handoff-deep
 
 # Stand-alone constraints of each level and mode, with the reference pins
 # of the routed layout found at the slow and fast corners, where the plan
@@ -589,31 +606,49 @@ handoff-grade: grade-copy
 	  >> $(GRADE_HANDOFF)/MANIFEST
 	tail -1 $(GRADE_HANDOFF)/MANIFEST
 
-# Release 1.4's hand-off: release 1.3's views of both levels, gathered in
-# the grade's copy, with each level's filled GDS in place of its routed one
+# Hand-off of a filled release, gathered in a layout copy: $(1) the copy's
+# make, $(2) its folder, $(3) the hand-off folder, $(4) the folder of the
+# filled GDS, $(5) the copy's scan check folder. The views of both levels
+# are gathered in the copy, with the chain description that the shift
+# simulation checked and each level's filled GDS in place of its routed one.
+define HANDOFF_FILLED
+	$(1) views-top
+	$(1) scan-map SCAN_TOP=build/top/eco SCAN_CHECKS=$(5) \
+	  SCAN_PARTITION_NETLIST=build/channel/final/$(PARTITION).v
+	$(1) handoff-views HANDOFF=$(abspath $(3)) HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_COMMIT=$(HANDOFF_COMMIT)
+	cp $(2)/$(5)/chains.map $(3)/$(TOP)/$(TOP)_chains.txt
+	printf "%-34s %-16s %-12s %s\n" $(TOP)/$(TOP)_chains.txt \
+	  $$(sha256sum $(3)/$(TOP)/$(TOP)_chains.txt | cut -c1-16) $(HANDOFF_RUN) $(HANDOFF_COMMIT) \
+	  >> $(3)/MANIFEST
+	for level in $(PARTITION) $(TOP); do \
+	  cp $(4)/$$level.gds $(3)/$$level/$$level.gds; \
+	  line=$$(printf "%-34s %-16s %-12s %s" $$level/$$level.gds \
+	    $$(sha256sum $(3)/$$level/$$level.gds | cut -c1-16) $(HANDOFF_RUN) $(HANDOFF_COMMIT)); \
+	  awk -v name=$$level/$$level.gds -v line="$$line" '$$1 == name { print line; found = 1; next } { print } \
+	    END { exit !found }' $(3)/MANIFEST > $(3)/MANIFEST.new \
+	    || { echo "handoff: no line for $$level/$$level.gds in the manifest"; exit 1; }; \
+	  mv $(3)/MANIFEST.new $(3)/MANIFEST; \
+	done
+	cat $(3)/MANIFEST
+endef
+
+# Release 1.4's hand-off: release 1.3's views of both levels, whose top LEF
+# must stay release 1.0's, with the filled GDS
 FILL_HANDOFF := build/handoff/release-1.4
 .PHONY: handoff-fill
 handoff-fill: grade-copy
 	$(MAKE) --no-print-directory fill-channel fill-top
 	$(GRADE_MAKE) views-top
 	$(MAKE) --no-print-directory grade-lef-check
-	$(GRADE_MAKE) scan-map $(GRADE_CHECK_SETTINGS)
-	$(GRADE_MAKE) handoff-views HANDOFF=$(abspath $(FILL_HANDOFF)) HANDOFF_RUN=$(HANDOFF_RUN) \
-	  HANDOFF_COMMIT=$(HANDOFF_COMMIT)
-	cp $(GRADE)/build/checks/grade_scan/chains.map $(FILL_HANDOFF)/$(TOP)/$(TOP)_chains.txt
-	printf "%-34s %-16s %-12s %s\n" $(TOP)/$(TOP)_chains.txt \
-	  $$(sha256sum $(FILL_HANDOFF)/$(TOP)/$(TOP)_chains.txt | cut -c1-16) $(HANDOFF_RUN) $(HANDOFF_COMMIT) \
-	  >> $(FILL_HANDOFF)/MANIFEST
-	for level in $(PARTITION) $(TOP); do \
-	  cp $(FILLED)/$$level.gds $(FILL_HANDOFF)/$$level/$$level.gds; \
-	  line=$$(printf "%-34s %-16s %-12s %s" $$level/$$level.gds \
-	    $$(sha256sum $(FILL_HANDOFF)/$$level/$$level.gds | cut -c1-16) $(HANDOFF_RUN) $(HANDOFF_COMMIT)); \
-	  awk -v name=$$level/$$level.gds -v line="$$line" '$$1 == name { print line; found = 1; next } { print } \
-	    END { exit !found }' $(FILL_HANDOFF)/MANIFEST > $(FILL_HANDOFF)/MANIFEST.new \
-	    || { echo "handoff: no line for $$level/$$level.gds in the manifest"; exit 1; }; \
-	  mv $(FILL_HANDOFF)/MANIFEST.new $(FILL_HANDOFF)/MANIFEST; \
-	done
-	cat $(FILL_HANDOFF)/MANIFEST
+	$(call HANDOFF_FILLED,$(GRADE_MAKE),$(GRADE),$(FILL_HANDOFF),$(FILLED),build/checks/grade_scan)
+
+# Release 1.5's hand-off: the derivative's top with its own outline, pins
+# and supply pins, over the grade's partition with the derivative's fill
+DEEP_HANDOFF := build/handoff/release-1.5
+.PHONY: handoff-deep
+handoff-deep: deep-copy
+	$(MAKE) --no-print-directory fill-deep
+	$(call HANDOFF_FILLED,$(DEEP_MAKE),$(DEEP),$(DEEP_HANDOFF),$(DEEP_FILLED),build/checks/deep_scan)
 
 # Committed layout pictures, drawn from the routed databases and scaled down
 .PHONY: pictures
@@ -623,21 +658,29 @@ pictures: build/top/eco/$(TOP).def $(CHANNEL)/final/$(PARTITION).png
 	convert build/top/eco/$(TOP).png -resize 1200x doc/images/$(TOP).png
 	convert $(CHANNEL)/final/$(PARTITION).png -resize 700x -colors 64 runs/$(PARTITION).png
 
-# Skew and hold across each crossing of the grade's chains between clock
-# roots, in shift at both corners, on the routed levels' extracted wires
-.PHONY: grade-crossings
-grade-crossings: grade-copy
-	$(GRADE_MAKE) scan-map $(GRADE_CHECK_SETTINGS)
-	$(GRADE_MAKE) build/hier/wires/$(TOP)_slow.spef build/hier/wires/$(TOP)_fast.spef \
+# Skew and hold across each crossing of a layout copy's chains between
+# clock roots, in shift at both corners, on the routed levels' extracted
+# wires: $(1) the copy's make, $(2) its folder, $(3) its scan check folder
+define CHAIN_CROSSINGS
+	$(1) scan-map SCAN_TOP=build/top/eco SCAN_CHECKS=$(3) SCAN_PARTITION_NETLIST=build/channel/final/$(PARTITION).v
+	$(1) build/hier/wires/$(TOP)_slow.spef build/hier/wires/$(TOP)_fast.spef \
 	  build/hier/wires/$(PARTITION)_slow.spef build/hier/wires/$(PARTITION)_fast.spef
-	cd $(GRADE) && for corner in slow fast; do \
-	  CHAIN_MAP=build/checks/grade_scan/chains.map FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) \
+	cd $(2) && for corner in slow fast; do \
+	  CHAIN_MAP=$(3)/chains.map FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) \
 	    FLAT_TOP_NETLIST=build/top/eco/$(TOP).v FLAT_PARTITION_NETLIST=build/channel/final/$(PARTITION).v \
 	    FLAT_TOP_SPEF=build/hier/wires/$(TOP)_$$corner.spef FLAT_PARTITION_SPEF=build/hier/wires/$(PARTITION)_$$corner.spef \
 	    FLAT_MODE=shift FLAT_CORNER=$$corner FLAT_SDC=constraints/$(TOP)_shift.sdc \
-	    $(HIER_TIMER) scripts/chain_crossings.tcl > build/checks/grade_scan/crossings_$$corner.log 2>&1 || status=1; \
-	  grep "^chain crossings" build/checks/grade_scan/crossings_$$corner.log; \
+	    $(HIER_TIMER) scripts/chain_crossings.tcl > $(3)/crossings_$$corner.log 2>&1 || status=1; \
+	  grep "^chain crossings" $(3)/crossings_$$corner.log; \
 	done; exit $${status:-0}
+endef
+
+.PHONY: grade-crossings deep-crossings
+grade-crossings: grade-copy
+	$(call CHAIN_CROSSINGS,$(GRADE_MAKE),$(GRADE),build/checks/grade_scan)
+
+deep-crossings: deep-copy
+	$(call CHAIN_CROSSINGS,$(DEEP_MAKE),$(DEEP),build/checks/deep_scan)
 
 # The crossing check on a bad map, whose first crossing names a flop that
 # the netlist does not hold: it must fail

@@ -13,6 +13,7 @@ FILLED_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopM
 # The grade's routed layouts, which release 1.4 keeps
 FILLED_CHANNEL_DESIGN := $(GRADE)/build/channel/final/$(PARTITION).gds
 FILLED_TOP_DESIGN := $(GRADE)/build/top/eco/$(TOP).gds
+FILLED_TOP_DEF := $(GRADE)/build/top/eco/$(TOP).def
 
 # Layers on which own fill replaces the kit's, or is added to it. The kit's
 # Metal1 to Metal5 squares lie on one raster over the die, which misses the
@@ -93,11 +94,11 @@ DECAP_KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_std
 decap-top: $(DECAP)/$(TOP).gds
 
 $(DECAP)/inputs.sha: FORCE
-	@scripts/stamp.sh $@ $(GRADE)/build/top/eco/$(TOP).def $(FILLED_TOP_DESIGN) $(DECAP_SCRIPTS) $(DECAP_LEFS) \
+	@scripts/stamp.sh $@ $(FILLED_TOP_DEF) $(FILLED_TOP_DESIGN) $(DECAP_SCRIPTS) $(DECAP_LEFS) \
 	  $(DECAP_KIT_CELLS)
 
 $(DECAP)/$(TOP).def: $(DECAP)/inputs.sha
-	python3 flow/quartz_acq_fill/decap_rows.py --def $(GRADE)/build/top/eco/$(TOP).def --out $@.part \
+	python3 flow/quartz_acq_fill/decap_rows.py --def $(FILLED_TOP_DEF) --out $@.part \
 	  --list $(DECAP)/replaced.txt $(addprefix --lef ,$(DECAP_LEFS)) | tee $(DECAP)/decap.log
 	mv $@.part $@
 

@@ -8,17 +8,18 @@ FILL_TIMING_CHANNEL := $(GRADE)/build/channel/final
 FILL_TIMING_TOP := $(GRADE)/build/top/eco
 FILL_TIMING_TOP_DEF := $(DECAP)/$(TOP).def
 FILL_TIMING_VIEW := $(GRADE)/build/channel/views/$(PARTITION).lef
+FILL_TIMING_COPY := $(GRADE)
 
 # The grade's checks across the levels, run in its copy on the DEF copies
 # with fill. The sub-make runs one job at a time, so no more than one timer
 # of four threads runs.
-FILL_TIMING_MAKE = $(MAKE) --no-print-directory -j1 -C $(GRADE) HIER=$(abspath $(FILL_TIMING))/hier \
+FILL_TIMING_MAKE = $(MAKE) --no-print-directory -j1 -C $(FILL_TIMING_COPY) HIER=$(abspath $(FILL_TIMING))/hier \
   HIER_THREADS=$(FILL_TIMING_THREADS) HIER_TOP_STAGE=eco \
   HIER_PARTITION_DEF=$(abspath $(FILL_TIMING))/channel/$(PARTITION).def \
   HIER_PARTITION_NETLIST=build/channel/final/$(PARTITION).v HIER_PARTITION_SPEF=build/channel/final/$(PARTITION).spef \
   HIER_TOP_FINAL=$(abspath $(FILL_TIMING))/top
 
-FILL_TIMING_CHECK_FILES := $(addprefix $(GRADE)/,tools/hier.mk flow/quartz_acq/extract.tcl \
+FILL_TIMING_CHECK_FILES := $(addprefix $(FILL_TIMING_COPY)/,tools/hier.mk flow/quartz_acq/extract.tcl \
   scripts/flat_timing.tcl scripts/flat_design.tcl scripts/clock_check.tcl \
   constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc) \
   $(FILL_TIMING_CHANNEL)/$(PARTITION).v $(FILL_TIMING_TOP)/$(TOP).v

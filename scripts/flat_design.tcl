@@ -40,7 +40,8 @@ proc view_file {platform_file kit_file} {
   }
   return $kit_file
 }
-set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set sram_masters [lsort -unique [list RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+  [expr {[info exists ::env(TOP_FIFO_MACRO)] ? $::env(TOP_FIFO_MACRO) : "RM_IHPSG13_2P_256x32_c2_bm_bist"}]]]
 switch $corner {
   slow {
     set cell_corner slow_1p08V_125C

@@ -37,7 +37,7 @@ switch $level {
     set partition_views ""
   }
   quartz_acq {
-    set macros {RM_IHPSG13_2P_256x32_c2_bm_bist}
+    set macros [list [expr {[info exists ::env(TOP_FIFO_MACRO)] ? $::env(TOP_FIFO_MACRO) : "RM_IHPSG13_2P_256x32_c2_bm_bist"}]]
     set partition_views [input HANDOFF_CHANNEL_VIEWS]
   }
   default {
