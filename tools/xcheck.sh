@@ -6,6 +6,8 @@
 # --rtl reads the RTL from another folder, such as a patched copy of rtl/.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+# File list, which a derivative with other RTL files names
+list=${XCHECK_LIST:-tests/xcheck.f}
 out=""
 rtl_dir=""
 case_dir=""
@@ -60,9 +62,9 @@ while read -r file; do
   if [ "${file#rtl/}" != "$file" ]; then
     [ -f "$rtl/${file#rtl/}" ] || fail "no file ${file#rtl/} in the RTL folder $rtl"
   fi
-done < "$root/tests/xcheck.f"
+done < "$root/$list"
 for file in "$rtl"/*.sv; do
-  grep -qx "rtl/$(basename "$file")" "$root/tests/xcheck.f" || fail "$file is not in the file list tests/xcheck.f"
+  grep -qx "rtl/$(basename "$file")" "$root/$list" || fail "$file is not in the file list $list"
 done
 if [ -n "$partition" ]; then
   [ -f "$partition" ] || fail "no partition netlist at $partition"
@@ -89,7 +91,7 @@ while read -r file; do
   else
     echo "$root/$file"
   fi
-done < "$root/tests/xcheck.f" > "$out/files.f"
+done < "$root/$list" > "$out/files.f"
 for model in "${models[@]}"; do
   echo "-v $model" >> "$out/files.f"
 done
