@@ -18,8 +18,13 @@ DEEP_FILL_SETTINGS = FILLED=$(DEEP_FILLED) DECAP=$(DEEP_DECAP) TOP_FIFO_MACRO=$(
 fill-deep: deep-top
 	$(MAKE) --no-print-directory fill-channel fill-top $(DEEP_FILL_SETTINGS)
 
+# The configuration's feed points must be the strap ends of the DEF that
+# it names, which the edge feed's script finds
 signoff-deep: deep-top $(DEEP_BENCH_APPLIED)
 	$(MAKE) --no-print-directory fill-deep
+	sources=$$(scripts/edge_sources.py $(DEEP_DECAP)/$(TOP).def) && \
+	  diff <(echo "$$sources") <(sed '1,/^\[power\]/d' signoff/$(TOP)_deep.toml) \
+	  || { echo "deep: signoff/$(TOP)_deep.toml has other [power] sources than $(DEEP_DECAP)/$(TOP).def"; exit 1; }
 	flow/quartz_acq/wait_whole_signoff.sh
 	signoff run signoff/$(TOP)_deep.toml --out build/signoff/$(TOP)_deep $(SIGNOFF_FLAGS)
 
@@ -55,7 +60,7 @@ trunk-arrivals-deep:
 DEEP_COPY_CHECKS := xcheck xcheck-gates scan-flush scan-top-map-test hier-checks
 DEEP_CHECK_SETTINGS := SCAN_TOP=build/top/eco SCAN_CHECKS=build/checks/deep_scan \
   SCAN_PARTITION_NETLIST=build/channel/final/$(PARTITION).v XCHECK_TOP_NETLIST=build/top/eco/$(TOP).v \
-  XCHECK_PARTITION=build/channel/final/$(PARTITION).v
+  XCHECK_PARTITION=build/channel/final/$(PARTITION).v XCHECK_LIST=tests/xcheck_deep.f
 DEEP_CHECKS := floorplan-check-deep floorplan-check-deep-test trunk-arrivals-deep fill-timing-deep grid-current-deep \
   contract-phase-deep contract-stall-test-deep contract-grade-test random-seeds-deep deep-bench-runs deep-bench-test
 
