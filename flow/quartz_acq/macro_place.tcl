@@ -184,8 +184,10 @@ put_pin mem_clk Metal2 $merge_x [expr {[$die yMax] / double($dbu)}]
 pin_row [lrange $memory 0 $half-1] north [expr {$merge_x - 4.8 - $half * $pitch}] $pitch {Metal2 Metal4}
 pin_row [lrange $memory $half end] north [expr {$merge_x + 4.8}] $pitch {Metal2 Metal4}
 
-# Bus, clocks, reset and test on the west edge, the bus in the middle
-set height [expr {[$die yMax] / double($dbu)}]
+# Bus, clocks, reset and test on the west edge, the bus in the middle. A
+# taller derivative keeps the released places by naming the released
+# height in TOP_WEST_PIN_HEIGHT.
+set height [expr {[info exists ::env(TOP_WEST_PIN_HEIGHT)] ? $::env(TOP_WEST_PIN_HEIGHT) : [$die yMax] / double($dbu)}]
 set bus [concat [port_names ahb_h*] ]
 set test [concat [port_names scan_in*] [port_names scan_out*]]
 set control {scan_mode scan_en scan_rst_n scan_clk rst_n hclk}

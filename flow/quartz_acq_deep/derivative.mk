@@ -11,6 +11,10 @@ export TOP_FIFO_MACRO = $(SRAM_NAME)
 export DIE_AREA = 0 0 6540 1166.32
 export CORE_AREA = 4.8 3.78 6535.2 1160.46
 
+# West pins at the grade's places, centred on the grade's height, so that
+# the bus, clocks, reset and test ports meet the chip where they did
+export TOP_WEST_PIN_HEIGHT = 916.84
+
 # Supply feed
 # The chip reaches the supplies only at the west and east edges, so the
 # TopMetal2 straps carry the block's current along up to half its length.
