@@ -21,6 +21,7 @@ fail() {
 # Read the unit
 top=""
 files=()
+harness=()
 clocks=()
 resets=()
 while read -r key rest; do
@@ -28,6 +29,7 @@ while read -r key rest; do
     ''|'#'*) ;;
     top) top=$rest ;;
     files) read -r -a files <<< "$rest" ;;
+    harness) read -r -a harness <<< "$rest" ;;
     clock) clocks+=("'$rest'") ;;
     reset)
       read -r port level <<< "$rest"
@@ -52,15 +54,30 @@ done
 [ $changed -eq 1 ] || fail "the patch changes no file of the unit"
 sed -n 's/^patching file /mutant proof '"$name"': mutated /p' "$out/patch.log"
 
+# Add the case's harness to copies of both designs, after the patch
+reference_rtl=$design_rtl
+if [ ${#harness[@]} -gt 0 ]; then
+  reference_rtl=$out/reference_rtl
+  cp -r "$design_rtl" "$reference_rtl"
+  for file in "${harness[@]}"; do
+    [ -f "$case_dir/$file" ] || fail "harness $file is not in the case"
+    [ ! -e "$design_rtl/$(basename "$file")" ] || fail "harness $file has the name of a design file"
+    cp "$case_dir/$file" "$out/rtl/"
+    cp "$case_dir/$file" "$reference_rtl/"
+    files+=("$(basename "$file")")
+  done
+  echo "mutant proof $name: harness ${harness[*]}, top $top"
+fi
+
 # Synthesize the mutant
 gatesyn "$tools/synth.tcl" "$top" "$out/eqcheck/in" "$threads" "${files[@]/#/$out/rtl/}" \
   > "$out/synth.log" 2>&1 || { tail -20 "$out/synth.log"; fail "synthesis failed"; }
 grep -q "PROOF-001.*proved" "$out/synth.log" || fail "synthesis did not prove its netlist against the mutant"
 
 # Write the design's reference and its ports
-gatesyn ref --top "$top" --lib "$library" -o "$out/eqcheck/in/reference.v" "${files[@]/#/$design_rtl/}" \
+gatesyn ref --top "$top" --lib "$library" -o "$out/eqcheck/in/reference.v" "${files[@]/#/$reference_rtl/}" \
   > "$out/reference.log" 2>&1 || { tail -20 "$out/reference.log"; fail "the reference was not written"; }
-gatesyn ports --top "$top" -o "$out/ports.json" "${files[@]/#/$design_rtl/}" \
+gatesyn ports --top "$top" -o "$out/ports.json" "${files[@]/#/$reference_rtl/}" \
   > "$out/ports.log" 2>&1 || { tail -20 "$out/ports.log"; fail "the ports were not written"; }
 
 # Fill in the job
