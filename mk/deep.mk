@@ -62,7 +62,8 @@ DEEP_CHECK_SETTINGS := SCAN_TOP=build/top/eco SCAN_CHECKS=build/checks/deep_scan
   SCAN_PARTITION_NETLIST=build/channel/final/$(PARTITION).v XCHECK_TOP_NETLIST=build/top/eco/$(TOP).v \
   XCHECK_PARTITION=build/channel/final/$(PARTITION).v XCHECK_LIST=tests/xcheck_deep.f
 DEEP_CHECKS := floorplan-check-deep floorplan-check-deep-test trunk-arrivals-deep fill-timing-deep grid-current-deep \
-  contract-phase-deep contract-stall-test-deep contract-grade-test random-seeds-deep deep-bench-runs deep-bench-test
+  contract-phase-deep contract-stall-test-deep contract-grade-test random-seeds-deep deep-bench-runs deep-bench-test \
+  mutant-proofs-deep mutant-proofs-deep-test
 
 deep-checks: deep-copy
 	@failed=""; \
