@@ -94,6 +94,7 @@ include tools/partition.mk
 -include mk/fill_timing.mk
 -include mk/deep.mk
 -include mk/top_floorplan.mk
+-include mk/edge_feed.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the
@@ -224,7 +225,6 @@ grade-checks: grade-copy
 # treats as made: a top step never rebuilds the partition.
 .PHONY: deep-copy deep-top deep-views
 deep-copy: $(DEEP_BENCH_APPLIED)
-	@test -f $(GRADE)/build/channel/views/$(PARTITION).lef || { echo "deep: no routed grade partition in $(GRADE)"; exit 1; }
 	scripts/grade_copy.sh $(DEEP) $(DEEP_BENCH_COPY)/rtl 900 deep
 	mkdir -p $(DEEP)/build
 	ln -sfn $(abspath $(GRADE))/build/channel $(DEEP)/build/channel
@@ -235,7 +235,10 @@ DEEP_CHANNEL_MADE := views/$(PARTITION).lef $(foreach corner,slow typ fast,views
 DEEP_MAKE = $(MAKE) --no-print-directory -C $(DEEP) THREADS=$(THREADS) TOP_FIFO_MACRO=$(DEEP_FIFO) \
   $(foreach file,$(DEEP_CHANNEL_MADE),-o build/channel/$(file))
 
+# The top is laid out only over the grade's routed partition. Synthesis
+# alone, as for the early sign-off, takes the planning abstract without it.
 deep-top: deep-copy
+	@test -f $(GRADE)/build/channel/views/$(PARTITION).lef || { echo "deep: no routed grade partition in $(GRADE)"; exit 1; }
 	$(DEEP_MAKE) eco-top
 
 deep-views: deep-copy
@@ -333,7 +336,7 @@ signoff-quick: $(ECO_APPLIED)
 ci: signoff-quick bench-saturate place-channel equivalence-channel early early-scan early-grade early-fill floorplan-check \
     floorplan-check-test scan-map-test route-gate-test top-route-gate-test scan-eco-test grid-current-test \
     mutant-proofs mutant-proofs-test fill-bench-test contract-stall-test early-deep deep-bench-test \
-    contract-stall-test-deep contract-grade-test
+    contract-stall-test-deep contract-grade-test edge-sources-test
 	@echo "ci: all steps passed"
 
 # Full sign-off of the release 1.1 top, after its ECO on release 1.0's top
