@@ -11,7 +11,48 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
    // Ports
    logic         ch_clk [4];
    logic         mem_clk;
-@@ -590,8 +593,8 @@
+@@ -570,6 +573,40 @@
+       fail($sformatf("read of %h gave %h, expected %h (mask %h)", address, data, expected, mask));
+   endtask
+ 
++  // Two writes back to back, the second address phase in the first data
++  // phase, as a processor gives two stores in a row
++  task automatic write_pair(logic [15:0] address [2], logic [31:0] data [2], output bit error [2]);
++    int cycles;
++    while (bus_busy)
++      @(hclk_sample);
++    bus_busy = 1;
++    for (int k = 0; k <= 2; k++) begin
++      @(hclk_drive);
++      if (k < 2) begin
++        ahb_hsel = 1;
++        ahb_haddr = address[k];
++        ahb_htrans = HTRANS_NONSEQ;
++        ahb_hwrite = 1;
++        ahb_hsize = 3'd2;
++        ahb_hburst = 3'd0;
++        ahb_hprot = 4'b0011;
++      end else
++        bus_idle();
++      if (k > 0)
++        ahb_hwdata = data[k - 1];
++      cycles = 0;
++      do begin
++        @(hclk_sample);
++        cycles++;
++      end while (!sampled_ready && cycles <= 400);
++      if (!sampled_ready)
++        fail($sformatf("bus hangs in the writes to %h and %h", address[0], address[1]));
++      if (k > 0)
++        error[k - 1] = sampled_resp;
++    end
++    bus_busy = 0;
++  endtask
++
+   // Memory clock, sink and monitor
+ 
+   int ready_mode;           // 0 high, 1 random lows, 2 held low, 3 one cycle in ready_period,
+@@ -590,8 +627,8 @@
  
    // The memory's contract at full rate: four beats in five cycles for
    // CONTRACT_CYCLES, a stall of STALL_CYCLES, then four in five again
@@ -22,7 +63,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
    longint contract_from;
    longint contract_stall;
    int stall_extra_ns;
-@@ -938,9 +941,9 @@
+@@ -938,9 +975,9 @@
        if (s.model.beats[k] == beat) begin
          if (s.capacity_armed) begin
            s.capacity_armed = 0;
@@ -35,7 +76,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
            else
              note($sformatf("%0s: first drop after %0d beats", s.describe(), s.received - s.mark));
          end
-@@ -1024,7 +1027,7 @@
+@@ -1024,7 +1061,7 @@
      if (longint'(k) > made)
        mismatch(c, $sformatf("%0s: %0d beats dropped in a row, more than the %0d made in the stall from %0.3f to %0.3f ns",
                              s.describe(), k, made, stall_from, stall_to));
@@ -44,7 +85,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
        note($sformatf("%0s: %0d beats dropped in a row, of the %0d made in the stall from %0.3f to %0.3f ns",
                       s.describe(), k, made, stall_from, stall_to));
  
-@@ -1033,23 +1036,25 @@
+@@ -1033,23 +1070,25 @@
      // the first slot freed after the stall, which leaves about three beats
      // of slack at R = 1, the spread of the drop latency and of the lag.
  
@@ -83,7 +124,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
        freed = 0;
        for (int d = 0; d < 4; d++)
          for (int i = take_time[d].size() - 1; i >= 0; i--)
-@@ -2589,9 +2594,12 @@
+@@ -2589,9 +2628,12 @@
        end
        ready_mode = 2;
        held = $realtime;
@@ -98,7 +139,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
          clears_while_dropping();
        end
        if ($realtime - held < hold_ns)
-@@ -2606,6 +2614,17 @@
+@@ -2606,6 +2648,17 @@
        ready_mode = 1;
        ready_low_percent = 15;
        wait_edges(0, 2000);
@@ -116,7 +157,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
      end
      ready_mode = 0;
      wait_edges(0, 600);
-@@ -2643,15 +2662,16 @@
+@@ -2643,15 +2696,16 @@
  
    // The memory's contract at the grade's rate, with all four channels at
    // R = 1 and D = 1 and a group at every edge: mem_wready low one cycle in
@@ -142,7 +183,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
  
    task automatic contract_phase();
      segment s [4];
-@@ -2661,7 +2681,10 @@
+@@ -2661,7 +2715,10 @@
      int mismatches_from [4];
      longint made_at_end [4];
      longint backlog_before [4];
@@ -153,7 +194,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
      logic [31:0] value;
      int polls;
      for (int c = 0; c < 4; c++) begin
-@@ -2694,6 +2717,8 @@
+@@ -2694,6 +2751,8 @@
      while (mem_cycle < contract_from + CONTRACT_CYCLES)
        @(memory_cycle);
      for (int c = 0; c < 4; c++) begin
@@ -162,7 +203,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
        backlog_before[c] = rate_backlog[c];
        rate_backlog[c] = 0;
      end
-@@ -2710,26 +2735,42 @@
+@@ -2710,26 +2769,42 @@
  
      // Every beat made in the phase is taken or known dropped once the beats
      // after it arrive
@@ -210,7 +251,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
    endtask
  
    // Counter clears while every FIFO is full and every beat is dropped
-@@ -3171,7 +3212,7 @@
+@@ -3171,7 +3246,7 @@
      link_return(0);
      wait_edges(0, 100);
      ready_mode = 2;
@@ -219,7 +260,76 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
      invalid_from[0] = edge_count[0] + 2;
      invalid_to[0] = EDGE_NEVER;
      wait_edges(0, 80);
-@@ -3452,7 +3493,8 @@
+@@ -3308,6 +3383,59 @@
+     wind_down();
+   endtask
+ 
++  // A run request withdrawn after one idle hclk cycle stands at the channel
++  // for three cycles, long enough for a run of about nine edges and one
++  // beat. The bus sees the state through its synchronizer, so it still reads
++  // load at the CFG write right behind the withdrawal and serves it while
++  // the channel runs. The short run must keep the CFG copied at its start.
++  task automatic race_withdrawn_run(int c);
++    segment s;
++    logic [15:0] address [2];
++    logic [31:0] data [2];
++    bit error [2];
++    longint beats_before;
++    logic [31:0] cfg_before;
++    logic [31:0] cfg_after;
++    note($sformatf("ch%0d: run request withdrawn after one idle cycle, then CFG", c));
++    cfg_before = cfg_accepted[c];
++    cfg_after = cfg_value(1, 1, 0, 1);
++    beats_before = beats_seen[c];
++
++    // Request run, then load and CFG back to back
++    soft_start(c);
++    s = open_segment(c);
++    s.end_kind = END_SOFT;
++    s.last_lo = edge_count[c];
++    address = '{reg_address(c, OFFSET_CTRL), reg_address(c, OFFSET_CFG)};
++    data = '{32'd1, cfg_after};
++    write_pair(address, data, error);
++    s.last_hi = edge_count[c] + 48;
++    ctrl_request[c] = 1;
++    running[c] = 0;
++    if (error[0])
++      fail($sformatf("ch%0d: CTRL write of load answered ERROR", c));
++    if (error[1])
++      fail($sformatf("ch%0d: CFG write right behind the withdrawn run request answered ERROR, expected OKAY", c));
++    else
++      cfg_accepted[c] = cfg_after;
++
++    // Check the short run's beats against the configuration at its request
++    wait_state(c, STATE_LOAD);
++    wait_edges(c, 200);
++    if (beats_seen[c] == beats_before)
++      fail($sformatf("ch%0d: no beat from the withdrawn run request, the race was not met", c));
++    else
++      note($sformatf("ch%0d: beats from the withdrawn run request: %0d, CFG %h at the request, %h after it", c,
++                     beats_seen[c] - beats_before, cfg_before, cfg_after));
++    expect_read(reg_address(c, OFFSET_CFG), cfg_accepted[c]);
++
++    // Start again on the new configuration
++    soft_start(c);
++    wait_edges(c, 300);
++    soft_stop(c, 1);
++    wait_state(c, STATE_LOAD);
++  endtask
++
+   // CFG writes against a channel start
+   task automatic test_cfg_race();
+     logic [31:0] first;
+@@ -3327,6 +3455,8 @@
+     soft_start(0);
+     bus_write(reg_address(0, OFFSET_CFG), cfg_value(2, 2, 0, 2 * macs), 1);
+ 
++    race_withdrawn_run(1);
++
+     // From load: CFG while still starting, then run request then CFG
+     note("ch1: CFG writes while starting and after a run request from load");
+     set_request(1, 0);
+@@ -3452,7 +3582,8 @@
        soft_start(c);
      end
      for (int step = 0; step < 24; step++) begin
@@ -229,7 +339,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
        case (random_range(0, 3))
          0: ready_mode = 0;
          1: begin
-@@ -3550,6 +3592,9 @@
+@@ -3550,6 +3681,9 @@
          note($sformatf("ch0: DROPS %0d", value));
        end
      end
