@@ -27,6 +27,10 @@ Rows F1 to F3 are faults found in release 1.4 by the bench's new phases,
 after the grade's release. They changed the integration notes, the plan and
 the interface specification, not the design.
 
+Rows D1 to D6 come from a review of the deep-FIFO derivative's plan, made in
+the same way from the requirements and the plan alone, before the
+derivative's RTL and layout. Each was fixed in the plan before work began.
+
 A serious fault breaks a requirement as the plan stood, and a minor one weakens
 a margin or a check. Bench runs are named by their ``+test`` argument, and
 layout runs by their record under ``runs/``. As of the release, every bench
@@ -434,3 +438,70 @@ synthesized and routed netlists.
        state becomes stop at the fifth.
      - the drain phase of ``test=link_drain``, and the case
        ``bench_fill_drain_wait``, run ``bench-6``
+   * - D1
+     - Release 1.4's filled partition GDS has its fill cut 0.42 um (3.05 um
+       on the top metals) from that top's shapes inside each partition:
+       TopMetal2 straps, TopVia2 landings, Metal2 and Metal4 pin stubs. A
+       rerouted top moves a stub by a track (0.48 um) onto a fill square,
+       a DRC error or a short, at any of 880 pin accesses.
+     - serious
+     - The derivative's partition GDS is filled again from the released
+       routed partition, around the derivative's own top shapes. The
+       partition's DEF, LEF, Liberty and netlist keep their checksums, and
+       release 1.4's filled GDS stays as released.
+     - the derivative's sign-off DRC and LVS on its filled top, runs
+       ``release-1.5``
+   * - D2
+     - The chip can feed the block only at its west and east edges, since
+       the ADC and memory blocks abut south and north and cover TopMetal1
+       and TopMetal2, but both IR runs fed every TopMetal2 strap along its
+       length. A 4 um strap 6,540 um long is about 23.7 ohm, and 142 mA
+       spread over the straps drops 18 to 23 mV at the middle, against the
+       top's 18 mV.
+     - serious
+     - The supply pins are the strap ends on the west and east edges, the
+       IR run is fed there, and the straps are 12 um wide. Release 1.4's
+       drop with the same feed is measured and given in the integration
+       notes.
+     - the derivative's sign-off IR check with its edge feed, runs
+       ``release-1.5``; release 1.4's top fed at its edges,
+       run ``deep-feed-1``
+   * - D3
+     - The top declares ``write_gray`` and ``read_gray`` as 7 bits and the
+       SRAM addresses as 8 bits, and instantiates the 256x32 wrapper. Wired
+       unchanged to 9-bit pointers, 128 committed beats decode as 127 and
+       the reader overruns the writer about 6.9 us into a full-rate run.
+     - minor
+     - The RTL patch also widens the top's nets and swaps the wrapper
+       instance.
+     - the sign-off's equivalence of the derivative's netlist with its
+       patched RTL, and the contract phase of ``test=backpressure``, runs
+       ``release-1.5``
+   * - D4
+     - "Four in five on average" lets a memory take 0.9 and then 0.7 beats a
+       cycle for 2,000 cycles each, which builds 25 beats a channel; a
+       12.8 us stall then needs 270 beats against 258 and drops 12 of each
+       channel. The grade's contract has the same gap.
+     - minor
+     - The contract holds over every window: at least four beats in every
+       five consecutive cycles outside a stall, as the bench applies it. The
+       grade's contract in the integration notes is worded the same way.
+     - the contract phase (12.8 us passes) and ``make
+       contract-stall-test-deep`` (13.8 us drops 5 beats of each channel),
+       run ``release-1.5``
+   * - D5
+     - The wider pointers add about 10 flops to each assembler and 12 to
+       each channel control, so chain 17 can reach 571 flops against 570.
+     - minor
+     - 246 of each assembler's flops join channel N's chain in place of
+       240: the chains hold 550, 547 and 542 flops.
+     - the chain map at 570 flops and the shift through every chain of the
+       routed top, run ``deep-1``
+   * - D6
+     - Calling the change an ECO binds it to the frozen design's limits (die
+       area at most 5,996,134 um2) and to a script on the frozen routed
+       database, which a new outline cannot meet.
+     - minor
+     - The derivative is a new top laid out from synthesis in a copy, with
+       its own limits, and its RTL change is a patch applied to that copy.
+     - the derivative's own sign-off configuration, run ``release-1.5``

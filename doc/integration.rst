@@ -157,9 +157,12 @@ beside the earlier sets, with its own ``MANIFEST``.
 The grade asks more of the chip than release 1.2 in three places:
 
 * The memory must take, with all four channels at R = 1 and D = 1, at least
-  four beats in every five ``mem_clk`` cycles on average, must stall for no
-  more than 3.2 us (320 cycles), and must run at least 5,120 cycles at four
-  in five between two such stalls. Release 1.3's notes allowed 3.41 us, the
+  four beats in every five consecutive ``mem_clk`` cycles outside a stall,
+  must stall for no more than 3.2 us (320 cycles), and must run at least
+  5,120 cycles at four in five between two such stalls. The four in five
+  holds over every window of five cycles. Release 1.3's notes said on
+  average, which lets a memory run slower for a while and build a backlog
+  before a stall (review row D4). Release 1.3's notes allowed 3.41 us, the
   cover of an empty FIFO at 150 MHz, which is too long: four in five leaves
   up to 5 beats of a channel untaken as a stall begins, a channel holds 66
   beats in its FIFO, assembler and output register, and a stall of 3.41 us
@@ -296,6 +299,102 @@ and ``scan_clk``'s insertion rises from 4.174 to 4.272 ns (limit 4.6 ns).
 If you time the block in your chip with release 1.4's SPEF, keep 0.26 ns of
 setup margin at the slow corner for the fill, or extract the GDS with its
 fill.
+
+Release 1.5, the deep-FIFO derivative
+-------------------------------------
+
+Release 1.5 is a derivative of the 900 MSa/s grade for acquisition memories
+that stall longer than 3.2 us. Each channel's FIFO holds 256 beats in place
+of 64, in a taller top with its own outline, its own sign-off configuration
+(``quartz_acq_deep``) and its own views. The function, the registers, the
+clocks, the modes, the port names and the port budgets are the grade's. The
+partition is release 1.4's: its DEF, LEF, Liberty views, netlist and SPEF
+are unchanged, and only its GDS is filled again for this top. ``make
+handoff`` gathers the views in ``build/handoff/release-1.5``.
+
+==========================  ============================================================
+View                        In release 1.5, against release 1.4
+==========================  ============================================================
+``acq_channel`` GDS         replace: filled again around this top's shapes; use it only
+                            under release 1.5's top
+``acq_channel`` other       as release 1.4's
+views
+``quartz_acq`` LEF          replace: outline 6,540 x 1,166.32 um, north pins at the new
+                            north edge, supply pins at the strap ends
+``quartz_acq`` GDS          replace, filled, with 1024x32 FIFOs
+``quartz_acq`` netlist      replace
+``quartz_acq`` SPEF         replace, every corner
+``quartz_acq`` Liberty      replace, every corner
+``func`` and ``shift`` SDC  as release 1.4's, the same constraints
+Chain description           replace: chains of 550, 547 and 542 flops, new order
+==========================  ============================================================
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is 249.48 um taller than the grade, 6,540 x 1,166.32 um. The
+partitions, the west end and the channels keep the grade's places, and so
+do the 304 pins on the south edge and the 147 on the west edge, to the
+nanometre. The 133 pins on the north edge (``mem_w*`` and ``mem_clk``) keep
+their x positions, layers and order and sit on the new north edge. Move the
+memory block 249.48 um north, or route its bus that far.
+
+The memory contract
+~~~~~~~~~~~~~~~~~~~
+
+With all four channels at R = 1 and D = 1, the memory must keep to the
+contract of the interface specification (section Memory contract of the
+derivative):
+
+* at least four beats in every five consecutive ``mem_clk`` cycles outside a
+  stall, over every window of five cycles and not on average,
+* no stall longer than 12.8 us (1,280 cycles), and
+* at least 20,480 cycles at four in five between two such stalls.
+
+The bench's contract phase runs that sequence with every FIFO at its backlog
+and drops nothing (``FIGURE contract_stall_us 12.8``). The same phase with a
+stall of 13.8 us drops 5 beats of each channel, and the grade's RTL under
+the derivative's contract drops 178 to 179 (run ``release-1.5``).
+
+Power feed
+~~~~~~~~~~
+
+Connect ``VDD`` and ``VSS`` at the block's west and east edges only. The
+supply pins are the ends of the 23 ``VDD`` and 23 ``VSS`` TopMetal2 straps,
+each 12 um wide and 10 um long at the edge. The ``VDD`` straps are centred
+at y = 38.98 + 50.4 k um and the ``VSS`` straps at y = 13.78 + 50.4 k um
+(k = 0 to 22). Join every strap end on both edges with at least the
+strap's width. Fed there, the top's static drop is given by sign-off's IR
+check in run ``release-1.5``, against its share of 1.5% (18 mV).
+
+The released tops carry the whole length of their 4 um straps as supply
+pins, and their sign-off fed them along it (0.72 to 0.93 mV). Fed at the
+west and east edges only, release 1.4's top drops 12.8 mV on ``VDD``
+(1.07%) and 11.9 mV on ``VSS`` (0.99%), with the worst place over
+``u_chan1`` (run ``deep-feed-1``). The solver takes each partition's
+TopMetal1 supply stripes as one pin, so that figure is a lower bound: with
+the current spread along the straps alone the drop reaches about 23 mV.
+Releases 1.0 to 1.3 have the same grid and draw no more current; their drop
+with that feed was not measured. Where your chip reaches releases 1.0 to 1.4
+only at their edges, widen the feed into the straps or give them straps of
+your own over the block.
+
+Fill
+~~~~
+
+Both levels are filled with release 1.4's generators and rules. The
+partition's fill is made again around this top's shapes, and the top's open
+rows hold ``sg13g2_decap_4`` in place of fill cells. The counts and the
+densities are those of run ``release-1.5``.
+
+What your chip must change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A slot 249.48 um taller, with the memory block or its bus moved north.
+* Supply connections at the west and east edges only, onto the strap ends.
+* A memory that keeps the derivative's contract, and the chain description of
+  release 1.5 in your test program.
+* Release 1.5's partition GDS, which belongs to this top only.
 
 Placement
 ---------

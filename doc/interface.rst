@@ -195,6 +195,29 @@ saturation and, from release 1.1 on, since its last clear.
 Beats of one channel reach ``mem_wdata`` in order, with none lost other than
 the dropped ones and the partial beat at a stop.
 
+The deep-FIFO derivative of the 900 MSa/s grade (release 1.5) has a 256-beat
+FIFO in each channel, and everything above holds with 256 in place of 64.
+Its pointers carry a ninth bit, so the write side counts up to 256 beats
+between them.
+
+Memory contract of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With all four channels at R = 1 and D = 1 and ``ch_clkN`` at 150 MHz, the
+derivative drops no beat when the memory keeps to this contract:
+
+* Outside a stall, ``mem_wready`` is high in at least four of every five
+  consecutive ``mem_clk`` cycles. The rule holds over every window of five
+  cycles, not on average.
+* A stall, in which ``mem_wready`` stays low, lasts at most 12.8 us (1,280
+  ``mem_clk`` cycles).
+* At least 20,480 ``mem_clk`` cycles at four in five pass between two stalls
+  of that length.
+
+A longer stall fills the FIFOs and drops beats, each counted in ``DROPS``.
+The grade's contract has the same form with a stall of at most 3.2 us and
+5,120 cycles between stalls.
+
 A beat assembler per channel reads a beat out of its FIFO and holds it until
 granted, and reads the next beat meanwhile. Each ``mem_clk`` cycle the
 arbiter grants one held beat into the output register if that register is

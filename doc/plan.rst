@@ -926,7 +926,8 @@ every channel drops one beat in nine once its FIFO has filled, so a memory
 that served release 1.2 does not serve the grade. The grade's condition on
 the memory, with all four channels at full rate, is:
 
-* an average of at least four beats in every five ``mem_clk`` cycles,
+* at least four beats in every five consecutive ``mem_clk`` cycles outside a
+  stall, over every window of five and not on average (review row D4),
 * no stall longer than 3.2 us (320 cycles), and
 * at least 5,120 cycles at four in five between two such stalls.
 
@@ -1421,3 +1422,109 @@ What the timing does not see
 - The top's wires over the partitions (pin stubs on Metal2 and Metal4) are
   extracted without the partition's fill under and over them, and the
   partition's wires along its outline without the top's fill outside it.
+
+Deep-FIFO derivative
+--------------------
+
+Release 1.5 serves acquisition memories whose refresh and other masters stall
+the write bus for longer than the grade's 3.2 us. It is the 900 MSa/s grade
+with each channel's FIFO an ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (1,024 words,
+256 beats) in place of the 256x32, so a FIFO holds four times the beats. The
+block still holds 16 SRAMs. Its level and sign-off configuration are
+``quartz_acq_deep``. The top module, the clocks, the modes, the port names,
+the port budgets, the uncertainties, the insertion and skew limits, the IR
+share and the layer rules are the grade's. The partitions are release 1.4's
+``acq_channel_900`` layout, used through its released DEF, LEF, Liberty and
+netlist, whose checksums do not change.
+
+The derivative is a new top laid out from synthesis in a copy of the project
+under ``build/deep``, where the grade's files and then the derivative's
+(``flow/quartz_acq_deep/``) stand in for the released ones. Its outline
+differs from the frozen top's, so it is not an ECO and has its own limits.
+The copy's partition folder is the grade copy's, which its make never
+rebuilds.
+
+RTL
+~~~
+
+The patch ``eco/deep/rtl.patch`` is applied to a copy of the grade's RTL. It
+adds the wrapper ``sram_2p_1024x32``, puts it in place of the 256x32 in the
+top, and widens the FIFO's write side, the beat assembler and the top's nets
+between them: 10-bit SRAM addresses and 9-bit Gray pointers (256 beats and a
+wrap bit), with their synchronizers and Gray conversions. Nothing else
+changes. Synthesis gives 11,069 cells against the grade's 10,833.
+
+Outline and north strip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The strip keeps the grade's 42 rows (158.76 um) under each FIFO for the wires
+along the block, and the FIFO sits above them, 385.37 um tall against
+136.97 um:
+
+===============================  ==============  ==============
+Edge or span                     Grade, um       Derivative, um
+===============================  ==============  ==============
+partition top                    608.58          608.58
+FIFO bottom, 42 rows up          767.34          767.34
+FIFO top                         904.31          1,152.71
+core top                         910.98          1,160.46
+die                              6,540 x 916.84  6,540 x 1,166.32
+die area                         5,996,134 um2   7,627,733 um2
+===============================  ==============  ==============
+
+The outline is 5.6 : 1 and stays under the limit of 7,700,000 um2. The
+partitions, the west end, the 39.84 um channels and every south and west pin
+keep the grade's places. The memory bus pins and ``mem_clk`` move with the
+north edge. Each FIFO stays over the middle of its partition at the top of the
+strip, R0, pins facing south. Beside each FIFO the strip has about 884 x 385 um
+of rows.
+
+The grade's fences carry over unchanged: channel control N and the write side
+take the strip from the channel west of partition N to FIFO N's middle, and
+the read side the rest up to 250 um east of the FIFO, from the strip's
+bottom to the core's top. Global placement puts most of their cells in the
+rows under the FIFO and in the lower rows beside it, near the FIFO's pins and
+the partition's pin gap, so the taller area beside each FIFO stays mostly
+empty and the rows under the FIFO carry the crossings as in the grade.
+
+Read budget
+~~~~~~~~~~~
+
+The 1024x32 takes 7.41 ns from ``B_CLK`` to ``B_DOUT`` at the slow corner
+(the 256x32 takes 5.25 ns). Of the 10 ns ``mem_clk`` period, 0.3 ns of
+uncertainty, 5% OCV on the access (0.37 ns) and the capture flop's setup
+(0.36 ns) leave about 1.5 ns for the wire. The assembler registers
+``sram_rdata`` directly, and its 32 flops sit in the read side's fence
+against the read-data pins. The layout measured the access at 7.83 ns with
+the pins' load, and a slack of 1.27 ns at placement and 1.01 ns at global
+route (run ``deep-1``).
+
+Chains
+~~~~~~
+
+The wider pointers add 22 flops a channel, 10 of them in the assembler on
+``mem_clk``. With 240 of each assembler's flops in channel N's chain, as in the
+grade, the ``mem_clk`` chain holds 571 flops. The derivative puts 246 of them
+in channel N's chain, which leaves chain 16 with 550 flops, chain 17 with 547
+and chains 18 to 21 with 542 each.
+
+Power feed
+~~~~~~~~~~
+
+The ADC block abuts the south edge and the memory block the north edge, and
+both cover TopMetal1 and TopMetal2 over the block, so the chip can reach the
+supplies only at the west and east edges. The TopMetal2 straps then carry
+the block's current along up to half its length. A 4 um strap 6,540 um long
+is 23.7 ohm (0.0145 ohm a square), and 142 mA spread evenly over 23 straps
+of each net drops 18 mV at the middle, the top's whole share of 1.5%.
+
+The partitions draw four fifths of that current (28.8 mA each), through
+their TopMetal1 pins from the TopMetal2 straps that cross them, and the
+top's vertical TopMetal1 straps join the straps over a partition to those of
+the strip only in the channels. Straps widened in the strip alone would
+leave the partitions' current on the straps over them, so every strap is
+widened, from 4 to 12 um at the grade's pitch of 50.4 um: a third of the
+resistance, and 47.6% of TopMetal2 under the straps, inside the kit's
+maximum of 70%. The supply pins are the strap ends: each of the 23 ``VDD``
+and 23 ``VSS`` straps has a pin 10 um long on TopMetal2 at the west and at
+the east edge, and the sign-off's IR run is fed at those ends.

@@ -81,3 +81,11 @@ deep-checks: deep-copy
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL deep checks:$$failed"; exit 1; fi; \
 	echo "PASS deep checks: $(DEEP_COPY_CHECKS) $(DEEP_CHECKS)"
+
+# Committed pictures of the derivative's routed and placed top, scaled down
+.PHONY: pictures-deep
+pictures-deep:
+	QT_QPA_PLATFORM=offscreen TOP_PLACE=$(DEEP_TOP) TOP_CHANNEL_LEF=$(GRADE)/build/channel/views/$(PARTITION).lef \
+	  TOP_FIFO_MACRO=$(DEEP_FIFO) openroad -no_init -exit flow/quartz_acq/picture.tcl
+	convert $(DEEP_TOP)/$(TOP).png -resize 1200x doc/images/$(TOP)_deep.png
+	convert $(DEEP)/build/top/place/$(TOP).png -resize 1200x -colors 64 runs/deep-1.png
