@@ -260,7 +260,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
      invalid_from[0] = edge_count[0] + 2;
      invalid_to[0] = EDGE_NEVER;
      wait_edges(0, 80);
-@@ -3308,6 +3383,59 @@
+@@ -3308,6 +3383,63 @@
      wind_down();
    endtask
  
@@ -287,8 +287,12 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
 +    s = open_segment(c);
 +    s.end_kind = END_SOFT;
 +    s.last_lo = edge_count[c];
-+    address = '{reg_address(c, OFFSET_CTRL), reg_address(c, OFFSET_CFG)};
-+    data = '{32'd1, cfg_after};
++    // Element by element, since one simulator fills a literal of two
++    // function calls with the second call's value lost
++    address[0] = reg_address(c, OFFSET_CTRL);
++    address[1] = reg_address(c, OFFSET_CFG);
++    data[0] = 32'd1;
++    data[1] = cfg_after;
 +    write_pair(address, data, error);
 +    s.last_hi = edge_count[c] + 48;
 +    ctrl_request[c] = 1;
@@ -320,7 +324,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
    // CFG writes against a channel start
    task automatic test_cfg_race();
      logic [31:0] first;
-@@ -3327,6 +3455,8 @@
+@@ -3327,6 +3459,8 @@
      soft_start(0);
      bus_write(reg_address(0, OFFSET_CFG), cfg_value(2, 2, 0, 2 * macs), 1);
  
@@ -329,7 +333,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
      // From load: CFG while still starting, then run request then CFG
      note("ch1: CFG writes while starting and after a run request from load");
      set_request(1, 0);
-@@ -3452,7 +3582,8 @@
+@@ -3452,7 +3586,8 @@
        soft_start(c);
      end
      for (int step = 0; step < 24; step++) begin
@@ -339,7 +343,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
        case (random_range(0, 3))
          0: ready_mode = 0;
          1: begin
-@@ -3550,6 +3681,9 @@
+@@ -3550,6 +3685,9 @@
          note($sformatf("ch0: DROPS %0d", value));
        end
      end
