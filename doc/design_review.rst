@@ -505,3 +505,19 @@ synthesized and routed netlists.
      - The derivative is a new top laid out from synthesis in a copy, with
        its own limits, and its RTL change is a patch applied to that copy.
      - the derivative's own sign-off configuration, run ``release-1.5``
+   * - D7
+     - The access rules said that a CFG write after a run request is always
+       refused. A run request withdrawn by a CTRL write of load one idle
+       ``hclk`` cycle later starts the channel for about eight edges while
+       the synchronized state still reads load, and a CFG write then is
+       served. The proof of mutant 112 (the start's copy of the taps
+       removed) found it: the mutant is not equivalent under the rules.
+     - minor
+     - The RTL stays as released: the short run keeps the CFG copied at its
+       start, and the new CFG applies at the next start. The interface
+       specification states the window and the software rule that avoids
+       it. The derivative's bench meets the race on channel 1
+       (``race_withdrawn_run`` in ``test=cfg_race``).
+     - ``test=cfg_race`` in the derivative's bench and its bad case
+       ``bench_deep_cfg_copy`` (mutant 112 caught), run ``deep-2``; the
+       race is met on channel 1 only

@@ -364,8 +364,12 @@ supply pins are the ends of the 23 ``VDD`` and 23 ``VSS`` TopMetal2 straps,
 each 12 um wide and 10 um long at the edge. The ``VDD`` straps are centred
 at y = 38.98 + 50.4 k um and the ``VSS`` straps at y = 13.78 + 50.4 k um
 (k = 0 to 22). Join every strap end on both edges with at least the
-strap's width. Fed there, the top's static drop is given by sign-off's IR
-check in run ``release-1.5``, against its share of 1.5% (18 mV).
+strap's width. Fed there, the top's static drop is 3.84 mV on ``VDD``
+(0.32%) and 2.70 mV on ``VSS`` (0.23%), against its share of 1.5% (18 mV),
+from the sign-off's IR check at the workload's power (run ``deep-2``). As
+in run ``deep-feed-1``, the solver takes each partition's TopMetal1 supply
+stripes as one pin, so the figure leaves out the current's path through the
+partitions' own grid.
 
 The released tops carry the whole length of their 4 um straps as supply
 pins, and their sign-off fed them along it (0.72 to 0.93 mV). Fed at the
@@ -384,8 +388,9 @@ Fill
 
 Both levels are filled with release 1.4's generators and rules. The
 partition's fill is made again around this top's shapes, and the top's open
-rows hold ``sg13g2_decap_4`` in place of fill cells. The counts and the
-densities are those of run ``release-1.5``.
+rows hold ``sg13g2_decap_4`` in place of fill cells: 151,187 of the
+161,328 ``sg13g2_fill_8`` became two ``sg13g2_decap_4`` each (run
+``deep-2``).
 
 What your chip must change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -333,8 +333,17 @@ Access rules:
 
 - CFG writes are served only while the request is stop and the state reads
   stop, or the request is load and the state reads load. Otherwise they are
-  refused. A CFG write after a run request is therefore always refused, and
-  the configuration that a start copies is the one last accepted.
+  refused. A CFG write while a run request stands is therefore refused, and
+  the configuration that a start copies is the one last accepted. The state
+  is read through its synchronizer, so a run request withdrawn before the
+  state reads run leaves a window: a CTRL write of load right behind the
+  run request (one idle ``hclk`` cycle between them) lets the channel start
+  a short run of about eight edges and one beat, while the state still
+  reads load and a CFG write in that window is served. The short run keeps
+  the CFG that it copied at its start, and the CFG written goes to the next
+  start. Software that needs the copied CFG to be the one it last wrote
+  writes CTRL again after a run request only when ``STATUS.state`` reads
+  run, ``STATUS.illegal`` reads 1 or ``STATUS.link`` reads 0.
 - CTRL writes are always served.
 - Coefficient accesses are served only while the request is load and the
   state reads load. The word at 0x1000 + 0x800 N + 0x100 s + 4 i holds taps
@@ -413,9 +422,11 @@ Case                                                  Outcome
 ====================================================  ==========================================
 Coefficient write against a FIR read                  cannot happen: coefficients are accessed
                                                       only in load, when the FIR reads nothing
-CFG write against a channel start                     cannot happen: a CFG write is refused
-                                                      once run is requested, and the start
-                                                      copies the last accepted CFG
+CFG write against a channel start                     refused while run is requested; the
+                                                      start copies the last accepted CFG
+Run request withdrawn before the state reads run,     served while the state reads load; the
+then CFG                                              short run keeps its copied CFG, the new
+                                                      one applies at the next start
 Link loss against a coefficient access in flight      access answered as not performed, ERROR
 Link return during a drain                            drain abandoned, results in flight lost,
                                                       DISCARDS counts one

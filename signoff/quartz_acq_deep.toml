@@ -2,6 +2,10 @@
 include = "signoff/quartz_acq_deep.limits.toml"
 design = "designs/quartz_acq_deep.json"
 
+# The routing check of the taller top ran one tile past its 30 minutes
+# beside other runs (run deep-2), so every time-out is doubled
+patience = 6
+
 # The derivative's routed top with decap cells in place of the fill cells of
 # its open rows, and fill added to its GDS with the grade's partition,
 # filled again around this top's shapes, in its partition cells
