@@ -354,7 +354,7 @@ derivative):
 The bench's contract phase runs that sequence with every FIFO at its backlog
 and drops nothing (``FIGURE contract_stall_us 12.8``). The same phase with a
 stall of 13.8 us drops 5 beats of each channel, and the grade's RTL under
-the derivative's contract drops 178 to 179 (run ``release-1.5``).
+the derivative's contract drops 179 beats in a row (run ``deep-2``).
 
 Power feed
 ~~~~~~~~~~

@@ -51,6 +51,10 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 `bench-6`_          both         RTL bench 1.4, seeds, mutants
 `fill-1`_           1.4, both    fill, decaps, fill timing      +0.313    0         +0.077               0    413,830
 `release-1.4`_      all eight    make signoff --release, clean  +0.438    0         +0.116               0    413,830
+`deep-1`_           deep top     layout, ECO, floorplan check   +0.48     0         +0.119     0         0    413,649
+`deep-feed-1`_      1.4 top      IR fed at the west and east
+`deep-2`_           all nine     clean clone, stopped; deep     +0.482    0         +0.103                    413,649
+                                 sign-off by parts, bench fix
 ==================  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -100,3 +104,6 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 .. _bench-6: bench-6.rst
 .. _fill-1: fill-1.rst
 .. _release-1.4: release-1.4.rst
+.. _deep-1: deep-1.rst
+.. _deep-feed-1: deep-feed-1.rst
+.. _deep-2: deep-2.rst
