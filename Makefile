@@ -332,6 +332,7 @@ signoff-quick: $(ECO_APPLIED)
 	signoff run signoff/$(TOP)_fill.toml --only lock,design --out build/signoff/$(TOP)_fill_quick
 	$(MAKE) --no-print-directory $(DEEP_BENCH_APPLIED)
 	signoff run signoff/$(TOP)_deep.toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_deep_quick
+	signoff run signoff/$(PARTITION)_deep.toml --only lock,design --out build/signoff/$(PARTITION)_deep_quick
 
 ci: signoff-quick bench-saturate place-channel equivalence-channel early early-scan early-grade early-fill floorplan-check \
     floorplan-check-test scan-map-test route-gate-test top-route-gate-test scan-eco-test grid-current-test \

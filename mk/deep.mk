@@ -18,15 +18,20 @@ DEEP_FILL_SETTINGS = FILLED=$(DEEP_FILLED) DECAP=$(DEEP_DECAP) TOP_FIFO_MACRO=$(
 fill-deep: deep-top
 	$(MAKE) --no-print-directory fill-channel fill-top $(DEEP_FILL_SETTINGS)
 
-# The configuration's feed points must be the strap ends of the DEF that
-# it names, which the edge feed's script finds
+# The partition filled again for the derivative is signed off first: the
+# top's sign-off takes that run as the proof that its partition cell is
+# clean. The configuration's feed points must be the strap ends of the DEF
+# that it names, which the edge feed's script finds.
 signoff-deep: deep-top $(DEEP_BENCH_APPLIED)
 	$(MAKE) --no-print-directory fill-deep
 	sources=$$(scripts/edge_sources.py $(DEEP_DECAP)/$(TOP).def) && \
 	  diff <(echo "$$sources") <(sed '1,/^\[power\]/d' signoff/$(TOP)_deep.toml) \
 	  || { echo "deep: signoff/$(TOP)_deep.toml has other [power] sources than $(DEEP_DECAP)/$(TOP).def"; exit 1; }
 	flow/quartz_acq/wait_whole_signoff.sh
-	signoff run signoff/$(TOP)_deep.toml --out build/signoff/$(TOP)_deep $(SIGNOFF_FLAGS)
+	status=0; \
+	signoff run signoff/$(PARTITION)_deep.toml --out build/signoff/$(PARTITION)_deep $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_deep.toml --out build/signoff/$(TOP)_deep $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 # Early sign-off on the derivative's synthesized top
 early-deep: deep-copy
