@@ -33,7 +33,9 @@ grid-current:
 
 # The case grid_current_bad has one rail segment over its limit, and the case
 # grid_current_unmatched one segment off the grid. Each must fail with its own
-# finding, and the second must pass without its last segment.
+# finding, and the second must pass without its last segment. The case
+# grid_current_power, a sign-off folder over those segments, has an IR run
+# 1.3 mW off the power check and must fail; 0.1 mW off, it must pass.
 grid-current-test:
 	@rm -rf $(GRID_CURRENT)/test
 	@mkdir -p $(GRID_CURRENT)/test
@@ -55,5 +57,24 @@ grid-current-test:
 	  --current VDD=$(GRID_CURRENT)/test/matched.csv > $(GRID_CURRENT)/test/grid_current_matched.log 2>&1 \
 	  || { echo "the case without its last segment failed"; faults=1; }; \
 	grep -E "^(FAIL|PASS) " $(GRID_CURRENT)/test/grid_current_matched.log; \
+	echo "grid current on the case grid_current_power, whose IR run is 1.3 mW off the power check, which must fail"; \
+	mkdir -p $(GRID_CURRENT)/test/power $(GRID_CURRENT)/test/power_near; \
+	cp -r $(GRID_CURRENT_CASES)/grid_current_power/ir $(GRID_CURRENT_CASES)/grid_current_power/report.json $(GRID_CURRENT)/test/power/; \
+	cp $(GRID_CURRENT)/test/matched.csv $(GRID_CURRENT)/test/power/ir/VDD.current.csv; \
+	if scripts/grid_current.py --level grid_current_power --net VDD --signoff $(GRID_CURRENT)/test/power \
+	    --def $(GRID_CURRENT_CASES)/grid_current_unmatched/grid.def > $(GRID_CURRENT)/test/grid_current_power.log 2>&1; then \
+	  echo "the case grid_current_power passed"; faults=1; \
+	fi; \
+	grep -E "^(FAIL|PASS) " $(GRID_CURRENT)/test/grid_current_power.log; \
+	grep -q "the power check 40.7 mW, more than 0.1 mW apart" $(GRID_CURRENT)/test/grid_current_power.log \
+	  || { echo "the case grid_current_power: missing finding: more than 0.1 mW apart"; faults=1; }; \
+	echo "grid current on the same case with the IR run at 40.6 mW, one unit of its last digit off, which must pass"; \
+	cp -r $(GRID_CURRENT)/test/power/. $(GRID_CURRENT)/test/power_near/; \
+	sed -i 's/4\.20e-02 W/4.06e-02 W/' $(GRID_CURRENT)/test/power_near/ir/VDD.log; \
+	grep -q "4.06e-02 W" $(GRID_CURRENT)/test/power_near/ir/VDD.log || { echo "the near case was not written"; faults=1; }; \
+	scripts/grid_current.py --level grid_current_power_near --net VDD --signoff $(GRID_CURRENT)/test/power_near \
+	  --def $(GRID_CURRENT_CASES)/grid_current_unmatched/grid.def > $(GRID_CURRENT)/test/grid_current_power_near.log 2>&1 \
+	  || { echo "the near case failed"; faults=1; }; \
+	grep -E "^(FAIL|PASS) " $(GRID_CURRENT)/test/grid_current_power_near.log; \
 	if [ $$faults -ne 0 ]; then echo "FAIL grid current test"; exit 1; fi; \
 	echo "PASS grid current test: the bad cases failed as they must"

@@ -619,8 +619,15 @@ def check_signoff_run(folder, net, rows):
         raise CheckError(f"{summary} gives no power figure")
     if "test=workload" not in runs[0]:
         raise CheckError(f"{summary} gives the power of another run than the workload: {runs[0]}")
-    if f"{power_mw / 1000:.2e}" != power.group(1):
-        raise CheckError(f"the IR run of {net} takes {power.group(1)} W, the power check {power_mw:.4g} mW")
+    # The solver prints its total to three digits, from a sum of its own:
+    # it must lie within one unit of that last digit of the power check's
+    # figure (0.1 mW at 39 mW, 1 mW at 170 mW)
+    solver_w = float(power.group(1))
+    mantissa, exponent = power.group(1).lower().split("e")
+    unit_w = 10.0 ** (int(exponent) - (len(mantissa.split(".")[1]) if "." in mantissa else 0))
+    if solver_w <= 0 or abs(solver_w - power_mw / 1000) > unit_w * (1 + 1e-9):
+        raise CheckError(f"the IR run of {net} takes {power.group(1)} W, the power check {power_mw:.4g} mW, "
+                         f"more than {unit_w * 1000:.3g} mW apart")
     if int(resistors.group(1)) != rows:
         raise CheckError(f"{log} solves {resistors.group(1)} resistors, but the current file holds {rows}")
     report(f"{net}: the IR run takes {power.group(1)} W, the power of {runs[0]}")
