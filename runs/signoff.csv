@@ -25,6 +25,19 @@ acq_channel_900,setup_slack_ns,0.596048
 acq_channel_900,synth_cells,9321
 acq_channel_900,timed_endpoints,8268
 acq_channel_900,wire_length_um,601755
+acq_channel_deep,bench_input_msps,900.09
+acq_channel_deep,cell_area_um2,178245
+acq_channel_deep,core_area_um2,873423
+acq_channel_deep,die_area_um2,890504
+acq_channel_deep,excepted_endpoints,0
+acq_channel_deep,exceptions,3
+acq_channel_deep,hold_slack_ns,0.055593
+acq_channel_deep,period_ns,6.666
+acq_channel_deep,power_mw,34.6076
+acq_channel_deep,setup_slack_ns,0.596048
+acq_channel_deep,synth_cells,9321
+acq_channel_deep,timed_endpoints,8268
+acq_channel_deep,wire_length_um,601755
 acq_channel_fill,bench_input_msps,900.09
 acq_channel_fill,cell_area_um2,178245
 acq_channel_fill,core_area_um2,873423
