@@ -95,6 +95,7 @@ include tools/partition.mk
 -include mk/deep.mk
 -include mk/top_floorplan.mk
 -include mk/edge_feed.mk
+-include mk/released_layouts.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the
@@ -353,7 +354,8 @@ signoff-clear: eco-clear
 # both levels of release 1.3, the 900 MSa/s grade, laid out again in the
 # grade's copy, and its checks, then both levels of release 1.4, the
 # grade's layouts filled, and its checks, then release 1.5, the deep-FIFO
-# derivative's top laid out, filled and signed off, and its checks. The
+# derivative's top laid out, filled and signed off, and its checks, and
+# last the released layouts of releases 1.0 to 1.4 against their checksums. The
 # fills, which take most of an hour on one core, and the derivative's
 # layout run beside the grade's top sign-off and checks.
 # Each step is a make of its own, because the top takes the
@@ -386,6 +388,7 @@ signoff:
 	if [ -n "$$deep_job" ]; then wait $$deep_job || { tail -20 build/fill_deep/background.log; status=1; }; fi; \
 	$(MAKE) -k signoff-deep || status=1; \
 	$(MAKE) -k deep-checks deep-crossings || status=1; \
+	$(MAKE) -k released-layouts released-layouts-test || status=1; \
 	exit $$status
 
 # Release 1.4: the grade's routed levels with fill in their GDS, each
