@@ -59,16 +59,17 @@ trunk-arrivals-deep:
 # of the routed top and the map check on its bad cases, flat timing in both
 # modes at both corners, insertion and skew at both corners, and the
 # partition's utilization. Then the top's floorplan and its bad cases, the
-# trunk's arrivals, timing with fill, the grid's current density, and the
-# bench's contract phase, its too-long stall, the random seeds and the
-# bench's other runs and bad cases. Each runs even after a failing one.
+# trunk's arrivals, timing with fill, the grid's current density, the
+# bench's contract phase, its too-long stall, the random seeds, the bench's
+# other runs and bad cases, and the workload at RTL and on the routed
+# netlists. Each runs even after a failing one.
 DEEP_COPY_CHECKS := xcheck xcheck-gates scan-flush scan-top-map-test hier-checks
 DEEP_CHECK_SETTINGS := SCAN_TOP=build/top/eco SCAN_CHECKS=build/checks/deep_scan \
   SCAN_PARTITION_NETLIST=build/channel/final/$(PARTITION).v XCHECK_TOP_NETLIST=build/top/eco/$(TOP).v \
   XCHECK_PARTITION=build/channel/final/$(PARTITION).v XCHECK_LIST=tests/xcheck_deep.f
 DEEP_CHECKS := floorplan-check-deep floorplan-check-deep-test trunk-arrivals-deep fill-timing-deep grid-current-deep \
   contract-phase-deep contract-stall-test-deep contract-grade-test random-seeds-deep deep-bench-runs deep-bench-test \
-  mutant-proofs-deep mutant-proofs-deep-test
+  mutant-proofs-deep mutant-proofs-deep-test workload-deep-seeds workload-deep-gates
 
 deep-checks: deep-copy
 	@failed=""; \
@@ -94,3 +95,16 @@ pictures-deep:
 	  TOP_FIFO_MACRO=$(DEEP_FIFO) openroad -no_init -exit flow/quartz_acq/picture.tcl
 	convert $(DEEP_TOP)/$(TOP).png -resize 1200x doc/images/$(TOP)_deep.png
 	convert $(DEEP)/build/top/place/$(TOP).png -resize 1200x -colors 64 runs/deep-1.png
+
+# The sustained workload at RTL over five seeds and on the derivative's
+# routed netlists (its top with the grade's partition in every u_chanN),
+# with its bench at 6.666 ns and the 1024x32 FIFO's model
+DEEP_WORKLOAD_SETTINGS = WORKLOAD=build/workload_deep WORKLOAD_PERIOD_NS=6.666 TOP_FIFO_MACRO=$(DEEP_FIFO) \
+  WORKLOAD_RTL_DIR=$(DEEP_BENCH_COPY)/rtl WORKLOAD_BENCH_DIR=$(DEEP_BENCH_COPY)/tb \
+  WORKLOAD_TOP_NETLIST=$(DEEP_TOP)/$(TOP).v WORKLOAD_PARTITION_NETLIST=$(GRADE)/build/channel/final/$(PARTITION).v
+.PHONY: workload-deep-seeds workload-deep-gates
+workload-deep-seeds: $(DEEP_BENCH_APPLIED)
+	$(MAKE) --no-print-directory workload-seeds $(DEEP_WORKLOAD_SETTINGS)
+
+workload-deep-gates: $(DEEP_BENCH_APPLIED)
+	$(MAKE) --no-print-directory workload-gates $(DEEP_WORKLOAD_SETTINGS)
