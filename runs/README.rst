@@ -55,6 +55,8 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 `deep-feed-1`_      1.4 top      IR fed at the west and east
 `deep-2`_           all nine     clean clone, stopped; deep     +0.482    0         +0.103                    413,649
                                  sign-off by parts, bench fix
+`deep-3`_           all nine     clean clone; deep drc, lvs,    +0.482    0         +0.103                    413,649
+                                 levels failed, fixed by parts
 ==================  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -107,3 +109,4 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 .. _deep-1: deep-1.rst
 .. _deep-feed-1: deep-feed-1.rst
 .. _deep-2: deep-2.rst
+.. _deep-3: deep-3.rst
