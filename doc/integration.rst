@@ -364,9 +364,10 @@ supply pins are the ends of the 23 ``VDD`` and 23 ``VSS`` TopMetal2 straps,
 each 12 um wide and 10 um long at the edge. The ``VDD`` straps are centred
 at y = 38.98 + 50.4 k um and the ``VSS`` straps at y = 13.78 + 50.4 k um
 (k = 0 to 22). Join every strap end on both edges with at least the
-strap's width. Fed there, the top's static drop is 3.84 mV on ``VDD``
-(0.32%) and 2.70 mV on ``VSS`` (0.23%), against its share of 1.5% (18 mV),
-from the sign-off's IR check at the workload's power (run ``deep-2``). As
+strap's width. Fed there, the top's static drop is 7.52 mV on ``VDD``
+(0.63%) and 5.04 mV on ``VSS`` (0.42%), against its share of 1.5% (18 mV),
+from the sign-off's IR check at the workload's power of 177.5 mW, the
+partitions' 34.61 mW each included (run ``deep-3``). As
 in run ``deep-feed-1``, the solver takes each partition's TopMetal1 supply
 stripes as one pin, so the figure leaves out the current's path through the
 partitions' own grid.

@@ -1,5 +1,5 @@
 deep-3: release 1.5's second whole run, its three failures and their fixes
-=========================================================================
+==========================================================================
 
 A clean clone of commit 4181ea1, beside the specification's limits, ran::
 
@@ -73,7 +73,8 @@ without one, DRC checked the partition's inside, where the kit's
 pin shapes at odd nanometres (such as 6431.309 to 6431.909 um), and LVS and
 the levels check had no proof for the cell. Every other check of the
 derivative passed, among them the routing check on its tiles in 1,743 s,
-the IR check and density on the whole filled top.
+the IR check (on the top's power alone, see below) and density on the
+whole filled top.
 
 Fix (commit 9ece4c2): ``signoff/acq_channel_deep.toml`` signs off the grade's
 routed partition with the derivative's partition GDS, and ``make
@@ -105,6 +106,29 @@ With the 28 checks that passed in the whole run, every check of the
 derivative's sign-off has passed on this build, but not in one run, so
 this is no sign-off; the release run from a clean checkout is.
 
+The partitions' power
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's power check counts each partition with the power of the
+partition's own run on the same GDS. Runs ``deep-2`` and this run's whole
+sign-off had none, so their power (39.07 mW) and IR drop (3.84 mV on
+``VDD``, 2.70 mV on ``VSS``) held the top's own cells and FIFOs alone. With
+``acq_channel_deep`` in place, the power and IR checks of the derivative ran
+again on this build (``--only power,ir``, own output folder)::
+
+    PASS  power        8 of 8 items passed, 87 s
+            note: each acq_channel counts with the 34.61 mW of its own run
+    PASS  ir           2 of 2 items passed, 575 s
+    drop/VDD 0.627 % (at most 1.5), 7.52 mV at input1286 (5451.16, 7.875)
+    drop/VSS 0.42025 % (at most 1.5), 5.04 mV at u_chan1 (2629.32, 317.441)
+
+The power, 177.50 mW, is now the recorded figure (``--only power
+--record``); the integration notes and the README give these drops. On
+these currents ``make grid-current`` (the derivative's settings, this IR
+run's folder) passed with the worst ratio 0.2168 on the top's Metal1 (a
+hold buffer's rail), TopMetal1 0.123 and the TopMetal2 straps 0.071 at the
+east edge, where a strap carries 1.14 mA per um of width.
+
 The derivative's checks
 -----------------------
 
@@ -130,7 +154,8 @@ clocks at both corners          ``ch_clkN`` insertion 2.27 to 2.45 ns (limit 4.6
 ``fill-timing-deep``            with fill, flat setup +0.118 ns (``mem_clk``, slow), hold
                                 +0.077 ns; ``scan_clk`` insertion 3.90 ns
 ``grid-current-deep``           could not run (below); after the fix worst 0.217 of the
-                                limit on the top, 0.126 on the partition
+                                limit on the top, 0.126 on the partition, with and
+                                without the partitions' power
 ``contract-phase-deep``         a 12.8 us stall drops nothing
 ``contract-stall-test-deep``    a stall 1 us longer drops beats and fails the bench
 ``contract-grade-test``         the grade's RTL drops beats and fails the bench
@@ -157,7 +182,8 @@ check now takes the totals as within one unit of the solver's last digit
 (0.1 mW here; commit 6453b4f with the new bad case ``grid_current_power``,
 which fails 1.3 mW off and passes 0.1 mW off). On this run's build ``make
 grid-current-deep`` then passed: worst 0.2174 of the limit on the top's
-Metal1 (a hold buffer's rail, 0.26 um), 0.1255 on the partition's.
+Metal1 (a hold buffer's rail, 0.26 um), 0.1255 on the partition's, on the
+IR run without the partitions' power (see above for the run with it).
 
 The workload
 ~~~~~~~~~~~~

@@ -103,7 +103,7 @@ quartz_acq_deep,exceptions,21
 quartz_acq_deep,hold_slack_ns,0.102526
 quartz_acq_deep,max_delays_ns,6.666
 quartz_acq_deep,period_ns,6.666
-quartz_acq_deep,power_mw,39.0715
+quartz_acq_deep,power_mw,177.502
 quartz_acq_deep,setup_slack_ns,0.481972
 quartz_acq_deep,synth_cells,11061
 quartz_acq_deep,timed_endpoints,24582
