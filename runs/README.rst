@@ -55,8 +55,9 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 `deep-feed-1`_      1.4 top      IR fed at the west and east
 `deep-2`_           all nine     clean clone, stopped; deep     +0.482    0         +0.103                    413,649
                                  sign-off by parts, bench fix
-`deep-3`_           all nine     clean clone; deep drc, lvs,    +0.482    0         +0.103                    413,649
-                                 levels failed, fixed by parts
+`deep-3`_           all ten      clean clone; deep drc, lvs,    +0.482    0         +0.103               0    413,649
+                                 levels failed; fixed, both
+                                 deep levels pass on its build
 ==================  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst

@@ -129,6 +129,28 @@ run's folder) passed with the worst ratio 0.2168 on the top's Metal1 (a
 hold buffer's rail), TopMetal1 0.123 and the TopMetal2 straps 0.071 at the
 east edge, where a strap carries 1.14 mA per um of width.
 
+The derivative's whole sign-off on this build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At commit 880df69, with the recorded power, ``make signoff-deep
+SIGNOFF_FLAGS=--release`` ran on this build alone (the release run started
+from commit 0e93488 beside it was stopped first, since it could not end
+within the session and would have failed its record check on the
+derivative's power). It signed off the partition and then the top, each
+whole and with the release bars, in about 45 minutes::
+
+    SIGNOFF PASS acq_channel_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS quartz_acq_deep: 31 passed; not applicable: frozen, rebuilt, faults
+
+The derivative's check lines are in ``runs/acq_channel_deep-signoff.txt``
+and ``runs/quartz_acq_deep-signoff.txt``. DRC took 1,703 s and the routing
+check 1,628 s. This is a sign-off of both derivative configurations on the
+layout of a clean checkout, but not the release: the layout was built at
+commit 4181ea1 and the sign-off ran at 880df69, whose changes to the
+derivative are the partition's configuration, the make rules, the grid
+current check and the recorded power. The release run from a clean
+checkout of one commit remains to be made.
+
 The derivative's checks
 -----------------------
 
@@ -207,4 +229,5 @@ manifest. The release's own hand-off is gathered from the release run.
 Not run
 -------
 
-A whole run from a clean checkout with these fixes.
+A whole ``make signoff`` from a clean checkout with these fixes, which is
+release 1.5's run.
