@@ -63,15 +63,22 @@ FILL_BENCH_COPY := build/eco/fill
 FILL_PATCHES := $(GRADE_PATCHES) $(sort $(wildcard eco/fill/*.patch))
 FILL_BENCH_APPLIED := $(FILL_BENCH_COPY)/applied
 
+# Release 1.4.1 mends the link-up register of release 1.4 by an ECO on its
+# routed top. Its RTL and bench are release 1.4's with the patches in
+# eco/link, in a copy of their own.
+LINK_BENCH_COPY := build/eco/link
+LINK_PATCHES := $(FILL_PATCHES) $(sort $(wildcard eco/link/*.patch))
+LINK_BENCH_APPLIED := $(LINK_BENCH_COPY)/applied
+
 # Release 1.5, the deep-FIFO derivative of the grade, has its own top with
-# 1024x32 FIFOs. Its RTL and bench are release 1.4's with the patches in
+# 1024x32 FIFOs. Its RTL and bench are release 1.4.1's with the patches in
 # eco/deep, in a copy of their own, and its top is laid out in a copy of the
 # project in build/deep, where the grade's files and then the derivative's
 # stand in for the released files of the same name. Its partitions are the
 # grade's routed partition, used as released.
 DEEP := build/deep
 DEEP_BENCH_COPY := build/eco/deep
-DEEP_PATCHES := $(FILL_PATCHES) $(sort $(wildcard eco/deep/*.patch))
+DEEP_PATCHES := $(LINK_PATCHES) $(sort $(wildcard eco/deep/*.patch))
 DEEP_BENCH_APPLIED := $(DEEP_BENCH_COPY)/applied
 DEEP_FIFO := RM_IHPSG13_2P_1024x32_c2_bm_bist
 
@@ -150,6 +157,15 @@ $(FILL_BENCH_APPLIED): $(FILL_BENCH_COPY)/inputs.sha
 
 .PHONY: fill-bench-copy
 fill-bench-copy: $(FILL_BENCH_APPLIED)
+
+$(LINK_BENCH_COPY)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv tb/*.sv)) $(LINK_PATCHES)
+
+$(LINK_BENCH_APPLIED): $(LINK_BENCH_COPY)/inputs.sha
+	$(call PATCHED_COPY,$(LINK_BENCH_COPY),$(LINK_PATCHES))
+
+.PHONY: link-bench-copy
+link-bench-copy: $(LINK_BENCH_APPLIED)
 
 $(DEEP_BENCH_COPY)/inputs.sha: FORCE
 	@scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv tb/*.sv)) $(DEEP_PATCHES)
