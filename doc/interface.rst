@@ -245,9 +245,14 @@ Code   State       Meaning
 
 The requested state (``CTRL.request``) reaches channel control through a
 synchronizer, and is acted on once it has read the same at two successive
-edges. ``link`` below is the link-up register, which is cleared as soon as
-``adcN_link_up`` is low, even without a clock, and set two ``ch_clkN`` edges
-after ``adcN_link_up`` is high.
+edges. ``link`` below is the output of the link-up register. Its first flop
+is cleared as soon as ``adcN_link_up`` is low, even without a clock, and
+``link`` falls at the next ``ch_clkN`` edge. ``link`` rises at the second edge
+at which ``adcN_link_up`` is high. Channel control takes every decision of an
+edge from that one value, so a fall of ``adcN_link_up`` close to an edge
+moves the whole reaction by one edge and never splits it. In releases 1.0 to
+1.4 ``link`` falls as soon as ``adcN_link_up`` is low, one edge earlier, and
+its fall reaches each register of channel control separately.
 
 Start. In stop, when the request is load or run and ``link`` is 1, call the
 edge at which channel control first sees both edge S. The root gate opens at
@@ -289,8 +294,9 @@ edge S (the third edge with ``adcN_link_up`` high) and the sequence above
 follows, so the first group is again taken at the seventh edge.
 
 A link loss with the ADC clock stopped at the same moment is seen at the first
-edge of the returning clock, because the link-up register was cleared without
-a clock. Groups taken before the loss never mix with groups taken after it.
+edge of the returning clock, because the link-up register's first flop was
+cleared without a clock. ``link`` falls at that edge, and ``run`` at the
+second. Groups taken before the loss never mix with groups taken after it.
 
 Registers
 ---------
@@ -359,7 +365,10 @@ Access rules:
 Channel handshake. Channel control answers each forwarded access. A
 coefficient access that it finds outside load is answered as not performed and
 changes nothing, and the bus slave then gives ERROR. This covers a link loss
-in the two ``hclk`` cycles before the bus side sees the state leave load.
+in the two ``hclk`` cycles before the bus side sees the state leave load. A
+coefficient access that it finds in load is served by the partition, and the
+channel stays in load, out of reset, until the partition has answered it, so
+a link loss or a stop request then takes effect after the access.
 
 Time-out. If no answer comes within 64 wait cycles of the data phase, the
 access ends with the two-cycle ERROR and ``STATUS.pending`` is set. The access stays
