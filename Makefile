@@ -93,6 +93,8 @@ include tools/partition.mk
 -include tools/scan_checks.mk
 -include tools/fill_bench.mk
 -include tools/deep_bench.mk
+-include tools/link_bench.mk
+-include tools/link_eco.mk
 -include tools/random_trace.mk
 -include tools/mutant_proofs.mk
 -include mk/fill.mk
@@ -103,6 +105,7 @@ include tools/partition.mk
 -include mk/top_floorplan.mk
 -include mk/edge_feed.mk
 -include mk/released_layouts.mk
+-include mk/link.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the
