@@ -116,8 +116,8 @@ synthesized and routed netlists.
        about 27 us.
      - minor
      - The assembler reads the next beat while one waits for its grant, which
-       gives a beat every 4 cycles. The workload runs all channels at
-       R = D = 1 and requires no drops.
+       gives a beat every 4.5 cycles on average. The workload runs all
+       channels at R = D = 1 and requires no drops.
      - ``test=workload``
    * - R8
      - The throughput figure sat at its ceiling of 800 and running time was

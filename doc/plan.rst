@@ -817,17 +817,20 @@ results, four channels                       4 x 2.13 Gb/s                      
 memory bus                                   128 bits x 100 MHz                             12.8 Gb/s
 bus use at full rate                         8.53 / 12.8                                    67%
 one beat per channel                         8 results x 7.5 ns = 60 ns = 6 ``mem_clk``     1 per 6 cycles
-assembler                                    one 32-bit FIFO read per ``mem_clk`` cycle     1 per 4 cycles
+assembler                                    four reads a beat, beats 4 and 5 cycles apart  2 per 9 cycles
 FIFO cover for a stalled memory              64 beats x 60 ns                               3.84 us
 ===========================================  =============================================  ===============
 
-The assembler reads the next beat while a full one waits for its grant. It can
-thus offer a beat every 4 ``mem_clk`` cycles against the 6 that one channel
-needs. The four channels together need a grant in two cycles of three. The
-bench's sustained workload runs all four channels at R = 1 and D = 1 for part
-of its length, requires that no beat is dropped, and prints ``FIGURE
-input_msps``. At one group per running cycle that figure is 6 x 133.33 = 800,
-the specification's goal.
+The assembler reads the next beat while a full one waits for its grant. It
+starts a beat's reads only when its holding register is free or being
+granted, and it sees the merge's registered grant one cycle after the grant
+is made. It can thus offer two beats in every nine ``mem_clk`` cycles, and
+four channels together at most eight in nine. One channel needs a beat every
+6 cycles, and the four channels together need a grant in two cycles of
+three. The bench's sustained workload runs all four channels at R = 1 and
+D = 1 for part of its length, requires that no beat is dropped, and prints
+``FIGURE input_msps``. At one group per running cycle that figure is
+6 x 133.33 = 800, the specification's goal.
 
 MACS and legal sets
 -------------------
@@ -919,12 +922,12 @@ partition inputs from channel control           period - 2.0 - 0.2              
 partition outputs to the top                    period - 3.0 - 0.2                      4.30 ns     3.47 ns
 ==============================================  ======================================  ==========  ==========
 
-The assembler still offers a beat every 4 ``mem_clk`` cycles against one
-needed every 5.33, so it keeps up with its channel. The memory must now
-accept three beats in four cycles on average. At the released two in three,
-every channel drops one beat in nine once its FIFO has filled, so a memory
-that served release 1.2 does not serve the grade. The grade's condition on
-the memory, with all four channels at full rate, is:
+The assembler still offers a beat every 4.5 ``mem_clk`` cycles on average
+against one needed every 5.33, so it keeps up with its channel. The memory
+must now accept three beats in four cycles on average. At the released two
+in three, every channel drops one beat in nine once its FIFO has filled, so a
+memory that served release 1.2 does not serve the grade. The grade's condition
+on the memory, with all four channels at full rate, is:
 
 * at least four beats in every five consecutive ``mem_clk`` cycles outside a
   stall, over every window of five and not on average (review row D4),
