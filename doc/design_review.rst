@@ -412,11 +412,11 @@ synthesized and routed netlists.
    * - F1
      - The grade's stall of 3.41 us is the cover of an empty FIFO. A memory
        at four in five leaves up to 5 beats of a channel untaken as the
-       stall begins, and the channel holds 66 beats, so the full stall drops
+       stall begins, and the channel holds 67 beats, so the full stall drops
        2 to 3 beats of each channel.
      - serious
      - The condition allows a stall of 3.2 us (320 cycles), derived in the
-       plan from 66 beats held and 5 left untaken. The longest stall that
+       plan from 67 beats held and 5 left untaken. The longest stall that
        dropped nothing was 3.30 us.
      - the contract phase of ``test=backpressure`` (5,120 cycles at four in
        five, a 3.2 us stall, 5,120 more) and ``make contract-stall-test``
@@ -480,7 +480,7 @@ synthesized and routed netlists.
    * - D4
      - "Four in five on average" lets a memory take 0.9 and then 0.7 beats a
        cycle for 2,000 cycles each, which builds 25 beats a channel; a
-       12.8 us stall then needs 270 beats against 258 and drops 12 of each
+       12.8 us stall then needs 270 beats against 259 and drops 11 of each
        channel. The grade's contract has the same gap.
      - minor
      - The contract holds over every window: at least four beats in every

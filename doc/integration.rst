@@ -164,7 +164,7 @@ The grade asks more of the chip than release 1.2 in three places:
   average, which lets a memory run slower for a while and build a backlog
   before a stall (review row D4). Release 1.3's notes allowed 3.41 us, the
   cover of an empty FIFO at 150 MHz, which is too long: four in five leaves
-  up to 5 beats of a channel untaken as a stall begins, a channel holds 66
+  up to 5 beats of a channel untaken as a stall begins, a channel holds 67
   beats in its FIFO, assembler and output register, and a stall of 3.41 us
   dropped 2 to 3 beats of each channel. The longest stall that dropped none
   was 3.30 us (run ``bench-6``). The

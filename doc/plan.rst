@@ -935,9 +935,10 @@ on the memory, with all four channels at full rate, is:
 * at least 5,120 cycles at four in five between two such stalls.
 
 The FIFO's cover of 3.41 us counts from an empty FIFO. A memory at four in
-five leaves up to 5 beats of each channel untaken as a stall begins, and a
-channel holds 66 beats in its FIFO, its assembler and the output register,
-so 61 beats of 53.3 ns (3.25 us) is the longest stall that drops nothing.
+five leaves up to 5 beats of each channel untaken as a stall begins. A
+channel holds 67 beats, 64 in its FIFO, one in the assembler's holding
+register, one in its word slots and one in the output register, so 62 beats
+of 53.3 ns (3.31 us) is the longest stall that drops nothing.
 The bench's contract phase measured 3.30 us, and 3.41 us dropped 2 to 3
 beats of each channel (run ``bench-6``). Release 1.3 gave 3.41 us.
 
