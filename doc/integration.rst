@@ -651,6 +651,7 @@ needs that channel gets ERROR at once, while ``CTRL`` and ``STATUS`` are still
 served. Then:
 
 1. Check ``STATUS.link`` and the capture block's clock for that channel.
+   ``STATUS.link`` holds its last value while the clock is stopped.
 2. Poll ``STATUS.pending`` until it reads 0, which needs the clock to return.
 3. If the timed-out access was a coefficient write, read the word back in
    load and write it again if it differs.

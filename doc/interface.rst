@@ -305,8 +305,9 @@ Only 32-bit accesses (``ahb_hsize`` = 2) at word-aligned addresses are
 served. A
 register access takes one wait state. An access to an unmapped address, a
 write to a read-only register, another size, or an access refused below gets
-a two-cycle ERROR response and changes nothing. Reads of unused bits return 0,
-and writes to them are ignored. ``IDLE`` and ``BUSY`` transfers get a zero-wait
+a two-cycle ERROR response and changes nothing. A CTRL write of 3 gets the
+wait state and then the two-cycle ERROR. Reads of unused bits return 0, and
+writes to them are ignored. ``IDLE`` and ``BUSY`` transfers get a zero-wait
 OKAY.
 
 Channel N has its registers at 0x0000 + 0x100 N and its coefficients at
@@ -331,7 +332,8 @@ the block.
 ``INFO`` at 0x0400 reads ``MACS`` in bits 2 to 0 and 4 in bits 7 to 4.
 
 ``STATUS.illegal`` is T > ``MACS`` x R x D for the CFG register as it stands.
-``link`` and ``over-range`` are synchronized copies, ``dropped`` is 1 while
+``link`` and ``over-range`` are taken on ``ch_clkN`` and synchronized to
+``hclk``, so they hold while ``ch_clkN`` is stopped. ``dropped`` is 1 while
 ``DROPS`` is not 0, and ``pending`` is described below. ``STATUS`` reads 0
 after reset, except ``link``, which follows ``adcN_link_up``.
 
