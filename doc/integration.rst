@@ -669,8 +669,9 @@ Known limits
 - The partial beat of a channel, up to seven results, is lost at every stop.
 - If the link returns while the channel is still draining after a link loss,
   the results in flight are lost as well, and ``DISCARDS`` counts one.
-- A timed-out coefficient write may still land later, if the channel is in load
-  when its clock returns.
+- A timed-out coefficient write may still land later, if channel control
+  still finds the channel in load when it takes the write after the clock
+  returns.
 - A beat that arrives at a full FIFO is dropped whole and counted in ``DROPS``,
   which saturates at 65,535. In release 1.1 a write clears it.
 - The coefficients are not reset and are random after power-up until you load

@@ -258,12 +258,12 @@ Start. In stop, when the request is load or run and ``link`` is 1, call the
 edge at which channel control first sees both edge S. The root gate opens at
 edge S (the partition's clock runs from edge S+1), the channel reset is
 released at edge S+1, and the channel's own synchronizer leaves reset at edge
-S+3. At edge S+3 the state becomes load or run. With a run request the
-configuration is copied into the channel's shadow and ``run`` rises at edge
-S+3, so the first group taken is the one presented before edge S+4. With a
-load request the state becomes load at edge S+3, and a later run request
-copies the configuration and raises ``run`` at the edge at which it is acted
-on.
+S+3. With a run request the state reads load at edge S+2 and run at S+3.
+The configuration is then copied into the channel's shadow and ``run`` rises
+at edge S+3, so the first group taken is the one presented before edge S+4.
+With a load request the state becomes load at edge S+3, and a later run
+request copies the configuration and raises ``run`` at the edge at which it
+is acted on.
 
 When the link is the last condition to be met, edge S is the third edge at
 which ``adcN_link_up`` is high, and the first group is taken at the seventh.
@@ -285,13 +285,14 @@ at the fifth. From load, a stop request or a falling ``link`` goes the same way,
 without the drain. From load to run no reset occurs. Every other way into run
 goes through stop and the start above, so a channel always starts from reset.
 
-Link return during a drain. If ``link`` returns while the channel is
-stopping because of a link loss, and the request is still load or run, the
-drain is abandoned. Results in flight and the partial beat are discarded,
-``DISCARDS`` counts one, the channel reset is asserted for one cycle, and the
-start above follows with the root gate already open. The channel reset is asserted at
-edge S (the third edge with ``adcN_link_up`` high) and the sequence above
-follows, so the first group is again taken at the seventh edge.
+Link return during a drain. If ``link`` falls during a drain, whatever
+started it, and returns while the channel is still stopping, and the request
+is load or run, the drain is abandoned. Results in flight and the partial
+beat are discarded, ``DISCARDS`` counts one, the channel reset is asserted
+for one cycle, and the start above follows with the root gate already open.
+The channel reset is asserted at edge S (the third edge with
+``adcN_link_up`` high) and the sequence above follows, so the first group is
+again taken at the seventh edge.
 
 A link loss with the ADC clock stopped at the same moment is seen at the first
 edge of the returning clock, because the link-up register's first flop was
@@ -376,9 +377,10 @@ Time-out. If no answer comes within 64 wait cycles of the data phase, the
 access ends with the two-cycle ERROR and ``STATUS.pending`` is set. The access stays
 frozen, and every further access that needs that channel gets ERROR at once
 until the late answer arrives, which clears ``pending``. A timed-out
-coefficient write still lands if the channel is in load when its clock
-returns, and is dropped otherwise. Read the word back once ``pending`` is 0 to
-learn which.
+coefficient write lands if channel control still finds the channel in load
+when it takes the write after the clock returns, and is dropped otherwise,
+for example after a link loss while the clock was stopped. Read the word back
+once ``pending`` is 0 to learn which.
 
 Counter clear (release 1.1). A 32-bit write to ``DROPS`` or ``DISCARDS`` of
 channel N goes to channel control as a read of the same register does, with
