@@ -300,6 +300,44 @@ If you time the block in your chip with release 1.4's SPEF, keep 0.26 ns of
 setup margin at the slow corner for the fill, or extract the GDS with its
 fill.
 
+Release 1.4.1, link-up register
+-------------------------------
+
+Releases 1.0 to 1.4 have a fault in channel control. Their link-up register
+is two flops that ``adcN_link_up`` clears directly, and its output enters
+channel control with no register between, where each register of the
+sequencer takes it through its own logic. A fall of ``adcN_link_up`` in the
+setup window of one ``ch_clkN`` edge can therefore reach some of those
+registers before the edge and others after it. If that edge is the one at
+which a coefficient access is decided in load, the channel can keep the
+access waiting for a partition that it has put into reset. The access then
+ends with ERROR after 64 wait cycles, ``STATUS`` reads load with ``pending``
+1 for good, no ``CTRL`` write changes it, and only ``rst_n`` frees the
+channel, which also cuts the records of the other three channels. Other
+splits of the same fall move the channel's reaction by one edge and are
+harmless. The fault needs a link loss just before that one edge, within the
+spread of the paths from ``link`` to those registers, so it is rare, but
+software cannot avoid it. With these releases, load coefficients only while
+the ADC link is steady, and treat a channel that still reads load with
+``pending`` 1 long after a time-out as needing ``rst_n``.
+
+Release 1.4.1 mends it on the 900 MSa/s grade, which also serves
+800 MSa/s. The second flop of the link-up register is an ordinary flop of the
+channel control domain and the only register that samples the asynchronous
+fall, so every register of channel control takes the same value of ``link``
+at an edge (plan, section Reset domains). ``link`` now falls at the first
+``ch_clkN`` edge after ``adcN_link_up`` falls, and the channel stops one edge
+later than in release 1.4. A return is seen at the same edge as before, so
+the restart bound is unchanged (interface specification, section Channel
+sequence). Releases 1.0 to 1.4 stay as released and keep the fault, and the
+derivative of release 1.5 carries the mend.
+
+Release 1.4.1 is an ECO on the routed top of release 1.4: in each channel
+the reset pin of the link-up register's second flop moves from the link's
+clear to the channel control domain's reset tree. The block's outline, ports,
+pins, clock trees, scan chains, power straps and partitions stay as
+released.
+
 Release 1.5, the deep-FIFO derivative
 -------------------------------------
 
@@ -510,10 +548,10 @@ stops and restarts alone. The block gates the channel clocks without a
 runt pulse, but it cannot filter one from the source, so every high and low
 phase that reaches the port must be a full one.
 
-``adcN_link_up`` clears the channel's link-up register directly while it is
-low, even without a clock. You may therefore drop it at the same moment as you
-stop ``ch_clkN``, and the loss is seen at the first edge of the returning
-clock. A glitch low on it stops the channel, which is why it must come from a
+``adcN_link_up`` clears the first flop of the channel's link-up register
+directly while it is low, even without a clock. You may therefore drop it at
+the same moment as you stop ``ch_clkN``, and the loss is seen at the first
+edge of the returning clock. A glitch low on it stops the channel, which is why it must come from a
 register.
 
 ``rst_n`` resets every domain at once. The bus, memory and channel control

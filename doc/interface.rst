@@ -353,7 +353,7 @@ Access rules:
   start. Software that needs the copied CFG to be the one it last wrote
   writes CTRL again after a run request only when ``STATUS.state`` reads
   run, ``STATUS.illegal`` reads 1 or ``STATUS.link`` reads 0.
-- CTRL writes are always served.
+- CTRL writes of 0 to 2 are always served.
 - Coefficient accesses are served only while the request is load and the
   state reads load. The word at 0x1000 + 0x800 N + 0x100 s + 4 i holds taps
   2i (bits 15 to 0) and 2i+1 (bits 31 to 16) of set s, for i = 0 to 63.

@@ -81,6 +81,10 @@ Wrapper               Contents                                    Used at
                       ``scan_en``
 ``reset_sync``        two flops, cleared from ``scan_rst_n``      one per reset domain
                       while ``scan_mode`` is 1
+``link_sync``         two flops, the first cleared by             link-up register of each channel
+                      ``adcN_link_up`` (``scan_rst_n`` while
+                      ``scan_mode`` is 1), the second in the
+                      channel control domain
 ``sync_2ff``          two flops                                   every synchronized crossing
 ``sram_2p_256x32``    two-port SRAM, both ports disabled in scan  FIFOs, history
 ``sram_1p_256x64``    single-port SRAM, disabled in scan          coefficients
@@ -134,9 +138,16 @@ The block has one asynchronous reset, ``rst_n``, entering at the west end. Each
 domain has one ``reset_sync`` on its clock, and all flops in the domain are
 reset from that synchronizer's output through a buffer tree timed for recovery
 and removal. Other clears inside a domain are synchronous logic. The one
-exception is the link-up register of each channel, which ``adcN_link_up``
-clears directly while it is low and which is released through two flops on
-``ch_clkN``.
+exception is the first flop of each channel's link-up register
+(``link_sync``), which ``adcN_link_up`` clears directly while it is low, even
+without a clock. The second flop is an ordinary flop of the channel control
+domain. It takes a loss at the next ``ch_clkN`` edge and is the only register
+that samples the asynchronous fall, so every register of channel control
+takes the same value of ``link`` at an edge. A return reaches ``link`` through
+both flops, at the second edge. In releases 1.0 to 1.4 both flops are
+cleared by ``adcN_link_up``, so a fall close to an edge can reach some
+registers of channel control before it and others after it (integration
+notes, release 1.4.1).
 
 ==================  ============================  ==========================  ============================================
 Domain              Clock                         Asserted by                 Contents
@@ -177,7 +188,8 @@ channel control N      bus                    answer, not-performed flag, read d
                                                                                                data qualified by it
 channel control N      memory                 FIFO N write pointer, Gray, in beats             ``sync_2ff``
 memory                 channel control N      FIFO N read pointer, Gray, in beats              ``sync_2ff``
-``adcN_link_up``       channel control N      link-up register                                 asynchronous clear, two-flop release
+``adcN_link_up``       channel control N      link-up register                                 asynchronous clear of the first flop,
+                                                                                               taken by the second on ``ch_clkN``
 ``rst_n``              every ``reset_sync``   reset                                            asynchronous assert, synchronized
                                                                                                release
 =====================  =====================  ===============================================  =====================================
