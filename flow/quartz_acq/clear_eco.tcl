@@ -1,10 +1,13 @@
-# Counter clear ECO on the routed top
+# ECO on the routed top from an edit list
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/eco_steps.tcl
 set work $::env(CLEAR_WORK)
 set start_time [clock seconds]
+
+# Label of the messages, which the make rules read: CLEAR_LABEL, or clear
+set ::clear_label [expr {[info exists ::env(CLEAR_LABEL)] ? $::env(CLEAR_LABEL) : "clear"}]
 
 # Read a copy of the released database, taken after fill
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -52,7 +55,7 @@ while {[gets $input line] >= 0} {
 }
 close $input
 dict for {kind entries} $edits {
-  puts "clear: edit list $kind [llength $entries]"
+  puts "$::clear_label: edit list $kind [llength $entries]"
 }
 
 # Create the new nets and cells
@@ -129,7 +132,7 @@ foreach entry [dict get $edits remove] {
   incr removed
 }
 set emptied [drop_empty_nets changed $work/removed_nets.txt]
-puts "clear: [llength $new_cells] cells added, $removed removed, $emptied nets left without pins removed"
+puts "$::clear_label: [llength $new_cells] cells added, $removed removed, $emptied nets left without pins removed"
 
 # Every register of the list must now read a new net
 foreach entry [dict get $edits rewire] {
@@ -341,22 +344,29 @@ foreach name [lsort [dict keys $changed]] {
     dict set new_nets [$output getName] 1
   }
 }
-puts "clear: $fanout_buffers buffers added on nets over the fanout limit"
+puts "$::clear_label: $fanout_buffers buffers added on nets over the fanout limit"
 
 # Legalize the new cells beside the held wiring
-set eco_label clear
-source $flow_dir/eco_place.tcl
+#
+# An edit list that only moves pins adds no cell, so the rows and their fill
+# stay exactly as they are and nothing is legalized.
+if {[llength $new_cells] > 0} {
+  set eco_label $::clear_label
+  source $flow_dir/eco_place.tcl
 
-# Start cells whose pins join a changed net for the first time cannot move,
-# so a shut-in pin there is only reported
-set joined {}
-foreach entry [dict get $edits connect] {
-  set inst [find_object Inst [lindex $entry 0]]
-  if {![dict exists $is_new [$inst getName]] && [pin_shut_in [find_iterm $inst [lindex $entry 1]]]} {
-    lappend joined [join [lrange $entry 0 1] /]
+  # Start cells whose pins join a changed net for the first time cannot
+  # move, so a shut-in pin there is only reported
+  set joined {}
+  foreach entry [dict get $edits connect] {
+    set inst [find_object Inst [lindex $entry 0]]
+    if {![dict exists $is_new [$inst getName]] && [pin_shut_in [find_iterm $inst [lindex $entry 1]]]} {
+      lappend joined [join [lrange $entry 0 1] /]
+    }
   }
+  puts "$::clear_label: [llength $joined] start cell pins newly joined and shut in: $joined"
+} else {
+  puts "$::clear_label: no new cells, rows and fill left as they are"
 }
-puts "clear: [llength $joined] start cell pins newly joined and shut in: $joined"
 
 # Take the wires off the changed nets and write the patched layout
-write_patched_layout $changed $work clear $start_time
+write_patched_layout $changed $work $::clear_label $start_time

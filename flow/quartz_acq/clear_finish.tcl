@@ -1,10 +1,13 @@
-# Counter clear ECO, from the spliced layout to the filled database
+# ECO from the spliced layout to the filled database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 set results $::env(RESULTS_DIR)
 set work $::env(CLEAR_WORK)
 set start_time [clock seconds]
+
+# Label of the messages, which the make rules read: CLEAR_LABEL, or clear
+set ::clear_label [expr {[info exists ::env(CLEAR_LABEL)] ? $::env(CLEAR_LABEL) : "clear"}]
 
 # Read the spliced layout
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -54,7 +57,7 @@ while {[gets $input line] >= 0} {
   }
 }
 close $input
-puts "clear: $kept start cells kept, [llength $moved] moved or resized: [lrange $moved 0 9]"
+puts "$::clear_label: $kept start cells kept, [llength $moved] moved or resized: [lrange $moved 0 9]"
 
 # Check the wiring of the whole layout
 #
@@ -69,7 +72,7 @@ if {![string is integer -strict $faults]} {
   error "the wiring check gave '$faults', not a fault count"
 }
 set antennas [check_antennas -report_file $work/antennas.rpt]
-puts "clear: router violations $violations, wiring faults $faults, antenna violations $antennas"
+puts "$::clear_label: router violations $violations, wiring faults $faults, antenna violations $antennas"
 if {$violations > 0 || $faults > 0 || $antennas > 0} {
   error "the spliced layout has $violations router violations, $faults wiring faults and $antennas antenna violations"
 }
@@ -83,4 +86,4 @@ report_slacks after
 write_db $results/6_1_fill.odb
 set_mode func
 write_sdc -no_timestamp $results/6_1_fill.sdc
-puts "clear: wrote $results/6_1_fill.odb in [expr {[clock seconds] - $start_time}] s"
+puts "$::clear_label: wrote $results/6_1_fill.odb in [expr {[clock seconds] - $start_time}] s"

@@ -1,9 +1,12 @@
-# Timing of the counter clear ECO
+# Timing of an ECO on the routed top
 
 # The wires are extracted in OpenROAD from a DEF of the session's layout, as
 # in the timing ECO of release 1.0, and the slow and fast scenes take the
 # nominal capacitance 12% higher and lower, as sign-off does.
 set ::clear_flow_dir [file dirname [file normalize [info script]]]
+
+# Label of the messages, which the make rules read: CLEAR_LABEL, or clear
+set ::clear_label [expr {[info exists ::env(CLEAR_LABEL)] ? $::env(CLEAR_LABEL) : "clear"}]
 
 proc scale_spef {source target factor} {
   set input [open $source]
@@ -59,7 +62,7 @@ proc report_slacks {label} {
   set least ""
   foreach scene [sta::scenes] {
     set name [$scene name]
-    set line [format "clear: %-8s %-10s" $label $name]
+    set line [format "$::clear_label: %-8s %-10s" $label $name]
     foreach side {max min} {
       set paths [find_timing_paths -scenes $name -path_delay $side -group_path_count 1 -endpoint_path_count 1]
       set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
@@ -69,7 +72,7 @@ proc report_slacks {label} {
     puts $line
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
-  puts [format "clear: %-8s limits slew %d capacitance %d fanout %d" $label \
+  puts [format "$::clear_label: %-8s limits slew %d capacitance %d fanout %d" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
   return $least
 }
