@@ -20,6 +20,7 @@ rtl/fir_mac.sv
 rtl/fir_operand_select.sv
 rtl/fir_scheduler.sv
 rtl/gray_to_binary.sv
+rtl/link_sync.sv
 rtl/merge_arbiter.sv
 rtl/output_packer.sv
 rtl/quartz_acq.sv
