@@ -31,8 +31,12 @@ fill-link: eco-link
 	  END { if (seen != 2 || bad > 0) { print "FAIL fill link: the partition GDS is not release 1.4'\''s (content " want ")"; exit 1 } \
 	    print "PASS fill link: both partition GDS have release 1.4'\''s content " want }' $(LINK_FILLED)/partition_checksum.txt
 
-# The whole sign-off of release 1.4.1, on the ECO'd top with fill
+# The whole sign-off of release 1.4.1, on the ECO'd top with fill. Its
+# check of the levels takes release 1.4's partition run, which make
+# signoff-fill-channel gives.
 signoff-link: $(LINK_BENCH_APPLIED)
 	$(MAKE) --no-print-directory fill-link
+	@test -f build/signoff/$(PARTITION)_fill/report.json || echo "signoff link: no sign-off of release 1.4's \
+	  partition in build/signoff/$(PARTITION)_fill, which the check of the levels needs (make signoff-fill-channel)"
 	flow/quartz_acq/wait_whole_signoff.sh
 	signoff run signoff/$(TOP)_link.toml --out build/signoff/$(TOP)_link $(SIGNOFF_FLAGS)
