@@ -106,6 +106,7 @@ include tools/partition.mk
 -include mk/edge_feed.mk
 -include mk/released_layouts.mk
 -include mk/link.mk
+-include mk/link_checks.mk
 
 # Hold the top level to its constraints on its placed DEF where its build
 # places it, else on its synthesized netlist. Its build may also name the

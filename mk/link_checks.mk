@@ -1,0 +1,48 @@
+# Release 1.4.1 checks on the ECO'd top
+
+LINK_CHECKS := build/link/checks
+LINK_TOP := build/link/final
+
+# Release 1.1's checks of an ECO'd top, run in the grade's copy on release
+# 1.4.1's top, RTL and bench. The patched copy is marked as made, so that the
+# copy's own rule for release 1.1's patches never rewrites it.
+LINK_CHECK_MAKE = $(GRADE_MAKE) CLEAR=$(abspath $(LINK_CHECKS)) CLEAR_TOP=$(abspath $(LINK_TOP)) \
+  ECO_COPY=$(abspath $(LINK_BENCH_COPY)) ECO_APPLIED=$(abspath $(LINK_BENCH_APPLIED)) \
+  -o $(abspath $(LINK_BENCH_APPLIED)) XCHECK_LIST=tests/xcheck_link.f \
+  CLEAR_RELEASE_CLOCKS=build/hier/clock_check WORKLOAD_PERIOD_NS=6.666
+
+# Flat timing and clocks on wires extracted from the ECO'd DEF, insertion
+# and skew against release 1.4's, the shift through every chain, and the
+# four-state runs of the patched RTL and of the ECO'd netlist
+LINK_COPY_CHECKS := clear-flat-timing clear-clock-check clear-clock-compare clear-scan clear-xcheck \
+  clear-xcheck-netlist clear-xcheck-gates workload-clear-gates
+
+# Timing with fill and the grid's current density on the sign-off's IR run
+LINK_CHECKS_HERE := fill-timing-link grid-current-link
+
+.PHONY: link-checks fill-timing-link grid-current-link
+
+link-checks: grade-copy $(LINK_BENCH_APPLIED)
+	@failed=""; \
+	for check in $(LINK_COPY_CHECKS); do \
+	  echo "link checks: $$check on $(LINK_TOP)"; \
+	  start=$$(date +%s); \
+	  if $(LINK_CHECK_MAKE) $$check; then verdict=passed; else verdict=failed; failed="$$failed $$check"; fi; \
+	  echo "link checks: $$check $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	for check in $(LINK_CHECKS_HERE); do \
+	  echo "link checks: $$check"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check; then verdict=passed; else verdict=failed; failed="$$failed $$check"; fi; \
+	  echo "link checks: $$check $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL link checks:$$failed"; exit 1; fi; \
+	echo "PASS link checks: $(LINK_COPY_CHECKS) $(LINK_CHECKS_HERE)"
+
+fill-timing-link:
+	$(MAKE) --no-print-directory fill-timing FILL_TIMING=build/fill_timing_link FILL_TIMING_GDS=build/fill_link \
+	  FILL_TIMING_TOP=$(LINK_TOP) FILL_TIMING_TOP_DEF=build/decap_link/$(TOP).def
+
+grid-current-link:
+	$(MAKE) --no-print-directory grid-current GRID_CURRENT=build/grid_current_link \
+	  GRID_CURRENT_TOP_SIGNOFF=build/signoff/$(TOP)_link GRID_CURRENT_TOP_DEF=build/decap_link/$(TOP).def
