@@ -11,7 +11,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
    // Ports
    logic         ch_clk [4];
    logic         mem_clk;
-@@ -570,6 +573,40 @@
+@@ -571,6 +574,40 @@
        fail($sformatf("read of %h gave %h, expected %h (mask %h)", address, data, expected, mask));
    endtask
  
@@ -52,7 +52,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
    // Memory clock, sink and monitor
  
    int ready_mode;           // 0 high, 1 random lows, 2 held low, 3 one cycle in ready_period,
-@@ -590,8 +627,8 @@
+@@ -591,8 +628,8 @@
  
    // The memory's contract at full rate: four beats in five cycles for
    // CONTRACT_CYCLES, a stall of STALL_CYCLES, then four in five again
@@ -63,7 +63,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
    longint contract_from;
    longint contract_stall;
    int stall_extra_ns;
-@@ -938,9 +975,9 @@
+@@ -939,9 +976,9 @@
        if (s.model.beats[k] == beat) begin
          if (s.capacity_armed) begin
            s.capacity_armed = 0;
@@ -76,7 +76,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
            else
              note($sformatf("%0s: first drop after %0d beats", s.describe(), s.received - s.mark));
          end
-@@ -1024,7 +1061,7 @@
+@@ -1025,7 +1062,7 @@
      if (longint'(k) > made)
        mismatch(c, $sformatf("%0s: %0d beats dropped in a row, more than the %0d made in the stall from %0.3f to %0.3f ns",
                              s.describe(), k, made, stall_from, stall_to));
@@ -85,7 +85,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
        note($sformatf("%0s: %0d beats dropped in a row, of the %0d made in the stall from %0.3f to %0.3f ns",
                       s.describe(), k, made, stall_from, stall_to));
  
-@@ -1033,23 +1070,25 @@
+@@ -1034,23 +1071,25 @@
      // the first slot freed after the stall, which leaves about three beats
      // of slack at R = 1, the spread of the drop latency and of the lag.
  
@@ -124,7 +124,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
        freed = 0;
        for (int d = 0; d < 4; d++)
          for (int i = take_time[d].size() - 1; i >= 0; i--)
-@@ -2589,9 +2628,12 @@
+@@ -2592,9 +2631,12 @@
        end
        ready_mode = 2;
        held = $realtime;
@@ -139,7 +139,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
          clears_while_dropping();
        end
        if ($realtime - held < hold_ns)
-@@ -2606,6 +2648,17 @@
+@@ -2609,6 +2651,17 @@
        ready_mode = 1;
        ready_low_percent = 15;
        wait_edges(0, 2000);
@@ -157,7 +157,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
      end
      ready_mode = 0;
      wait_edges(0, 600);
-@@ -2643,15 +2696,16 @@
+@@ -2646,15 +2699,16 @@
  
    // The memory's contract at the grade's rate, with all four channels at
    // R = 1 and D = 1 and a group at every edge: mem_wready low one cycle in
@@ -183,7 +183,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
  
    task automatic contract_phase();
      segment s [4];
-@@ -2661,7 +2715,10 @@
+@@ -2664,7 +2718,10 @@
      int mismatches_from [4];
      longint made_at_end [4];
      longint backlog_before [4];
@@ -194,7 +194,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
      logic [31:0] value;
      int polls;
      for (int c = 0; c < 4; c++) begin
-@@ -2694,6 +2751,8 @@
+@@ -2697,6 +2754,8 @@
      while (mem_cycle < contract_from + CONTRACT_CYCLES)
        @(memory_cycle);
      for (int c = 0; c < 4; c++) begin
@@ -203,7 +203,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
        backlog_before[c] = rate_backlog[c];
        rate_backlog[c] = 0;
      end
-@@ -2710,26 +2769,42 @@
+@@ -2713,26 +2772,42 @@
  
      // Every beat made in the phase is taken or known dropped once the beats
      // after it arrive
@@ -251,7 +251,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
    endtask
  
    // Counter clears while every FIFO is full and every beat is dropped
-@@ -3171,7 +3246,7 @@
+@@ -3174,7 +3249,7 @@
      link_return(0);
      wait_edges(0, 100);
      ready_mode = 2;
@@ -260,7 +260,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
      invalid_from[0] = edge_count[0] + 2;
      invalid_to[0] = EDGE_NEVER;
      wait_edges(0, 80);
-@@ -3308,6 +3383,63 @@
+@@ -3311,6 +3386,63 @@
      wind_down();
    endtask
  
@@ -324,7 +324,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
    // CFG writes against a channel start
    task automatic test_cfg_race();
      logic [31:0] first;
-@@ -3327,6 +3459,8 @@
+@@ -3330,6 +3462,8 @@
      soft_start(0);
      bus_write(reg_address(0, OFFSET_CFG), cfg_value(2, 2, 0, 2 * macs), 1);
  
@@ -333,7 +333,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
      // From load: CFG while still starting, then run request then CFG
      note("ch1: CFG writes while starting and after a run request from load");
      set_request(1, 0);
-@@ -3452,7 +3586,8 @@
+@@ -3455,7 +3589,8 @@
        soft_start(c);
      end
      for (int step = 0; step < 24; step++) begin
@@ -343,7 +343,7 @@ diff -ruN a/tb/quartz_acq_tb.sv b/tb/quartz_acq_tb.sv
        case (random_range(0, 3))
          0: ready_mode = 0;
          1: begin
-@@ -3550,6 +3685,9 @@
+@@ -3553,6 +3688,9 @@
          note($sformatf("ch0: DROPS %0d", value));
        end
      end
