@@ -8,26 +8,30 @@ LINK_TOP := build/link/final
 # copy's own rule for release 1.1's patches never rewrites it.
 LINK_CHECK_MAKE = $(GRADE_MAKE) CLEAR=$(abspath $(LINK_CHECKS)) CLEAR_TOP=$(abspath $(LINK_TOP)) \
   ECO_COPY=$(abspath $(LINK_BENCH_COPY)) ECO_APPLIED=$(abspath $(LINK_BENCH_APPLIED)) \
-  -o $(abspath $(LINK_BENCH_APPLIED)) XCHECK_LIST=tests/xcheck_link.f \
-  CLEAR_RELEASE_CLOCKS=build/hier/clock_check WORKLOAD_PERIOD_NS=6.666
+  -o $(abspath $(LINK_BENCH_APPLIED)) XCHECK_LIST=tests/xcheck_link.f WORKLOAD_PERIOD_NS=6.666
 
-# Flat timing and clocks on wires extracted from the ECO'd DEF, insertion
-# and skew against release 1.4's, the shift through every chain, and the
-# four-state runs of the patched RTL and of the ECO'd netlist
-LINK_COPY_CHECKS := clear-flat-timing clear-clock-check clear-clock-compare clear-scan clear-xcheck \
-  clear-xcheck-netlist clear-xcheck-gates workload-clear-gates
+# Flat timing and clocks on wires extracted from the ECO'd DEF, the shift
+# through every chain, the four-state runs of the patched RTL and of the
+# ECO'd netlist, and the workload on the netlists. The netlist's four-state
+# run takes its RTL files from the copy, release 1.4's, so it has release
+# 1.4's list.
+LINK_COPY_CHECKS := clear-flat-timing clear-clock-check clear-scan clear-xcheck clear-xcheck-netlist \
+  clear-xcheck-gates workload-clear-gates
+LINK_GATE_LIST := tests/xcheck.f
 
-# Timing with fill and the grid's current density on the sign-off's IR run
-LINK_CHECKS_HERE := fill-timing-link grid-current-link
+# Insertion and skew against release 1.4's, timing with fill and the grid's
+# current density on the sign-off's IR run
+LINK_CHECKS_HERE := link-clock-compare fill-timing-link grid-current-link
 
-.PHONY: link-checks fill-timing-link grid-current-link
+.PHONY: link-checks link-clock-compare fill-timing-link grid-current-link
 
 link-checks: grade-copy $(LINK_BENCH_APPLIED)
 	@failed=""; \
 	for check in $(LINK_COPY_CHECKS); do \
 	  echo "link checks: $$check on $(LINK_TOP)"; \
 	  start=$$(date +%s); \
-	  if $(LINK_CHECK_MAKE) $$check; then verdict=passed; else verdict=failed; failed="$$failed $$check"; fi; \
+	  list=""; [ $$check != clear-xcheck-gates ] || list="XCHECK_LIST=$(LINK_GATE_LIST)"; \
+	  if $(LINK_CHECK_MAKE) $$check $$list; then verdict=passed; else verdict=failed; failed="$$failed $$check"; fi; \
 	  echo "link checks: $$check $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	for check in $(LINK_CHECKS_HERE); do \
@@ -38,6 +42,12 @@ link-checks: grade-copy $(LINK_BENCH_APPLIED)
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL link checks:$$failed"; exit 1; fi; \
 	echo "PASS link checks: $(LINK_COPY_CHECKS) $(LINK_CHECKS_HERE)"
+
+# Release 1.4's clock check in the grade's copy, made where it is missing
+link-clock-compare:
+	test -s $(GRADE)/build/hier/clock_check/func_slow.log || $(GRADE_MAKE) clock-check
+	scripts/clock_compare.py --labels 1.4 1.4.1 $(GRADE)/build/hier/clock_check $(LINK_CHECKS)/hier/clock_check \
+	  | tee $(LINK_CHECKS)/clock_compare.txt
 
 fill-timing-link:
 	$(MAKE) --no-print-directory fill-timing FILL_TIMING=build/fill_timing_link FILL_TIMING_GDS=build/fill_link \
