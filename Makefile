@@ -351,6 +351,8 @@ signoff-quick: $(ECO_APPLIED)
 	$(MAKE) --no-print-directory $(FILL_BENCH_APPLIED)
 	signoff run signoff/$(PARTITION)_fill.toml --only lock,design --out build/signoff/$(PARTITION)_fill_quick
 	signoff run signoff/$(TOP)_fill.toml --only lock,design --out build/signoff/$(TOP)_fill_quick
+	$(MAKE) --no-print-directory $(LINK_BENCH_APPLIED)
+	signoff run signoff/$(TOP)_link.toml --only lock,design,bench --out build/signoff/$(TOP)_link_quick
 	$(MAKE) --no-print-directory $(DEEP_BENCH_APPLIED)
 	signoff run signoff/$(TOP)_deep.toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_deep_quick
 	signoff run signoff/$(PARTITION)_deep.toml --only lock,design --out build/signoff/$(PARTITION)_deep_quick
@@ -358,7 +360,7 @@ signoff-quick: $(ECO_APPLIED)
 ci: signoff-quick bench-saturate place-channel equivalence-channel early early-scan early-grade early-fill floorplan-check \
     floorplan-check-test scan-map-test route-gate-test top-route-gate-test scan-eco-test grid-current-test \
     mutant-proofs mutant-proofs-test fill-bench-test contract-stall-test early-deep deep-bench-test \
-    contract-stall-test-deep contract-grade-test edge-sources-test
+    contract-stall-test-deep contract-grade-test edge-sources-test link-window link-window-test link-registers-test
 	@echo "ci: all steps passed"
 
 # Full sign-off of the release 1.1 top, after its ECO on release 1.0's top
