@@ -375,11 +375,13 @@ signoff-clear: eco-clear
 # checks, the ECO of release 1.2 on release 1.1's top and its checks, then
 # both levels of release 1.3, the 900 MSa/s grade, laid out again in the
 # grade's copy, and its checks, then both levels of release 1.4, the
-# grade's layouts filled, and its checks, then release 1.5, the deep-FIFO
-# derivative's top laid out, filled and signed off, and its checks, and
-# last the released layouts of releases 1.0 to 1.4 against their checksums. The
-# fills, which take most of an hour on one core, and the derivative's
-# layout run beside the grade's top sign-off and checks.
+# grade's layouts filled, and its checks, then release 1.4.1, the ECO of the
+# link-up register on release 1.4's top, and its checks, then release 1.5,
+# the deep-FIFO derivative's top laid out, filled and signed off, and its
+# checks, and last the released layouts of releases 1.0 to 1.4 against their
+# checksums. The fills, which take most of an hour on one core, release
+# 1.4.1's ECO and the derivative's layout run beside the grade's top
+# sign-off and checks.
 # Each step is a make of its own, because the top takes the
 # partition's views, and the checks the top's repaired netlist, only when
 # they exist as make starts. Every step runs even after a failing one, so
@@ -395,10 +397,11 @@ signoff:
 	$(MAKE) -k signoff-scan || status=1; \
 	$(MAKE) -k scan-checks || status=1; \
 	$(MAKE) -k signoff-grade-channel || status=1; \
-	fill_job=""; deep_job=""; \
+	fill_job=""; link_job=""; deep_job=""; \
 	if $(MAKE) -k grade-top; then \
-	  mkdir -p build/fill build/fill_deep; \
+	  mkdir -p build/fill build/fill_link build/fill_deep; \
 	  $(MAKE) -k fill-channel fill-top > build/fill/background.log 2>&1 & fill_job=$$!; \
+	  $(MAKE) -k fill-link-own > build/fill_link/background.log 2>&1 & link_job=$$!; \
 	  $(MAKE) -k fill-deep > build/fill_deep/background.log 2>&1 & deep_job=$$!; \
 	fi; \
 	$(MAKE) -k signoff-grade-top || status=1; \
@@ -407,6 +410,10 @@ signoff:
 	$(MAKE) -k signoff-fill-channel || status=1; \
 	$(MAKE) -k signoff-fill-top || status=1; \
 	$(MAKE) -k fill-checks || status=1; \
+	if [ -n "$$link_job" ]; then wait $$link_job || { tail -20 build/fill_link/background.log; status=1; }; fi; \
+	$(MAKE) -k signoff-link || status=1; \
+	$(MAKE) -k link-checks link-layout-test link-bench-runs random-seeds-link link-window link-window-test \
+	  link-registers-test || status=1; \
 	if [ -n "$$deep_job" ]; then wait $$deep_job || { tail -20 build/fill_deep/background.log; status=1; }; fi; \
 	$(MAKE) -k signoff-deep || status=1; \
 	$(MAKE) -k deep-checks deep-crossings || status=1; \

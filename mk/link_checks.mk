@@ -23,7 +23,7 @@ LINK_GATE_LIST := tests/xcheck.f
 # current density on the sign-off's IR run
 LINK_CHECKS_HERE := link-clock-compare fill-timing-link grid-current-link
 
-.PHONY: link-checks link-clock-compare fill-timing-link grid-current-link
+.PHONY: link-checks link-clock-compare fill-timing-link grid-current-link fill-link-own
 
 link-checks: grade-copy $(LINK_BENCH_APPLIED)
 	@failed=""; \
@@ -56,3 +56,8 @@ fill-timing-link:
 grid-current-link:
 	$(MAKE) --no-print-directory grid-current GRID_CURRENT=build/grid_current_link \
 	  GRID_CURRENT_TOP_SIGNOFF=build/signoff/$(TOP)_link GRID_CURRENT_TOP_DEF=build/decap_link/$(TOP).def
+
+# The ECO and the fill of its own top and partition, which touch nothing of
+# release 1.4's fill, so that they can run beside it
+fill-link-own: eco-link
+	$(MAKE) --no-print-directory fill-channel fill-top $(LINK_FILL_SETTINGS)
