@@ -505,6 +505,7 @@ handoff:
 	$(MAKE) handoff-scan
 	$(MAKE) handoff-grade
 	$(MAKE) handoff-fill
+	$(MAKE) handoff-link
 	$(MAKE) handoff-deep
 
 # Stand-alone constraints of each level and mode, with the reference pins
@@ -652,20 +653,26 @@ define HANDOFF_FILLED
 	$(1) scan-map SCAN_TOP=build/top/eco SCAN_CHECKS=$(5) \
 	  SCAN_PARTITION_NETLIST=build/channel/final/$(PARTITION).v
 	$(1) handoff-views HANDOFF=$(abspath $(3)) HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_COMMIT=$(HANDOFF_COMMIT)
-	cp $(2)/$(5)/chains.map $(3)/$(TOP)/$(TOP)_chains.txt
+	$(call HANDOFF_ADD_FILLED,$(3),$(4),$(2)/$(5)/chains.map)
+endef
+
+# Add the chain map $(3) to the hand-off set $(1) and put the filled GDS of
+# both levels from $(2) in place of the routed ones in it and its manifest
+define HANDOFF_ADD_FILLED
+	cp $(3) $(1)/$(TOP)/$(TOP)_chains.txt
 	printf "%-34s %-16s %-12s %s\n" $(TOP)/$(TOP)_chains.txt \
-	  $$(sha256sum $(3)/$(TOP)/$(TOP)_chains.txt | cut -c1-16) $(HANDOFF_RUN) $(HANDOFF_COMMIT) \
-	  >> $(3)/MANIFEST
+	  $$(sha256sum $(1)/$(TOP)/$(TOP)_chains.txt | cut -c1-16) $(HANDOFF_RUN) $(HANDOFF_COMMIT) \
+	  >> $(1)/MANIFEST
 	for level in $(PARTITION) $(TOP); do \
-	  cp $(4)/$$level.gds $(3)/$$level/$$level.gds; \
+	  cp $(2)/$$level.gds $(1)/$$level/$$level.gds; \
 	  line=$$(printf "%-34s %-16s %-12s %s" $$level/$$level.gds \
-	    $$(sha256sum $(3)/$$level/$$level.gds | cut -c1-16) $(HANDOFF_RUN) $(HANDOFF_COMMIT)); \
+	    $$(sha256sum $(1)/$$level/$$level.gds | cut -c1-16) $(HANDOFF_RUN) $(HANDOFF_COMMIT)); \
 	  awk -v name=$$level/$$level.gds -v line="$$line" '$$1 == name { print line; found = 1; next } { print } \
-	    END { exit !found }' $(3)/MANIFEST > $(3)/MANIFEST.new \
+	    END { exit !found }' $(1)/MANIFEST > $(1)/MANIFEST.new \
 	    || { echo "handoff: no line for $$level/$$level.gds in the manifest"; exit 1; }; \
-	  mv $(3)/MANIFEST.new $(3)/MANIFEST; \
+	  mv $(1)/MANIFEST.new $(1)/MANIFEST; \
 	done
-	cat $(3)/MANIFEST
+	cat $(1)/MANIFEST
 endef
 
 # Release 1.4's hand-off: release 1.3's views of both levels, whose top LEF

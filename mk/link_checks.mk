@@ -61,3 +61,21 @@ grid-current-link:
 # release 1.4's fill, so that they can run beside it
 fill-link-own: eco-link
 	$(MAKE) --no-print-directory fill-channel fill-top $(LINK_FILL_SETTINGS)
+
+# Release 1.4.1's hand-off: the ECO'd top's views written as release 1.4's,
+# its LEF held to release 1.4's (run release-1.4), the partition's views,
+# which are release 1.4's, both filled GDS and the top's chain description
+LINK_HANDOFF := build/handoff/release-1.4.1
+LINK_RELEASE_LEF_SHA := 821f5241d0c3cebe
+LINK_SCAN := $(abspath $(LINK_CHECKS))/scan_map
+LINK_HANDOFF_SETTINGS = CLEAR_RELEASE_LEF=build/top/views/$(TOP).lef CLEAR_RELEASE_LEF_SHA=$(LINK_RELEASE_LEF_SHA) \
+  CLEAR_HANDOFF=$(abspath $(LINK_HANDOFF)) CLEAR_HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_COMMIT=$(HANDOFF_COMMIT)
+
+.PHONY: handoff-link
+handoff-link: grade-copy $(LINK_BENCH_APPLIED)
+	$(MAKE) --no-print-directory fill-link
+	$(GRADE_MAKE) views-top
+	$(LINK_CHECK_MAKE) handoff-clear $(LINK_HANDOFF_SETTINGS)
+	$(LINK_CHECK_MAKE) scan-map SCAN_TOP=$(abspath $(LINK_TOP)) SCAN_CHECKS=$(LINK_SCAN) \
+	  SCAN_PARTITION_NETLIST=build/channel/final/$(PARTITION).v
+	$(call HANDOFF_ADD_FILLED,$(LINK_HANDOFF),$(LINK_FILLED),$(LINK_SCAN)/chains.map)
