@@ -113,7 +113,7 @@ reason = "block reset, into each domain's reset synchronizer"
 scheme = "reset"
 from = ["adc*_link_up"]
 modes = ["func"]
-reason = "link-up clears the link-up register without a clock and is released through two flops on ch_clkN"
+reason = "link-up clears only the first flop of the link-up register, without a clock; the second flop, reset with channel control, takes the loss at the next ch_clkN edge, so every register of channel control reads link from that one flop"
 
 [[crossing]]
 scheme = "static"
