@@ -1463,12 +1463,14 @@ rebuilds.
 RTL
 ~~~
 
-The patch ``eco/deep/rtl.patch`` is applied to a copy of the grade's RTL. It
-adds the wrapper ``sram_2p_1024x32``, puts it in place of the 256x32 in the
+The patch ``eco/deep/rtl.patch`` is applied to a copy of the grade's RTL
+with release 1.4.1's mend of the link-up register (``eco/link/rtl.patch``).
+It adds the wrapper ``sram_2p_1024x32``, puts it in place of the 256x32 in the
 top, and widens the FIFO's write side, the beat assembler and the top's nets
 between them: 10-bit SRAM addresses and 9-bit Gray pointers (256 beats and a
 wrap bit), with their synchronizers and Gray conversions. Nothing else
-changes. Synthesis gives 11,069 cells against the grade's 10,833.
+changes. Synthesis gives 11,072 cells against the grade's 10,833 (run
+``deep-4``).
 
 Outline and north strip
 ~~~~~~~~~~~~~~~~~~~~~~~
