@@ -122,6 +122,20 @@ quartz_acq_fill,setup_slack_ns,0.438157
 quartz_acq_fill,synth_cells,10833
 quartz_acq_fill,timed_endpoints,23950
 quartz_acq_fill,wire_length_um,3.60656e+06
+quartz_acq_link,bench_input_msps,900.09
+quartz_acq_link,cell_area_um2,413830
+quartz_acq_link,core_area_um2,5.92438e+06
+quartz_acq_link,die_area_um2,5.99613e+06
+quartz_acq_link,excepted_endpoints,1122
+quartz_acq_link,exceptions,21
+quartz_acq_link,hold_slack_ns,0.116328
+quartz_acq_link,max_delays_ns,6.666
+quartz_acq_link,period_ns,6.666
+quartz_acq_link,power_mw,170.749
+quartz_acq_link,setup_slack_ns,0.438157
+quartz_acq_link,synth_cells,10811
+quartz_acq_link,timed_endpoints,23950
+quartz_acq_link,wire_length_um,3.60668e+06
 quartz_acq_scan,bench_input_msps,800
 quartz_acq_scan,cell_area_um2,391533
 quartz_acq_scan,core_area_um2,5.92438e+06
