@@ -95,19 +95,19 @@ quartz_acq_clear,timed_endpoints,27136
 quartz_acq_clear,wire_length_um,3.60725e+06
 quartz_acq_deep,bench_contract_stall_us,12.8
 quartz_acq_deep,bench_input_msps,900.09
-quartz_acq_deep,cell_area_um2,413649
+quartz_acq_deep,cell_area_um2,414806
 quartz_acq_deep,core_area_um2,7.55358e+06
 quartz_acq_deep,die_area_um2,7.62773e+06
-quartz_acq_deep,excepted_endpoints,1162
+quartz_acq_deep,excepted_endpoints,1156
 quartz_acq_deep,exceptions,21
-quartz_acq_deep,hold_slack_ns,0.102526
+quartz_acq_deep,hold_slack_ns,0.117677
 quartz_acq_deep,max_delays_ns,6.666
 quartz_acq_deep,period_ns,6.666
-quartz_acq_deep,power_mw,177.502
-quartz_acq_deep,setup_slack_ns,0.481972
-quartz_acq_deep,synth_cells,11061
-quartz_acq_deep,timed_endpoints,24582
-quartz_acq_deep,wire_length_um,3.59356e+06
+quartz_acq_deep,power_mw,177.694
+quartz_acq_deep,setup_slack_ns,0.453687
+quartz_acq_deep,synth_cells,11064
+quartz_acq_deep,timed_endpoints,24583
+quartz_acq_deep,wire_length_um,3.64989e+06
 quartz_acq_fill,bench_input_msps,900.09
 quartz_acq_fill,cell_area_um2,413830
 quartz_acq_fill,core_area_um2,5.92438e+06
