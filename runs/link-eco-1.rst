@@ -192,12 +192,65 @@ which accounts for the eight excepted endpoints fewer. The block's worst
 recovery is +1.469 ns (``func``, slow) and its worst removal +0.275 ns
 (``func``, fast), neither at a moved pin.
 
+Recorded sign-off
+-----------------
+
+The sign-off refuses ``--record`` together with ``--release``, so a whole
+run with ``--record`` alone (``make signoff-link SIGNOFF_FLAGS=--record``,
+its drc check 1,202 s) wrote 14 figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS quartz_acq_link: 31 passed; not applicable: rebuilt, faults, record
+
+Besides the checks above it gives line and branch coverage of 98.762% and
+96.707%, mutants caught 96.667% of all (29 of 30; the survivor is mutant 12,
+``sampled_valid`` in the beat assembler, which the project's mutant proofs
+show equivalent on release 1.4's RTL, whose beat assembler release 1.4.1
+keeps) and 90% of control (18 of 20, one proved equivalent by the command,
+one set aside by its rule), and a static drop of 0.675 mV on ``VDD`` and
+0.724 mV on ``VSS`` (0.060%) with the supplies over the TopMetal2 pins.
+
+A second whole run with the release bars (``make signoff-link
+SIGNOFF_FLAGS=--release``) then compared its figures with that record::
+
+    SIGNOFF PASS quartz_acq_link: 32 passed; not applicable: rebuilt, faults
+
+The project's checks
+--------------------
+
+``make link-checks`` ran release 1.1's ECO checks in the grade's copy on the
+ECO'd top, patched RTL and bench, and the timing with fill and current
+density on this build. Its first run failed the netlist's four-state run,
+which took release 1.4.1's file list against the copy's release 1.4 RTL,
+and the clock comparison, which had no clock check of release 1.4 to read;
+the rule now gives that run release 1.4's list and makes release 1.4's
+clock check where it is missing. Timing with fill and current density
+waited for the fill and the sign-off's IR run. Then every one passed:
+
+==========================  ==================================================
+Check                       Result
+==========================  ==================================================
+flat timing                 setup +0.573 ns, hold +0.056 ns, recovery
+                            +0.743 ns, removal +0.275 ns; shift hold
+                            +0.094 ns, all as release 1.4's
+clocks                      every insertion and skew equal to release 1.4's
+                            at both corners (``link-clock-compare``)
+scan shift                  22 chains, longest 550, traced and shifted
+four-state runs             patched RTL, with the partition's netlist, and the
+                            ECO'd netlist: 0 unknown control outputs
+workload on the netlists    12 of 12 restarts, longest 8 cycles, 0 mismatches,
+                            900.09 MSa/s
+timing with fill            setup +0.313 ns, hold +0.077 ns, ``scan_clk``
+                            4.272 ns, as release 1.4's
+grid current                worst 0.154 of the limit (Metal1 of ``VSS`` at the
+                            top), 0.126 in the partition
+==========================  ==================================================
+
 What failed or went unchecked
 -----------------------------
 
-- The record check failed: ``runs/signoff.csv`` holds no figures of
-  ``quartz_acq_link``. A whole run with ``--release --record`` and the
-  committed file are needed before release 1.4.1 can say SIGNOFF PASS.
+- The first whole run, with the release bars, failed only its record
+  check, since ``runs/signoff.csv`` then held no figures of
+  ``quartz_acq_link``.
 - The levels check passed on a run of ``acq_channel_fill`` that was made
   in this build beside this work, on the partition GDS that ``make
   fill-channel`` gave here.
@@ -215,5 +268,5 @@ What failed or went unchecked
 - The bad edit lists of ``tests/cases/link_eco_edits`` name nets of this
   layout of the grade. If the grade is laid out again under other names, a
   case fails for want of the net and the test reports the missing finding.
-- The project's flat timing, clock and scan checks on the ECO'd top are
-  not part of this record.
+- No whole ``make signoff`` from a clean checkout has run with the ECO, so
+  release 1.4.1 is not released.
