@@ -1,12 +1,14 @@
 # Release 1.4.1 checks on the ECO'd top
 
 LINK_CHECKS := build/link/checks
+LINK_CHECKS_FROM_COPY = $(shell mkdir -p $(LINK_CHECKS) && realpath --relative-to=$(GRADE) $(LINK_CHECKS))
 LINK_TOP := build/link/final
 
 # Release 1.1's checks of an ECO'd top, run in the grade's copy on release
-# 1.4.1's top, RTL and bench. The patched copy is marked as made, so that the
+# 1.4.1's top, RTL and bench. Their output folder is named from the copy,
+# since some of the copy's rules put their root before it. The patched copy is marked as made, so that the
 # copy's own rule for release 1.1's patches never rewrites it.
-LINK_CHECK_MAKE = $(GRADE_MAKE) CLEAR=$(abspath $(LINK_CHECKS)) CLEAR_TOP=$(abspath $(LINK_TOP)) \
+LINK_CHECK_MAKE = $(GRADE_MAKE) CLEAR=$(LINK_CHECKS_FROM_COPY) CLEAR_TOP=$(abspath $(LINK_TOP)) \
   ECO_COPY=$(abspath $(LINK_BENCH_COPY)) ECO_APPLIED=$(abspath $(LINK_BENCH_APPLIED)) \
   -o $(abspath $(LINK_BENCH_APPLIED)) XCHECK_LIST=tests/xcheck_link.f WORKLOAD_PERIOD_NS=6.666
 
