@@ -214,6 +214,19 @@ SIGNOFF_FLAGS=--release``) then compared its figures with that record::
 
     SIGNOFF PASS quartz_acq_link: 32 passed; not applicable: rebuilt, faults
 
+Hand-off
+--------
+
+``make handoff-link HANDOFF_RUN=link-eco-1`` gathered 23 files in
+``build/handoff/release-1.4.1``: the filled GDS of both levels (top
+``5fe1a924c5a7df18``), the netlists, LEF, Liberty and SPEF at three corners,
+the SDC of each mode and the top's chain description. The top's LEF is
+release 1.4's file (``821f5241d0c3cebe``, ``lef compare: PASS``), every SDC
+comparison passed, and the chain description differs from release 1.4's
+only in its first line, which names the netlist it was read from. Its first
+try stopped where a view rule of the copy put the copy's root before the
+checks' absolute folder; the rule now names that folder from the copy.
+
 The project's checks
 --------------------
 
