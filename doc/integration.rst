@@ -338,6 +338,26 @@ clear to the channel control domain's reset tree. The block's outline, ports,
 pins, clock trees, scan chains, power straps and partitions stay as
 released.
 
+==========================  ============================================================
+View                        In release 1.4.1
+==========================  ============================================================
+``acq_channel`` views       unchanged: release 1.4's files, its filled GDS by content
+``quartz_acq`` LEF          unchanged, release 1.4's file
+``quartz_acq`` GDS          replace: 4 reset pins moved and 8 nets wired anew, no cell
+                            added, removed or moved, fill and decap cells as in 1.4
+``quartz_acq`` netlist      replace
+``quartz_acq`` SPEF         replace, every corner
+``quartz_acq`` Liberty      replace, every corner
+SDC                         unchanged budgets and exceptions
+Chain description           unchanged chains
+==========================  ============================================================
+
+``make handoff-link`` gathers release 1.4.1's views in
+``build/handoff/release-1.4.1``. Your floorplan, power grid, clock and scan
+hookup need no change. Re-run your flat timing and LVS with the new netlist,
+SPEF and GDS. Software sees a channel stop one ``ch_clkN`` edge later after
+a link loss, and nothing else changes.
+
 Release 1.5, the deep-FIFO derivative
 -------------------------------------
 
