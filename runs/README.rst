@@ -58,6 +58,10 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 `deep-3`_           all ten      clean clone; deep drc, lvs,    +0.482    0         +0.103               0    413,649
                                  levels failed; fixed, both
                                  deep levels pass on its build
+`bench-7`_          1.4, 1.4.1   RTL bench, window test
+`link-eco-1`_       1.4.1 top    ECO, full sign-off, recorded   +0.438    0         +0.116               0    413,830
+`deep-4`_           deep, both   laid out again with the mend,  +0.454    0         +0.118               0    414,806
+                                 full sign-off, recorded
 ==================  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -111,3 +115,6 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 .. _deep-feed-1: deep-feed-1.rst
 .. _deep-2: deep-2.rst
 .. _deep-3: deep-3.rst
+.. _bench-7: bench-7.rst
+.. _link-eco-1: link-eco-1.rst
+.. _deep-4: deep-4.rst
