@@ -379,13 +379,24 @@ signoff-clear: eco-clear
 # link-up register on release 1.4's top, and its checks, then release 1.5,
 # the deep-FIFO derivative's top laid out, filled and signed off, and its
 # checks, and last the released layouts of releases 1.0 to 1.4 against their
-# checksums. The fills, which take most of an hour on one core, release
-# 1.4.1's ECO and the derivative's layout run beside the grade's top
-# sign-off and checks.
+# checksums. The fills, release 1.4.1's ECO and the derivative's layout run
+# in the background beside the sign-offs, one fill after another, because
+# the kit's filler takes up to 27 GB on a top and three at once ran out of
+# memory. Each sign-off waits for its own fill and then makes it again, a
+# no-op when the background made it, so a fill that failed in the
+# background is made again there and its failure counts.
 # Each step is a make of its own, because the top takes the
 # partition's views, and the checks the top's repaired netlist, only when
 # they exist as make starts. Every step runs even after a failing one, so
 # that every failure of the run is reported.
+# Wait while the background is still making the fill in folder $(1), and
+# report a failure there, since the sign-off that follows makes it again
+BACKGROUND_FILL = \
+	while [ -n "$$fills" ] && [ ! -f $(1)/background.status ] && kill -0 $$fills 2> /dev/null; do sleep 20; done; \
+	if [ -f $(1)/background.status ] && [ "$$(cat $(1)/background.status)" != 0 ]; then \
+	  tail -20 $(1)/background.log; echo "signoff: the fill in $(1) failed in the background and is made again"; \
+	fi
+
 .PHONY: signoff
 signoff:
 	status=0; \
@@ -397,24 +408,28 @@ signoff:
 	$(MAKE) -k signoff-scan || status=1; \
 	$(MAKE) -k scan-checks || status=1; \
 	$(MAKE) -k signoff-grade-channel || status=1; \
-	fill_job=""; link_job=""; deep_job=""; \
+	fills=""; \
+	mkdir -p build/fill build/fill_link build/fill_deep; \
+	rm -f build/fill/background.status build/fill_link/background.status build/fill_deep/background.status; \
 	if $(MAKE) -k grade-top; then \
-	  mkdir -p build/fill build/fill_link build/fill_deep; \
-	  $(MAKE) -k fill-channel fill-top > build/fill/background.log 2>&1 & fill_job=$$!; \
-	  $(MAKE) -k fill-link-own > build/fill_link/background.log 2>&1 & link_job=$$!; \
-	  $(MAKE) -k fill-deep > build/fill_deep/background.log 2>&1 & deep_job=$$!; \
+	  ( if $(MAKE) -k fill-channel fill-top > build/fill/background.log 2>&1; then verdict=0; else verdict=1; fi; \
+	    echo $$verdict > build/fill/background.status; \
+	    if $(MAKE) -k fill-link-own > build/fill_link/background.log 2>&1; then verdict=0; else verdict=1; fi; \
+	    echo $$verdict > build/fill_link/background.status; \
+	    if $(MAKE) -k fill-deep > build/fill_deep/background.log 2>&1; then verdict=0; else verdict=1; fi; \
+	    echo $$verdict > build/fill_deep/background.status ) & fills=$$!; \
 	fi; \
 	$(MAKE) -k signoff-grade-top || status=1; \
 	$(MAKE) -k grade-checks grade-partition-lef-check grade-crossings || status=1; \
-	if [ -n "$$fill_job" ]; then wait $$fill_job || { tail -20 build/fill/background.log; status=1; }; fi; \
+	$(call BACKGROUND_FILL,build/fill); \
 	$(MAKE) -k signoff-fill-channel || status=1; \
 	$(MAKE) -k signoff-fill-top || status=1; \
 	$(MAKE) -k fill-checks || status=1; \
-	if [ -n "$$link_job" ]; then wait $$link_job || { tail -20 build/fill_link/background.log; status=1; }; fi; \
+	$(call BACKGROUND_FILL,build/fill_link); \
 	$(MAKE) -k signoff-link || status=1; \
 	$(MAKE) -k link-checks link-layout-test link-bench-runs random-seeds-link link-window link-window-test \
 	  link-registers-test || status=1; \
-	if [ -n "$$deep_job" ]; then wait $$deep_job || { tail -20 build/fill_deep/background.log; status=1; }; fi; \
+	$(call BACKGROUND_FILL,build/fill_deep); \
 	$(MAKE) -k signoff-deep || status=1; \
 	$(MAKE) -k deep-checks deep-crossings || status=1; \
 	$(MAKE) -k released-layouts released-layouts-test || status=1; \
