@@ -374,17 +374,19 @@ signoff-clear: eco-clear
 # 1.0's top and its checks, the ECO of release 1.1 on that top and its
 # checks, the ECO of release 1.2 on release 1.1's top and its checks, then
 # both levels of release 1.3, the 900 MSa/s grade, laid out again in the
-# grade's copy, and its checks, then both levels of release 1.4, the
-# grade's layouts filled, and its checks, then release 1.4.1, the ECO of the
-# link-up register on release 1.4's top, and its checks, then release 1.5,
-# the deep-FIFO derivative's top laid out, filled and signed off, and its
-# checks, and last the released layouts of releases 1.0 to 1.4 against their
-# checksums. The fills, release 1.4.1's ECO and the derivative's layout run
+# grade's copy, and its checks, then release 1.5, the deep-FIFO
+# derivative's top laid out, filled and signed off, and its checks, then
+# both levels of release 1.4, the grade's layouts filled, and its checks,
+# then release 1.4.1, the ECO of the link-up register on release 1.4's top,
+# and its checks, and last the released layouts of releases 1.0 to 1.4
+# against their checksums. The fills, release 1.4.1's ECO and the derivative's layout run
 # in the background beside the sign-offs, one fill after another, because
 # the kit's filler takes up to 27 GB on a top and three at once ran out of
-# memory. Each sign-off waits for its own fill and then makes it again, a
-# no-op when the background made it, so a fill that failed in the
-# background is made again there and its failure counts.
+# memory. The derivative goes first, since it has the most work after its
+# fill, and release 1.4's fill waits for the grade's top. Each sign-off
+# waits for its own fill and then makes it again, a no-op when the
+# background made it, so a fill that failed in the background is made again
+# there and its failure counts.
 # Each step is a make of its own, because the top takes the
 # partition's views, and the checks the top's repaired netlist, only when
 # they exist as make starts. Every step runs even after a failing one, so
@@ -410,17 +412,23 @@ signoff:
 	$(MAKE) -k signoff-grade-channel || status=1; \
 	fills=""; \
 	mkdir -p build/fill build/fill_link build/fill_deep; \
-	rm -f build/fill/background.status build/fill_link/background.status build/fill_deep/background.status; \
-	if $(MAKE) -k grade-top; then \
-	  ( if $(MAKE) -k fill-channel fill-top > build/fill/background.log 2>&1; then verdict=0; else verdict=1; fi; \
+	rm -f build/fill/background.status build/fill_link/background.status build/fill_deep/background.status \
+	  build/fill/grade_top.status; \
+	( if $(MAKE) -k fill-deep > build/fill_deep/background.log 2>&1; then verdict=0; else verdict=1; fi; \
+	  echo $$verdict > build/fill_deep/background.status; \
+	  while [ ! -f build/fill/grade_top.status ]; do sleep 20; done; \
+	  if [ "$$(cat build/fill/grade_top.status)" = 0 ]; then \
+	    if $(MAKE) -k fill-channel fill-top > build/fill/background.log 2>&1; then verdict=0; else verdict=1; fi; \
 	    echo $$verdict > build/fill/background.status; \
 	    if $(MAKE) -k fill-link-own > build/fill_link/background.log 2>&1; then verdict=0; else verdict=1; fi; \
 	    echo $$verdict > build/fill_link/background.status; \
-	    if $(MAKE) -k fill-deep > build/fill_deep/background.log 2>&1; then verdict=0; else verdict=1; fi; \
-	    echo $$verdict > build/fill_deep/background.status ) & fills=$$!; \
-	fi; \
+	  fi ) & fills=$$!; \
+	if $(MAKE) -k grade-top; then echo 0 > build/fill/grade_top.status; else echo 1 > build/fill/grade_top.status; fi; \
 	$(MAKE) -k signoff-grade-top || status=1; \
 	$(MAKE) -k grade-checks grade-partition-lef-check grade-crossings || status=1; \
+	$(call BACKGROUND_FILL,build/fill_deep); \
+	$(MAKE) -k signoff-deep || status=1; \
+	$(MAKE) -k deep-checks deep-crossings || status=1; \
 	$(call BACKGROUND_FILL,build/fill); \
 	$(MAKE) -k signoff-fill-channel || status=1; \
 	$(MAKE) -k signoff-fill-top || status=1; \
@@ -429,9 +437,6 @@ signoff:
 	$(MAKE) -k signoff-link || status=1; \
 	$(MAKE) -k link-checks link-layout-test link-bench-runs random-seeds-link link-window link-window-test \
 	  link-registers-test || status=1; \
-	$(call BACKGROUND_FILL,build/fill_deep); \
-	$(MAKE) -k signoff-deep || status=1; \
-	$(MAKE) -k deep-checks deep-crossings || status=1; \
 	$(MAKE) -k released-layouts released-layouts-test || status=1; \
 	exit $$status
 
