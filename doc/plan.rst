@@ -1269,8 +1269,10 @@ The 2.08 um square with its 0.42 um space fills one 2.5 um band exactly. Activ
 fill may go only between the cells, where the kit's squares and GatPoly bars
 reached 34.7% on the partition, so own squares are added in the room that
 they leave, 0.42 um from the kit's bars. The kit's generators took 3
-minutes on the partition and 24 minutes on the top, with up to 16 GB, most
-of it in the Activ and GatPoly step, and the own fill 2 and 20 minutes.
+minutes on the partition and 24 minutes on the top, most of it in the Activ
+and GatPoly step, and the own fill 2 and 20 minutes. On a top the kit's
+filler grows past 19 GB (26.5 GB on the derivative's taller top), so
+``make signoff`` runs one fill at a time.
 
 Density
 ~~~~~~~

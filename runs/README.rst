@@ -62,6 +62,9 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 `link-eco-1`_       1.4.1 top    ECO, full sign-off, recorded   +0.438    0         +0.116               0    413,830
 `deep-4`_           deep, both   laid out again with the mend,  +0.454    0         +0.118               0    414,806
                                  full sign-off, recorded
+`clean-1`_          up to 1.4.1  clean clone twice; fills out   +0.438    0         +0.116               0    413,830
+                                 of memory; stopped before
+                                 the derivative
 ==================  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -118,3 +121,4 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 .. _bench-7: bench-7.rst
 .. _link-eco-1: link-eco-1.rst
 .. _deep-4: deep-4.rst
+.. _clean-1: clean-1.rst
