@@ -2,8 +2,8 @@
 # run release-1.4. A DEF is compared whole. A GDS carries the time of its
 # write in its headers, so a filled GDS is compared by its content
 # checksum, with every date set to zero (scripts/gds_checksum.py); run
-# release-1.5's record shows that the rebuilt files, with release 1.4's
-# write times put back, are the released files byte for byte.
+# deep-3's record shows that the rebuilt files, with release 1.4's write
+# times put back, are the released files byte for byte.
 RELEASED_DEFS := \
   $(CHANNEL)/final/$(PARTITION).def:9bcc66ea641fa71e \
   build/top/eco/$(TOP).def:2597e225a0a7519f \

@@ -91,8 +91,8 @@ release 1.4's (``821f5241d0c3cebe``) and its filled top GDS
 ``8a9cea1abd0a95aa``. The set is not a release, since the run that made
 it did not end.
 
-The run was stopped at 18:26, after release 1.4.1's checks,, while the derivative's fill ran in the
-background. The derivative's sign-off, its checks and the comparison of
+The run was stopped at 18:26, after release 1.4.1's checks, while the
+derivative's fill ran in the background. The derivative's sign-off, its checks and the comparison of
 the released layouts with their checksums were not run.
 
 Where the time went
