@@ -369,24 +369,24 @@ signoff-clear: eco-clear
 	flow/quartz_acq/wait_whole_signoff.sh
 	signoff run signoff/$(TOP)_$(ECO).toml --out build/signoff/$(TOP)_$(ECO) $(SIGNOFF_FLAGS)
 
-# Every level from a clean checkout to GDS, the sign-off command on each,
+# Every release from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks across the hierarchy: the partition, release
 # 1.0's top and its checks, the ECO of release 1.1 on that top and its
 # checks, the ECO of release 1.2 on release 1.1's top and its checks, then
 # both levels of release 1.3, the 900 MSa/s grade, laid out again in the
-# grade's copy, and its checks, then release 1.5, the deep-FIFO
-# derivative's top laid out, filled and signed off, and its checks, then
-# both levels of release 1.4, the grade's layouts filled, and its checks,
-# then release 1.4.1, the ECO of the link-up register on release 1.4's top,
-# and its checks, and last the released layouts of releases 1.0 to 1.4
-# against their checksums. The fills, release 1.4.1's ECO and the derivative's layout run
-# in the background beside the sign-offs, one fill after another, because
-# the kit's filler takes up to 27 GB on a top and three at once ran out of
-# memory. The derivative goes first, since it has the most work after its
-# fill, and release 1.4's fill waits for the grade's top. Each sign-off
-# waits for its own fill and then makes it again, a no-op when the
-# background made it, so a fill that failed in the background is made again
-# there and its failure counts.
+# grade's copy, and its checks, then both levels of release 1.4, the
+# grade's layouts filled, and its checks, then release 1.4.1, the ECO of
+# the link-up register on release 1.4's top, and its checks, and last the
+# released layouts of releases 1.0 to 1.4 against their checksums. The
+# derivative, whose release is deferred, has its own target,
+# signoff-derivative.
+# Release 1.4's fill and release 1.4.1's ECO and fill run in the
+# background beside the sign-offs, side by side, as soon as the grade's top
+# exists. The kit's filler takes up to 19 GB on this top, so it runs on
+# one level at a time (FILL_KIT_LOCK), and the other fill steps go on
+# beside it. Each sign-off waits for its own fill and then makes it again,
+# a no-op when the background made it, so a fill that failed in the
+# background is made again there and its failure counts.
 # Each step is a make of its own, because the top takes the
 # partition's views, and the checks the top's repaired netlist, only when
 # they exist as make starts. Every step runs even after a failing one, so
@@ -394,12 +394,18 @@ signoff-clear: eco-clear
 # Wait while the background is still making the fill in folder $(1), and
 # report a failure there, since the sign-off that follows makes it again
 BACKGROUND_FILL = \
-	while [ -n "$$fills" ] && [ ! -f $(1)/background.status ] && kill -0 $$fills 2> /dev/null; do sleep 20; done; \
+	while [ -n "$(2)" ] && [ ! -f $(1)/background.status ] && kill -0 $(2) 2> /dev/null; do sleep 20; done; \
 	if [ -f $(1)/background.status ] && [ "$$(cat $(1)/background.status)" != 0 ]; then \
 	  tail -20 $(1)/background.log; echo "signoff: the fill in $(1) failed in the background and is made again"; \
 	fi
 
-.PHONY: signoff
+# Make the fill target $(2) in the background into folder $(1), and write
+# its verdict there
+BACKGROUND_START = \
+	( if $(MAKE) -k $(2) > $(1)/background.log 2>&1; then verdict=0; else verdict=1; fi; \
+	  echo $$verdict > $(1)/background.status ) &
+
+.PHONY: signoff signoff-derivative
 signoff:
 	status=0; \
 	$(MAKE) -k signoff-channel || status=1; \
@@ -410,34 +416,34 @@ signoff:
 	$(MAKE) -k signoff-scan || status=1; \
 	$(MAKE) -k scan-checks || status=1; \
 	$(MAKE) -k signoff-grade-channel || status=1; \
-	fills=""; \
-	mkdir -p build/fill build/fill_link build/fill_deep; \
-	rm -f build/fill/background.status build/fill_link/background.status build/fill_deep/background.status \
-	  build/fill/grade_top.status; \
-	( if $(MAKE) -k fill-deep > build/fill_deep/background.log 2>&1; then verdict=0; else verdict=1; fi; \
-	  echo $$verdict > build/fill_deep/background.status; \
-	  while [ ! -f build/fill/grade_top.status ]; do sleep 20; done; \
-	  if [ "$$(cat build/fill/grade_top.status)" = 0 ]; then \
-	    if $(MAKE) -k fill-channel fill-top > build/fill/background.log 2>&1; then verdict=0; else verdict=1; fi; \
-	    echo $$verdict > build/fill/background.status; \
-	    if $(MAKE) -k fill-link-own > build/fill_link/background.log 2>&1; then verdict=0; else verdict=1; fi; \
-	    echo $$verdict > build/fill_link/background.status; \
-	  fi ) & fills=$$!; \
-	if $(MAKE) -k grade-top; then echo 0 > build/fill/grade_top.status; else echo 1 > build/fill/grade_top.status; fi; \
+	mkdir -p build/fill build/fill_link; \
+	rm -f build/fill/background.status build/fill_link/background.status; \
+	fill=""; fill_link=""; \
+	if $(MAKE) -k grade-top; then \
+	  $(call BACKGROUND_START,build/fill,fill-channel fill-top) fill=$$!; \
+	  $(call BACKGROUND_START,build/fill_link,fill-link-own) fill_link=$$!; \
+	else status=1; fi; \
 	$(MAKE) -k signoff-grade-top || status=1; \
 	$(MAKE) -k grade-checks grade-partition-lef-check grade-crossings || status=1; \
-	$(call BACKGROUND_FILL,build/fill_deep); \
-	$(MAKE) -k signoff-deep || status=1; \
-	$(MAKE) -k deep-checks deep-crossings || status=1; \
-	$(call BACKGROUND_FILL,build/fill); \
+	$(call BACKGROUND_FILL,build/fill,$$fill); \
 	$(MAKE) -k signoff-fill-channel || status=1; \
 	$(MAKE) -k signoff-fill-top || status=1; \
 	$(MAKE) -k fill-checks || status=1; \
-	$(call BACKGROUND_FILL,build/fill_link); \
+	$(call BACKGROUND_FILL,build/fill_link,$$fill_link); \
 	$(MAKE) -k signoff-link || status=1; \
 	$(MAKE) -k link-checks link-layout-test link-bench-runs random-seeds-link link-window link-window-test \
 	  link-registers-test || status=1; \
 	$(MAKE) -k released-layouts released-layouts-test || status=1; \
+	exit $$status
+
+# The deep-FIFO derivative from a clean checkout: the grade's partition,
+# the derivative's top laid out and filled, both levels signed off, and the
+# derivative's checks
+signoff-derivative:
+	status=0; \
+	$(MAKE) -k grade-channel || status=1; \
+	$(MAKE) -k signoff-deep || status=1; \
+	$(MAKE) -k deep-checks deep-crossings || status=1; \
 	exit $$status
 
 # Release 1.4: the grade's routed levels with fill in their GDS, each

@@ -1272,7 +1272,8 @@ they leave, 0.42 um from the kit's bars. The kit's generators took 3
 minutes on the partition and 24 minutes on the top, most of it in the Activ
 and GatPoly step, and the own fill 2 and 20 minutes. On a top the kit's
 filler grows past 19 GB (26.5 GB on the derivative's taller top), so
-``make signoff`` runs one fill at a time.
+``make signoff`` runs it on one level at a time, while the other fill
+steps of release 1.4 and release 1.4.1 go on beside it.
 
 Density
 ~~~~~~~

@@ -8,6 +8,9 @@ FILLED_KIT_FILES := $(FILLED_GENERATOR) \
 FILLED_SCRIPTS := scripts/fill_prepare.py scripts/fill_own.lydrc scripts/fill_merge.py
 # The kit's generators set no thread count and run on one thread
 FILLED_THREADS := 4
+# Fills of several levels may run side by side, but the kit's filler needs
+# up to 27 GB on a top, so it holds this lock and runs on one level at a time
+FILL_KIT_LOCK := $(abspath build)/fill_kit.lock
 FILLED_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 
 # The grade's routed layouts, which release 1.4 keeps
@@ -49,7 +52,7 @@ define FILLED_RUN
 	  > $(FILLED)/$(1)/prepare.log 2>&1 || { tail -20 $(FILLED)/$(1)/prepare.log; exit 1; }
 	@echo "fill: $(1), the kit's generators"
 	cd $(FILLED)/$(1)/work && PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILLED_KIT) \
-	  klayout -n sg13g2 -zz -r $(FILLED_GENERATOR) -rd output_file=kit.gds prepared.gds \
+	  flock $(FILL_KIT_LOCK) klayout -n sg13g2 -zz -r $(FILLED_GENERATOR) -rd output_file=kit.gds prepared.gds \
 	  > ../kit.log 2>&1 || { tail -20 $(FILLED)/$(1)/kit.log; exit 1; }
 	@test -s $(FILLED)/$(1)/work/kit.gds && ! grep -q "ERROR" $(FILLED)/$(1)/kit.log \
 	  || { tail -20 $(FILLED)/$(1)/kit.log; echo "fill: the kit's generators wrote no layout"; exit 1; }
