@@ -65,6 +65,8 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 `clean-1`_          up to 1.4.1  clean clone twice; fills out   +0.438    0         +0.116               0    413,830
                                  of memory; stopped before
                                  the derivative
+`clean-2`_          up to deep   clean clone; every verdict     +0.454    0         +0.118               0    414,806
+                                 passes; stopped for run time
 ==================  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -122,3 +124,4 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 .. _link-eco-1: link-eco-1.rst
 .. _deep-4: deep-4.rst
 .. _clean-1: clean-1.rst
+.. _clean-2: clean-2.rst
