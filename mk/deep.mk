@@ -47,6 +47,7 @@ fill-timing-deep:
 # Current density of the grid on the derivative's IR run with its edge feed
 grid-current-deep:
 	$(MAKE) --no-print-directory grid-current GRID_CURRENT=build/grid_current_deep \
+	  GRID_CURRENT_CHANNEL_SIGNOFF=build/signoff/$(PARTITION)_deep \
 	  GRID_CURRENT_TOP_SIGNOFF=build/signoff/$(TOP)_deep GRID_CURRENT_TOP_DEF=$(DEEP_DECAP)/$(TOP).def
 
 # Arrivals along the scan_clk trunk, whose repeaters are the grade's

@@ -30,12 +30,37 @@ bars::
     SIGNOFF PASS acq_channel_900: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS quartz_acq_900: 31 passed; not applicable: frozen, rebuilt, faults
     SIGNOFF PASS acq_channel_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS quartz_acq_deep: 31 passed; not applicable: frozen, rebuilt, faults
 
 ``PASS clear checks``, ``PASS scan checks``, ``PASS grade checks``,
 ``lef compare: PASS`` and both chain-crossing runs of the grade (``PASS (8
 crossings)``) were printed. The derivative's levels were laid out again
 from synthesis as in run ``deep-4``, and its sign-off compared its figures
-with that run's record.
+with that run's record. Its figures are run ``deep-4``'s: setup +0.454 ns
+and hold +0.118 ns, 414,806 um2 of cells, 177.69 mW and a drop of 9.43 mV
+fed at the edges. Its slowest checks took longer than in run ``deep-4``::
+
+    PASS  lvs          11 of 11 items passed, 2521 s
+    PASS  routing      6 of 6 items passed, 3715 s
+    PASS  drc          3 of 3 items passed, 4271 s
+
+against 1,032 s, 1,570 s and 1,679 s there.
+
+The derivative's checks failed one: ``grid-current-deep`` read the
+partition's currents from release 1.4's partition sign-off, which in this
+order had not yet run::
+
+    grid current: acq_channel: cannot read build/signoff/acq_channel_fill/ir/VDD.current.csv: No such file or directory
+    FAIL grid current acq_channel: the check could not run
+
+On the build of run ``deep-4`` that sign-off had run before, so the check
+passed there on another configuration's files. The check now reads the
+derivative's own partition sign-off (``acq_channel_deep``, the same routed
+partition). Run by hand in this clone with that setting, it passed::
+
+    PASS grid current acq_channel: 155646 segments of VDD and VSS, worst ratio 0.1255 on Metal1 of VDD, ...
+    PASS grid current quartz_acq: 2758012 segments of VDD and VSS, worst ratio 0.2828 on Metal1 of VDD, ...
+
 
 Where the time went
 -------------------
@@ -58,7 +83,8 @@ Derivative's top: own fill              02:58        03:55
 Derivative's top: density report        03:55        04:51
 Foreground waits for that fill          01:37        04:51
 Derivative's partition sign-off         04:51        05:05
-Derivative's top sign-off               05:05        after 06:00
+Derivative's top sign-off               05:05        06:14
+Derivative's checks                     06:14        @@DEEPCHECKSEND@@
 ======================================  ===========  ============
 
 On one thread the kit's filler took 82 minutes on the derivative's top,
@@ -90,11 +116,14 @@ Commit a3d53aa takes the derivative, whose release is deferred, out of
 1.4's fill and release 1.4.1's ECO and fill side by side as soon as the
 grade's top exists. Only the kit's filler takes a lock, so that one level
 at a time uses its 19 GB; the own fill of one level (up to 14.5 GB) and
-the density reports go on beside it. From the times above the make should
-then end about 5.7 hours after it starts on this machine: release 1.4's
-fill from 01:18 to about 03:55, release 1.4.1's kit's filler after release
-1.4's and its fill to about 04:45, then release 1.4.1's sign-off and
-checks and the released layouts. The order and waits were tried with a
+the density reports go on beside it. With this run's step times,
+release 1.4's fill would end about 3.9 hours after the make starts and
+release 1.4.1's about 4.7 hours after. The sign-offs of the filled tops are
+then the longest steps: at the derivative's 68 minutes, scaled to the
+smaller top, release 1.4's and release 1.4.1's would each take about 55
+minutes, and the make would end after about 6.7 hours. With the sign-off
+times of run ``clean-1`` (25 minutes for release 1.4.1's) it would end
+after about 5.5 hours. The order and waits were tried with a
 stand-in for make; the new order has not yet run in full.
 
 What was not run
