@@ -9,7 +9,7 @@ ran::
 
 with an empty home folder and an empty build folder, from 00:03. The run is
 not release 1.4.1: from the times of its steps it could not have ended
-within about eight hours, and it was stopped before its end. It is recorded
+within about eight hours, and it was stopped at 06:50, after the derivative's checks. It is recorded
 for its verdicts and for the step times that led to commit a3d53aa.
 
 An earlier start of the same commit, at 20:16 the day before, had given
@@ -33,8 +33,13 @@ bars::
     SIGNOFF PASS quartz_acq_deep: 31 passed; not applicable: frozen, rebuilt, faults
 
 ``PASS clear checks``, ``PASS scan checks``, ``PASS grade checks``,
-``lef compare: PASS`` and both chain-crossing runs of the grade (``PASS (8
-crossings)``) were printed. The derivative's levels were laid out again
+``lef compare: PASS`` and the chain crossings of the grade and of the
+derivative at both corners (``PASS (8 crossings)`` each) were printed.
+Every check of the derivative passed but one (below): the four-state
+runs, the chains, flat timing, the floorplan and its bad cases, timing
+with fill, the memory contract and its bad cases, 40 random runs, the
+twelve bench runs and their bad cases, the mutant proofs and the workload
+on RTL and netlists. The derivative's levels were laid out again
 from synthesis as in run ``deep-4``, and its sign-off compared its figures
 with that run's record. Its figures are run ``deep-4``'s: setup +0.454 ns
 and hold +0.118 ns, 414,806 um2 of cells, 177.69 mW and a drop of 9.43 mV
@@ -84,7 +89,7 @@ Derivative's top: density report        03:55        04:51
 Foreground waits for that fill          01:37        04:51
 Derivative's partition sign-off         04:51        05:05
 Derivative's top sign-off               05:05        06:14
-Derivative's checks                     06:14        @@DEEPCHECKSEND@@
+Derivative's checks and crossings       06:14        06:50
 ======================================  ===========  ============
 
 On one thread the kit's filler took 82 minutes on the derivative's top,
@@ -129,6 +134,9 @@ stand-in for make; the new order has not yet run in full.
 What was not run
 ----------------
 
-At 06:00 the derivative's top sign-off was still running. Release 1.4's
-and release 1.4.1's sign-offs and checks and the comparison of the
-released layouts with their checksums were not reached.
+The run was stopped in release 1.4's partition sign-off, while release
+1.4.1's fill was in the kit's filler. Release 1.4's and release 1.4.1's
+sign-offs and checks and the comparison of the released layouts with
+their checksums were not reached. The derivative's grid current check
+with its fix ran by hand in the clone, not in the make, and the fixed
+order of commit a3d53aa has not run in full.
