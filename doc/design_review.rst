@@ -450,7 +450,7 @@ synthesized and routed netlists.
        partition's DEF, LEF, Liberty and netlist keep their checksums, and
        release 1.4's filled GDS stays as released.
      - the derivative's sign-off DRC and LVS on its filled top, runs
-       ``release-1.5``
+       ``deep-4`` and ``clean-2``
    * - D2
      - The chip can feed the block only at its west and east edges, since
        the ADC and memory blocks abut south and north and cover TopMetal1
@@ -464,7 +464,7 @@ synthesized and routed netlists.
        drop with the same feed is measured and given in the integration
        notes.
      - the derivative's sign-off IR check with its edge feed, runs
-       ``release-1.5``; release 1.4's top fed at its edges,
+       ``deep-4`` and ``clean-2``; release 1.4's top fed at its edges,
        run ``deep-feed-1``
    * - D3
      - The top declares ``write_gray`` and ``read_gray`` as 7 bits and the
@@ -476,7 +476,7 @@ synthesized and routed netlists.
        instance.
      - the sign-off's equivalence of the derivative's netlist with its
        patched RTL, and the contract phase of ``test=backpressure``, runs
-       ``release-1.5``
+       ``deep-4`` and ``clean-2``
    * - D4
      - "Four in five on average" lets a memory take 0.9 and then 0.7 beats a
        cycle for 2,000 cycles each, which builds 25 beats a channel; a
@@ -488,7 +488,7 @@ synthesized and routed netlists.
        grade's contract in the integration notes is worded the same way.
      - the contract phase (12.8 us passes) and ``make
        contract-stall-test-deep`` (13.8 us drops 5 beats of each channel),
-       run ``release-1.5``
+       runs ``deep-4`` and ``clean-2``
    * - D5
      - The wider pointers add about 10 flops to each assembler and 12 to
        each channel control, so chain 17 can reach 571 flops against 570.
@@ -504,7 +504,7 @@ synthesized and routed netlists.
      - minor
      - The derivative is a new top laid out from synthesis in a copy, with
        its own limits, and its RTL change is a patch applied to that copy.
-     - the derivative's own sign-off configuration, run ``release-1.5``
+     - the derivative's own sign-off configuration, runs ``deep-4`` and ``clean-2``
    * - D7
      - The access rules said that a CFG write after a run request is always
        refused. A run request withdrawn by a CTRL write of load one idle

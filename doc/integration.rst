@@ -352,7 +352,7 @@ SDC                         unchanged budgets and exceptions
 Chain description           unchanged chains
 ==========================  ============================================================
 
-``make handoff-link`` gathers release 1.4.1's views in
+``make handoff-link`` gathers release 1.4.1's views (run ``release-1.4.1``) in
 ``build/handoff/release-1.4.1``. Your floorplan, power grid, clock and scan
 hookup need no change. Re-run your flat timing and LVS with the new netlist,
 SPEF and GDS. Software sees a channel stop one ``ch_clkN`` edge later after

@@ -67,6 +67,8 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
                                  the derivative
 `clean-2`_          up to deep   clean clone; every verdict     +0.454    0         +0.118               0    414,806
                                  passes; stopped for run time
+`release-1.4.1`_    all nine     make signoff --release, clean  +0.438    0         +0.116               0    413,830
+                                 clone, 355 minutes
 ==================  ===========  =============================  ========  ========  =========  ========  ===  =============
 
 .. _ch-place-1: ch-place-1.rst
@@ -125,3 +127,4 @@ Run                 Level        Stage reached                  WNS (ns)  TNS (n
 .. _deep-4: deep-4.rst
 .. _clean-1: clean-1.rst
 .. _clean-2: clean-2.rst
+.. _release-1.4.1: release-1.4.1.rst
