@@ -1,5 +1,5 @@
-# The released layouts of releases 1.0 to 1.4 against their checksums from
-# run release-1.4. A DEF is compared whole. A GDS carries the time of its
+# The released layouts of releases 1.0 to 1.4.1 against their checksums
+# from runs release-1.4 and release-1.4.1. A DEF is compared whole. A GDS carries the time of its
 # write in its headers, so a filled GDS is compared by its content
 # checksum, with every date set to zero (scripts/gds_checksum.py); run
 # deep-3's record shows that the rebuilt files, with release 1.4's write
@@ -11,10 +11,13 @@ RELEASED_DEFS := \
   build/scan/final/$(TOP).def:4c76bc9981dc46c5 \
   $(GRADE)/build/channel/final/$(PARTITION).def:88eaf5c472685b38 \
   $(GRADE)/build/top/eco/$(TOP).def:fbbade5aeb63577a \
-  build/decap/$(TOP).def:1402b8dd7a4213ed
+  build/decap/$(TOP).def:1402b8dd7a4213ed \
+  build/decap_link/$(TOP).def:aa0c724817785c7a
 RELEASED_GDS := \
   build/fill/$(PARTITION).gds:b939fe27a58dc61c \
-  build/fill/$(TOP).gds:218379613645893f
+  build/fill/$(TOP).gds:218379613645893f \
+  build/fill_link/$(PARTITION).gds:b939fe27a58dc61c \
+  build/fill_link/$(TOP).gds:a0e49c23a68aca4a
 
 .PHONY: released-layouts released-layouts-test
 released-layouts:
@@ -35,7 +38,7 @@ released-layouts:
 	  else echo "released layouts: $$file content $$got, released $$want"; failed=1; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL released layouts"; exit 1; fi; \
-	echo "PASS released layouts: 7 DEFs and 2 filled GDS as released"
+	echo "PASS released layouts: $(words $(RELEASED_DEFS)) DEFs and $(words $(RELEASED_GDS)) filled GDS as released"
 
 # Bad cases: a DEF with one changed byte, and a GDS cut short, each in a
 # copy under build/released_test, must fail

@@ -110,8 +110,10 @@ release 1.4's top GDS,      ``218379613645893f``
 filled (content)
 ==========================  ====================
 
-Release 1.4.1's own layouts, which this check does not yet hold, came out
-as:
+Release 1.4.1's own layouts, which the check of this run did not yet hold,
+came out as below. The check holds them from the commit after this run;
+with them it passed on this run's build (8 DEFs and 4 filled GDS), and its
+bad cases failed.
 
 ==========================  ====================
 File                        sha256
